@@ -1,0 +1,384 @@
+Dyersburgite-DNR specification
+==============================
+
+Dyersburgite-DNR denoises the raw frames of one VGA four-tap time-of-flight sensor. Each 12-bit tap is
+variance-stabilized by a generalized Anscombe transform. Every fully overlapping 4x4 block of the four stabilized
+taps is transformed by a separable 4x4 DCT in space and a four-point DCT across the taps, hard-thresholded, weighted
+by the inverse of its surviving coefficient count, inverse-transformed and overlap-added. Each pixel is then divided
+by its weight sum and mapped back to tap units. The block is one flat level (top module ``dnr``) in ASAP7.
+
+What is seen at the ports and registers is given in the interface specification (doc/interface.rst). This document
+gives the arithmetic, the slot pipeline, the memories, clocking, test and the physical plan. The reference model
+(``model/dnr_model.py``) follows this document bit for bit.
+
+Frame geometry
+--------------
+
+Frames are WIDTH x HEIGHT pixels, with WIDTH even and 8 to 640 and HEIGHT 4 to 480. Block (x, y) is named by its
+bottom-right pixel, covers columns x-3..x and rows y-3..y, and exists for 3 <= x < WIDTH and 3 <= y < HEIGHT. A corner
+pixel is covered by one block and an interior pixel by sixteen.
+
+Arithmetic
+----------
+
+All shifts written ``>>`` are arithmetic (floor) shifts of two's complement integers. ``clamp(v, lo, hi)`` limits v to
+the closed range. The formats below are chosen by the range analysis of the reference model (``make range``).
+
+.. list-table:: Number formats
+   :header-rows: 1
+
+   * - quantity
+     - format
+     - bits
+   * - raw tap x
+     - unsigned integer
+     - 12
+   * - gain register GAIN (alpha)
+     - unsigned Q4.12, 1024 to 65535 (alpha 0.25 to 16)
+     - 16
+   * - offset register OFFSET
+     - signed Q12.4
+     - 16
+   * - forward gain A
+     - unsigned Q2.16
+     - 18
+   * - forward offset B
+     - signed Q15.16
+     - 32
+   * - stabilized tap y
+     - unsigned Q8.8
+     - 16
+   * - transform values
+     - signed, 8 fraction bits
+     - 20
+   * - threshold THRESH
+     - unsigned, 8 fraction bits
+     - 20
+   * - weight w
+     - unsigned Q1.11
+     - 12
+   * - tap sum
+     - signed Q15.8, wraps modulo 2^24
+     - 24
+   * - weight sum
+     - unsigned Q5.11
+     - 16
+   * - output tap
+     - unsigned Q12.4, saturated
+     - 16
+
+Derived coefficients
+~~~~~~~~~~~~~~~~~~~~
+
+The transform has the form y = 2 sqrt(max(0, (x - OFFSET) / alpha + 3/8)), in which OFFSET holds the black level less
+the read-noise term sigma^2 / alpha, computed by software. At a commit the register bank derives, for each tap t::
+
+    G = max(GAIN_t, 1024)
+    A_t = floor(2^28 / G)
+    B_t = 24576 - ((OFFSET_t * A_t) >> 4)
+
+24576 is 3/8 in Q.16. The derivation runs in the fabric clock domain before the set is offered to the core.
+
+Forward transform (front end)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+For each tap::
+
+    U = clamp(A_t * x + B_t, 0, 2^30 - 1)
+    y = 2 * isqrt(U)
+
+isqrt is the floor of the square root. y is at most 65534.
+
+Four-point transform engine
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With a = 2676 and b = 1108 (cos(pi/8) / sqrt(2) and sin(pi/8) / sqrt(2) in Q.12), the forward transform of (x0, x1,
+x2, x3) is::
+
+    s0 = x0 + x3    s1 = x1 + x2    d0 = x0 - x3    d1 = x1 - x2
+    X0 = (s0 + s1 + 1) >> 1
+    X2 = (s0 - s1 + 1) >> 1
+    X1 = (a * d0 + b * d1 + 2048) >> 12
+    X3 = (b * d0 - a * d1 + 2048) >> 12
+
+and the inverse of (X0, X1, X2, X3) is::
+
+    e0 = X0 + X2    e1 = X0 - X2
+    p0 = a * X1 + b * X3    p1 = b * X1 - a * X3
+    x0 = (2048 * e0 + p0 + 2048) >> 12
+    x3 = (2048 * e0 - p0 + 2048) >> 12
+    x1 = (2048 * e1 + p1 + 2048) >> 12
+    x2 = (2048 * e1 - p1 + 2048) >> 12
+
+Every engine output saturates to the 20-bit range [-2^19, 2^19 - 1]. Inputs are 20-bit signed values.
+
+Block transform
+~~~~~~~~~~~~~~~
+
+A block holds v[t][r][c] for tap t, row r (0 is row y-3) and column c (0 is column x-3). The forward transform applies
+the engine along r for every (t, c) (column transform), then along c for every (t, r) (row transform), then along t
+for every (r, c) (tap transform). The inverse applies the inverse engine along t, then c, then r. The column transform
+of a column is computed once and shared by the four blocks that contain it.
+
+Shrink
+~~~~~~
+
+Coefficient (t, r, c) = (0, 0, 0) is the DC and is always kept. Every other coefficient is kept when
+abs(coefficient) >= THRESH and set to zero otherwise. With n the number kept (1 to 64)::
+
+    w = floor((4096 / n + 1) / 2)              (= round(2048 / n), a 64-entry table)
+    kept coefficient c becomes (c * w + 1024) >> 11
+
+Overlap-add
+~~~~~~~~~~~
+
+Each pixel of the weighted, inverse-transformed block adds its value v (20-bit) to its tap sum (sign-extended, modulo
+2^24) and w to its weight sum. Sums start at zero for each frame.
+
+Normalize
+~~~~~~~~~
+
+For a pixel with tap sums S_t and weight sum W (at least 32)::
+
+    p  = position of the leading one of W           (5 to 15)
+    m  = W << (15 - p)                              (2^15 <= m < 2^16)
+    r0 = floor(2^23 / (2^15 + 512 * m[14:9] + 256)) (64-entry table, 9 bits)
+    e  = 2^24 - m * r0
+    r1 = (r0 * e) >> 15
+    Y  = clamp((S_t * r1 + 2^(p + 4)) >> (p + 5), 0, 65535)   (stabilized value, Q8.8)
+
+The inverse transform back to tap units, with GAIN and OFFSET of the pixel's frame, is::
+
+    V = ((Y * Y) >> 2) - 24576                      (signed, Q.16)
+    out = clamp(((GAIN_t * V + 2^23) >> 24) + OFFSET_t, 0, 65535)
+
+GAIN_t here is the register value as committed (the derivation's G), OFFSET_t is sign-extended.
+
+Slot pipeline
+-------------
+
+The core works in slots of C = ceil(84 / ENGINES) clk cycles (7 at the chosen 12 engines). A slot has cycles 0 to
+C-1. The slot sequencer starts a slot every C cycles. In each slot the core takes at most one input pixel from its
+input queue and emits at most one output pixel into the output FIFO, so the sustained rate is 1060 / C Mpixel/s
+(151 at 12 engines). A slot with no pixel is a bubble: it advances no input position, but the stages still move and
+the slot can take drain work.
+
+The stages of the slot pipeline follow. Slot offsets count from the slot that issues pixel (x, y).
+
+.. list-table:: Slot stages
+   :header-rows: 1
+
+   * - offset
+     - stage
+     - work
+   * - 0
+     - issue
+     - pop pixel (x, y) from the input queue, or pad, or issue a bubble
+   * - 1, 2
+     - front end
+     - forward transform of the four taps; line-buffer reads of rows y-3..y-1 for column x in cycles 0 to 2 of slot 2
+   * - 3
+     - column
+     - four column transforms of column x (rows y-3..y, one per tap) into the column window
+   * - 4
+     - row
+     - 16 row transforms of block (x, y), copied from the window
+   * - 5
+     - tap
+     - 16 tap transforms
+   * - 6
+     - shrink
+     - threshold, count, weight, 64 products
+   * - 7, 8, 9
+     - inverse tap, row, column
+     - 16 inverse transforms each
+   * - 10
+     - overlap-add
+     - weighted block and w added into the accumulator window
+   * - 11
+     - column completion
+     - column x-3: read rows y-3..y-1 of partial sums, add, emit row y-3, write rows y-2..y back; or one drain item
+   * - 12 to 14
+     - normalize
+     - reciprocal, four multiplies, inverse transform to tap units, into the output FIFO
+
+Engine schedule
+~~~~~~~~~~~~~~~
+
+Stages column, row, tap, inverse tap, inverse row and inverse column are 4 + 5 x 16 = 84 four-point transforms a
+slot. They run on one pool of ENGINES engines by a static schedule: the 84 ops are listed in stage order (column ops
+0 to 3, row 4 to 19, tap 20 to 35, inverse tap 36 to 51, inverse row 52 to 67, inverse column 68 to 83), and op k
+runs on engine k mod ENGINES in cycle k div ENGINES. Each engine accepts one op a cycle and gives its result two
+cycles later. Each stage keeps its block in one buffer of 64 values and transforms it in place. The buffers move on by
+one stage at each slot boundary. A result that is given after the boundary is written into the next stage's buffer,
+at the same place. Since ops are listed in stage order, a stage never reads a value before it is written. The
+schedule, the operand selects and the write enables are constant functions of ENGINES in the RTL.
+
+Drain queue
+~~~~~~~~~~~
+
+Output work that no block completes is kept in a drain queue, in output order, with its own frame tag and geometry:
+
+- at the end of each block row (block x = WIDTH-1), the last three window columns WIDTH-3..WIDTH-1 as column items;
+- at the end of a frame (after block (WIDTH-1, HEIGHT-1)), one flush item for each pixel of rows HEIGHT-3..HEIGHT-1,
+  which is read from the partial-sum memory and normalized.
+
+A slot whose column-completion stage has no block takes the next queued item. In sustained streaming the next frame's
+rows 0..2 and the first three slots of its row 3 carry exactly the previous frame's 3 x WIDTH + 3 items.
+
+The issue stage keeps the drain debt: the number of items that earlier slots will queue less those that earlier slots
+will take. A pixel that starts a block (x >= 3 and y >= 3) is held, and a bubble is issued in its place, while the
+debt is above zero. This happens only when a frame is narrower than the one before it, or after a frame gap with too
+few bubbles. A slot is an output slot if it carries a block or if the debt is above zero when it issues. An output slot
+is issued only when the output FIFO has a free entry for it and for every output slot in flight.
+
+Input side
+~~~~~~~~~~
+
+Accepted beats enter a four-entry input queue. The issue stage keeps the position (x, y) of the current frame:
+
+- a beat with TUSER set starts a frame. If the frame before it is not complete, the missing pixels are first issued
+  as copies of the last issued pixel (early start of frame, counted);
+- a line that ends (TLAST) before WIDTH pixels is padded with copies of its last pixel (short line, counted);
+- pixels after the WIDTH-th of a line are dropped up to and including the one with TLAST (long line, counted);
+- beats outside a frame (before the first start of frame, after an MBIST run, or after the last pixel of a frame) are
+  dropped.
+
+Padding pixels take slots like real ones while s_axis_tready is low. The frame tag and the configuration set of a
+frame are chosen when its first pixel is issued (see Configuration).
+
+Memories
+--------
+
+All twelve macros are fakeram_256x128: one read-write port, read data valid in the cycle after the access. Each
+stands in an ``sram_256x128`` wrapper with the BIST multiplexer, the local BIST registers and the read comparator.
+Every macro input is driven from a register through that multiplexer only, and the wrapper registers the read data,
+so data read in cycle c is available to the unit in cycle c + 2.
+
+.. list-table:: Memory maps
+   :header-rows: 1
+
+   * - macros
+     - content
+     - word
+     - bank and address
+   * - LB0 to LB3
+     - rows y-3..y-1 of stabilized taps
+     - pixels 2p and 2p+1, taps 0 to 3, 16 bits each (pixel 2p in bits 63:0, tap t in bits 16t+15:16t)
+     - pair p in bank p mod 4, address (row mod 3) x 80 + p div 4
+   * - PS0 to PS7
+     - rows y-2..y of partial sums
+     - tap sums 0 to 3 in bits 24t+23:24t, weight sum in bits 111:96, bits 127:112 zero
+     - column c in bank c mod 8, address (row mod 3) x 80 + c div 8
+
+Line buffer cycle map: the three reads of a pair (rows y-3, y-2, y-1) are in cycles 0, 1 and 2 of slot 2 of its
+first pixel. The write of row y of the pair is in cycle 3 of slot 3 of its second pixel. No macro sees two accesses in
+one cycle.
+
+Partial-sum cycle map: a column completion reads rows y-3, y-2, y-1 in cycles 0, 1, 2 and writes rows y-2, y-1, y in
+cycles 3, 4, 5 of its slot. A flush item reads one word in cycle 0. Partial sums of block row 3, the first of a frame,
+are taken as zero, so the memory needs no clearing.
+
+Configuration
+-------------
+
+The register bank holds a writable set. A write of COMMIT copies it, with the derived A_t and B_t, into a committed
+snapshot in the fabric clock domain. The core takes the snapshot into its pending set under a four-phase handshake.
+The core has two frame sets, selected by a one-bit frame tag that every slot carries. When the first pixel of a frame
+is issued with a pending set present, the frame takes the other tag and the pending set is loaded into that tag's set.
+If the frame that last used that tag still has a pixel ahead of the output FIFO, the first pixel waits until that
+frame's last pixel has left normalize. Without a pending set the frame keeps the tag and set of the frame before it,
+and never waits. A snapshot that reaches the core before the first pixel of a frame is issued is used by that frame.
+
+Clocks, resets and crossings
+----------------------------
+
+.. list-table:: Clocks
+   :header-rows: 1
+
+   * - clock
+     - func, mbist
+     - shift, capture
+     - domain
+   * - clk
+     - 0.943 ns
+     - 10 ns
+     - core, MBIST controller, memories
+   * - hclk
+     - 2.5 ns
+     - 10 ns, synchronous to clk
+     - AHB-Lite register bank, derivation
+   * - tck
+     - 20 ns
+     - 20 ns
+     - TAP
+
+The three clocks are asynchronous in func and mbist.
+
+.. list-table:: Crossings
+   :header-rows: 1
+
+   * - crossing
+     - scheme
+   * - configuration, hclk to clk
+     - four-phase request and acknowledge, data held in the snapshot; the core keeps a captured set only if the
+       request is still high four clk cycles after the capture
+   * - status counters, clk to hclk
+     - four-phase handshake with a qualified snapshot of the counters
+   * - MBIST request, tck to clk; done and result, clk to tck
+     - four-phase handshake; the TAP holds the request until done returns, and holds done and the result
+   * - test_mode, tck to clk and hclk
+     - static in every mode
+   * - rst_n, hresetn
+     - reset synchronizers, bypassed to the port when test_mode is set
+
+Every crossing is bounded by set_max_delay -ignore_clock_latency with the period of the faster clock, with
+set_false_path -hold.
+
+Each reset is asserted asynchronously and released through a synchronizer in its own domain. Scanned state is reset
+synchronously from the synchronized reset. The handshake outputs s_axis_tready, m_axis_tvalid and hreadyout are gated
+by the synchronized reset directly. The AHB address-phase capture is reset by hresetn directly (AHB-Lite releases it
+synchronously to hclk).
+
+Test
+----
+
+Full scan covers every flop but those of the TAP and the reset synchronizers. 32 chains are stitched by location
+after global placement, in vertical stripes of the logic band, from scan_in on the south edge and back to scan_out,
+balanced to within 10 flops. A DLLx1 lockup latch on the launching clock is inserted where a chain passes between clk
+and hclk. Clock gates (``clock_gate`` on ICGx1_ASAP7_75t_R) take scan_en as their test enable.
+
+The TAP and MBIST are described in the interface specification. March C- runs on all twelve macros at once on clk:
+{up or down (w0); up (r0, w1); up (r1, w0); down (r0, w1); down (r1, w0); up or down (r0)}, first with an all-zero
+background and then with a checkerboard (bit i of word a is (i + a) mod 2 for the 1 pattern).
+
+Physical plan
+-------------
+
+Die and core
+~~~~~~~~~~~~
+
+The core is a 1.6:1 rectangle sized to 54% utilization (cells, taps and macros over the core less the keep-out) from
+the first synthesis. The 30 x 30 um keep-out at the northeast corner holds a placement blockage and routing
+blockages on M1 to M7. The sizes are derived in runs/ from the synthesized area.
+
+Macro row
+~~~~~~~~~
+
+The twelve macros stand in one row along the north edge, from west to east LB0 to LB3 and PS0 to PS7, in face-to-face
+pairs (left R180, right MX) that share a pin channel, pairs abutting back to back. The logic band below the row
+follows the data from west to east. s_axis pins are on the west edge, m_axis pins on the east edge below the keep-out,
+all others on the south edge. Signals use M2 to M7, and M8 and M9 carry power.
+
+Power
+~~~~~
+
+VDD and VSS at 0.63 V (SS). M1 and M2 follow-pins, M5 and M6 straps, an M7 mesh, and M8 and M9 straps over the whole
+die. Bumps stand on a 50 um pitch from (25, 25) um, alternating VDD and VSS. The static drop limit is 3% at 1.25
+times the worst load, so 2.4% at the load.
+
+Timing budget
+~~~~~~~~~~~~~
+
+943 ps less 28 ps of setup uncertainty, 81 ps for the scan flop's clock to output (SDFHx1 LVT at SS, derated), 25
+ps of setup and 10 ps of clock OCV leaves 799 ps derated, so about 760 ps of logic per stage before the 5% derate.
