@@ -1,10 +1,6 @@
-"""Bit-exact reference model of the Dyersburgite-DNR denoiser.
+"""Bit-exact reference model of the Dyersburgite-DNR denoiser, in plain integers."""
 
-Every function works on plain Python integers. The arithmetic follows the
-specification, section Arithmetic, and the input rules follow the interface
-specification, section Pixel input.
-"""
-
+import math
 from dataclasses import dataclass, field
 
 TAPS = 4
@@ -32,17 +28,6 @@ def clamp(value, low, high):
 def signed(value, bits):
     value &= (1 << bits) - 1
     return value - (1 << bits) if value >> (bits - 1) else value
-
-
-def isqrt(value):
-    if value <= 0:
-        return 0
-    root = 1 << ((value.bit_length() + 1) // 2)
-    while True:
-        better = (root + value // root) // 2
-        if better >= root:
-            return root
-        root = better
 
 
 # configuration set
@@ -88,7 +73,7 @@ def reset_set():
 def front_end(x, a, b):
     """Stabilized tap y (Q8.8) of a raw 12-bit tap x."""
     u = clamp(a * (x & 0xFFF) + b, 0, U_MAX)
-    return 2 * isqrt(u)
+    return 2 * math.isqrt(u)
 
 
 def front_end_pixel(taps, frame_set):
