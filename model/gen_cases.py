@@ -2,9 +2,11 @@
 """Generate the testbench vectors in tests/cases/ from the reference model."""
 
 import argparse
+import filecmp
 import math
 import random
 import sys
+import tempfile
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
@@ -255,6 +257,8 @@ def write_case(case, folder):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--out", type=Path, default=ROOT / "tests" / "cases")
+    parser.add_argument("--check", action="store_true",
+                        help="regenerate into a scratch folder and compare with the folder given by --out")
     parser.add_argument("cases", nargs="*", help="case names, all by default")
     arguments = parser.parse_args()
 
@@ -263,11 +267,25 @@ def main():
     if unknown:
         parser.error("unknown case: %s" % ", ".join(sorted(unknown)))
 
+    scratch = tempfile.TemporaryDirectory() if arguments.check else None
+    target = Path(scratch.name) if scratch else arguments.out
+    stale = []
     for make in chosen:
         case = make()
-        words = write_case(case, arguments.out / case.name)
+        words = write_case(case, target / case.name)
         print("%-11s in %5d  out %5d  frames %d  short %d  long %d  early %d" % (case.name, *words))
+        if scratch:
+            for name in ("frames.hex", "in.hex", "out.hex", "counts.hex"):
+                committed = arguments.out / case.name / name
+                if not committed.exists() or not filecmp.cmp(target / case.name / name, committed, shallow=False):
+                    stale.append("%s/%s" % (case.name, name))
+    if stale:
+        print("gen_cases: %d file(s) differ from the model: %s" % (len(stale), ", ".join(stale)))
+        return 1
+    if scratch:
+        print("gen_cases: every vector file matches the model")
+    return 0
 
 
 if __name__ == "__main__":
-    main()
+    sys.exit(main())
