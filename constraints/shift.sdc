@@ -1,0 +1,9 @@
+set ::sdc_mode shift
+source constraints/clocks.sdc
+source constraints/modes.sdc
+source constraints/environment.sdc
+source constraints/pixel.sdc
+source constraints/ahb.sdc
+source constraints/tap.sdc
+source constraints/scan.sdc
+source constraints/crossings.sdc

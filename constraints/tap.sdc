@@ -1,0 +1,5 @@
+set outside [at_mean_arrival tck]
+set_input_delay {*}$outside -min 0 [get_ports {tms tdi trst_n}]
+set_input_delay {*}$outside -max 8000 [get_ports {tms tdi trst_n}]
+set_output_delay {*}$outside -min 0 [get_ports tdo]
+set_output_delay {*}$outside -max 8000 [get_ports tdo]
