@@ -1,0 +1,11 @@
+THREADS ?= 8
+
+SYNTH = TMPDIR=/tmp gatesyn
+LAYOUT_EXE = $(shell command -v laypnr)
+LAYOUT = $(LAYOUT_EXE) -threads $(THREADS) -exit
+EQUIV = eqcheck
+SIM = poppy
+VIEWER = QT_QPA_PLATFORM=offscreen openroad -threads $(THREADS) -exit
+
+SYNTH_SCRIPT_FILE = tools/synth.tcl
+EQUIV_JOB = tools/equiv.yaml
