@@ -42,7 +42,10 @@ module sram_256x128 (
   wire [7:0] macro_addr;
   wire [127:0] macro_wdata;
   wire [127:0] bist_word;
-  wire [127:0] expected;
+  wire [63:0] even_bits;
+  wire [63:0] odd_bits;
+  wire even_mismatch;
+  wire odd_mismatch;
   wire [127:0] macro_rdata;
   wire mismatch;
 
@@ -119,8 +122,20 @@ module sram_256x128 (
     odd_data <= odd_read;
   end
 
-  assign expected = {64{odd_data, even_data}};
-  assign mismatch = |(rdata ^ expected);
+  // compare against the two background bits by and and or trees, so the
+  // expected bits drive two muxes instead of 128 xors
+  genvar i;
+
+  generate
+    for (i = 0; i < 64; i = i + 1) begin : g_split
+      assign even_bits[i] = rdata[2 * i];
+      assign odd_bits[i] = rdata[2 * i + 1];
+    end
+  endgenerate
+
+  assign even_mismatch = even_data ? ~&even_bits : |even_bits;
+  assign odd_mismatch = odd_data ? ~&odd_bits : |odd_bits;
+  assign mismatch = even_mismatch | odd_mismatch;
 
   // sticky fail, first failing address
   always @(posedge clk) begin
