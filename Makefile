@@ -1,0 +1,55 @@
+include tools/tools.mk
+
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
+
+TOP = dnr
+BUILD ?= build/dnr
+VARIANT ?= base
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+SDC = constraints/func.sdc
+
+NETLIST = $(BUILD)/synth/$(TOP).v
+ORFS_WORK = $(CURDIR)/$(BUILD)/orfs
+ORFS_RESULTS = $(ORFS_WORK)/results/asap7/$(TOP)/$(VARIANT)
+FLOORPLAN_DEF = $(BUILD)/floorplan/$(TOP).def
+PLACE_DEF = $(BUILD)/place/$(TOP).def
+
+# the platform sets its own list, so it is given on the command line
+FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQx4* SDFL* DHL* DLL*
+SCAN_EXCLUDE ?= u_tap* u_rst_*
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(ORFS_WORK) FLOW_VARIANT=$(VARIANT) \
+	SYNTH_NETLIST_FILES=$(CURDIR)/$(NETLIST) NUM_CORES=$(THREADS) OPENROAD_EXE=$(LAYOUT_EXE) \
+	DONT_USE_CELLS="$(FLOW_DONT_USE)" SCAN_EXCLUDE="$(SCAN_EXCLUDE)" TAPCELL_TCL=$(CURDIR)/flow/tapcell.tcl
+
+.PHONY: synth floorplan place early check-floorplan picture ci
+
+synth: $(NETLIST)
+
+$(NETLIST): $(RTL_FILES) $(wildcard constraints/*.sdc) $(SYNTH_SCRIPT_FILE)
+	mkdir -p $(dir $@)
+	DNR_TOP=$(TOP) DNR_RTL="$(RTL_FILES)" DNR_SDC=$(SDC) DNR_OUT=$(dir $@) DNR_THREADS=$(THREADS) \
+	PLATFORM_DIR=$(PLATFORM_DIR) $(SYNTH) $(SYNTH_SCRIPT_FILE) > $(BUILD)/synth/synth.log 2>&1 \
+	|| (tail -20 $(BUILD)/synth/synth.log; exit 1)
+	python3 scripts/unit_cells.py $@ > $(BUILD)/synth/units.txt
+
+floorplan: $(NETLIST)
+	$(ORFS) floorplan
+	mkdir -p $(dir $(FLOORPLAN_DEF))
+	FLOW_DATABASE=$(ORFS_RESULTS)/2_floorplan.odb FLOW_DEF=$(FLOORPLAN_DEF) $(LAYOUT) flow/write_def.tcl > $(BUILD)/floorplan/def.log 2>&1
+
+place: floorplan
+	$(ORFS) place
+	mkdir -p $(dir $(PLACE_DEF))
+	FLOW_DATABASE=$(ORFS_RESULTS)/3_place.odb FLOW_DEF=$(PLACE_DEF) $(LAYOUT) flow/write_def.tcl > $(BUILD)/place/def.log 2>&1
+
+early:
+	signoff run signoff/dnr.toml -j $(THREADS) --early $(PLACE_DEF) --out $(BUILD)/early
+
+check-floorplan:
+	FLOORPLAN_DEF=$(PLACE_DEF) FLOW_CONFIG=flow/config.mk $(VIEWER) scripts/check_floorplan.tcl
+
+picture:
+	PICTURE_DEF=$(PLACE_DEF) PICTURE_PNG=$(BUILD)/place/$(TOP).png $(VIEWER) scripts/picture.tcl

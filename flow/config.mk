@@ -1,0 +1,40 @@
+export DESIGN_NAME = dnr
+export PLATFORM = asap7
+export FLOW_VARIANT ?= base
+
+# netlist and constraints
+export SYNTH_NETLIST_FILES ?= $(WORK_HOME)/synth/dnr.v
+export SDC_FILE = constraints/func.sdc
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
+
+# slow corner for setup, fast corner for hold
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# floorplan
+export PRE_FLOORPLAN_TCL = flow/floorplan.tcl
+export POST_FLOORPLAN_TCL = flow/post_floorplan.tcl
+export CORE_ASPECT_RATIO = 1.6
+export FLOORPLAN_UTILIZATION = 0.54
+export KEEPOUT_SIZE = 30
+export MACRO_PLACEMENT_TCL = flow/macros.tcl
+export MACRO_CHANNEL = 6
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export PRE_IO_PLACEMENT_TCL = flow/pins.tcl
+export PDN_TCL = flow/pdn.tcl
+
+# routing layers
+export MIN_ROUTING_LAYER = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER = M7
+
+# placement
+export PLACE_DENSITY = 0.62
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export SKIP_REPORT_METRICS = 0

@@ -1,0 +1,66 @@
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set channel $::env(MACRO_CHANNEL)
+
+# line buffer banks west of the partial-sum banks
+set order {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    if {![regexp {u_(lb|ps)(\d+)} [$inst getName] -> kind index]} {
+        error "macros: no place in the row for [$inst getName]"
+    }
+    lappend order [list [expr {$kind eq "lb" ? $index : 4 + $index}] $inst]
+}
+set order [lmap entry [lsort -integer -index 0 $order] { lindex $entry 1 }]
+
+# face-to-face pairs share a pin channel, pairs abut back to back
+set x [expr {double([$core xMin]) / $dbu}]
+set top [expr {double([$core yMax]) / $dbu}]
+set channels {}
+foreach {left right} $order {
+    set width [expr {double([[$left getMaster] getWidth]) / $dbu}]
+    set height [expr {double([[$left getMaster] getHeight]) / $dbu}]
+    set y [expr {$top - $height}]
+    place_macro -macro_name [$left getName] -location [list $x $y] -orientation R180
+    set x_right [expr {$x + $width + $channel}]
+    place_macro -macro_name [$right getName] -location [list $x_right $y] -orientation MX
+    lappend channels [list [expr {$x + $width}] $y $x_right $top]
+    set x [expr {$x_right + $width}]
+}
+# place_macro puts the pins on the M4 tracks, which can lift a macro past the core's top edge
+set top_dbu [$core yMax]
+foreach inst $order {
+    set box [$inst getBBox]
+    if {[$box yMax] > $top_dbu} {
+        set pitch [expr {48.0 / 1000}]
+        set lift [expr {double([$box yMax] - $top_dbu) / $dbu}]
+        set y [expr {double([$box yMin]) / $dbu - $pitch * ceil($lift / $pitch)}]
+        $inst setPlacementStatus PLACED
+        place_macro -macro_name [$inst getName] -location [list [expr {double([$box xMin]) / $dbu}] $y] \
+            -orientation [$inst getOrient]
+    }
+    $inst setPlacementStatus FIRM
+}
+
+# no rows or taps fit a channel or a gap under 14 um, so cells are kept out of them
+foreach inst $order {
+    set box [$inst getBBox]
+    lappend edges [$box xMin] [$box xMax]
+}
+set row_end [tcl::mathfunc::max {*}$edges]
+set keepout_west [expr {[[$block getDieArea] xMax] - int(round($::env(KEEPOUT_SIZE) * $dbu))}]
+set bottom [tcl::mathfunc::min {*}[lmap inst $order { [$inst getBBox] yMin }]]
+set gaps {}
+foreach box $channels {
+    lassign $box x0 y0 x1 y1
+    lappend gaps [list [expr {int(round($x0 * $dbu))}] $bottom [expr {int(round($x1 * $dbu))}] [$core yMax]]
+}
+if {$keepout_west - $row_end < 14 * $dbu} {
+    lappend gaps [list $row_end $bottom $keepout_west [$core yMax]]
+}
+foreach gap $gaps {
+    odb::dbBlockage_create $block {*}$gap
+}
+puts "macros: row of [llength $order] from x [format %.3f [expr {double([$core xMin]) / $dbu}]] to\
+ [format %.3f [expr {double($row_end) / $dbu}]] um, [llength $gaps] blocked gaps"

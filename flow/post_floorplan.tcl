@@ -1,0 +1,2 @@
+source flow/keepout.tcl
+source flow/scan.tcl
