@@ -47,10 +47,27 @@ module dnr_normalize (
     end
   endgenerate
 
-  // leading one, mantissa and seed
+  // leading one and mantissa
   wire [3:0] weight_lead = leading_one(pixel_weight);
-  wire [15:0] weight_mantissa = pixel_weight << (4'd15 - weight_lead);
 
+  reg mantissa_valid;
+  reg [15:0] mantissa;
+  reg [3:0] mantissa_lead;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      mantissa_valid <= 1'b0;
+    end else begin
+      mantissa_valid <= pixel_valid;
+    end
+  end
+
+  always @(posedge clk) begin
+    mantissa <= pixel_weight << (4'd15 - weight_lead);
+    mantissa_lead <= weight_lead;
+  end
+
+  // seed
   reg seed_valid;
   reg [15:0] seed_mantissa;
   reg [3:0] seed_lead;
@@ -60,14 +77,14 @@ module dnr_normalize (
     if (rst) begin
       seed_valid <= 1'b0;
     end else begin
-      seed_valid <= pixel_valid;
+      seed_valid <= mantissa_valid;
     end
   end
 
   always @(posedge clk) begin
-    seed_mantissa <= weight_mantissa;
-    seed_lead <= weight_lead;
-    seed_value <= seed_table[weight_mantissa[14:9]];
+    seed_mantissa <= mantissa;
+    seed_lead <= mantissa_lead;
+    seed_value <= seed_table[mantissa[14:9]];
   end
 
   // newton step, error term
@@ -139,11 +156,44 @@ module dnr_normalize (
   wire issue_valid = hold_valid | (|tap_issue);
   wire [1:0] issue_tap = tap_issue[2] ? 2'd3 : tap_issue[1] ? 2'd2 : tap_issue[0] ? 2'd1 : 2'd0;
 
-  // scaled tap sum
+  // scaled tap sum, on the two bytes of the reciprocal
   wire signed [23:0] issue_sum = hold_sums[issue_tap * 24 +: 24];
-  wire signed [16:0] issue_reciprocal = {1'b0, hold_reciprocal};
+  wire signed [8:0] issue_low = {1'b0, hold_reciprocal[7:0]};
+  wire signed [8:0] issue_high = {1'b0, hold_reciprocal[15:8]};
+  wire signed [32:0] issue_low_product = issue_sum * issue_low;
+  wire signed [32:0] issue_high_product = issue_sum * issue_high;
 
-  wire signed [39:0] issue_product = issue_sum * issue_reciprocal;
+  reg split_valid;
+  reg [1:0] split_tap;
+  reg [23:0] split_low;
+  reg [31:0] split_high;
+  reg [3:0] split_lead;
+  reg split_tag;
+  reg split_tuser;
+  reg split_tlast;
+  reg split_last;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      split_valid <= 1'b0;
+    end else begin
+      split_valid <= issue_valid;
+    end
+  end
+
+  always @(posedge clk) begin
+    split_tap <= issue_tap;
+    split_low <= issue_low_product[31:8];
+    split_high <= issue_high_product[31:0];
+    split_lead <= hold_lead;
+    split_tag <= hold_tag;
+    split_tuser <= hold_tuser;
+    split_tlast <= hold_tlast;
+    split_last <= hold_last;
+  end
+
+  // the product shifted right by 8 is the high part plus the low part shifted right by 8
+  wire [31:0] split_sum = split_high + {{8{split_low[23]}}, split_low};
 
   reg scale_valid;
   reg [1:0] scale_tap;
@@ -158,18 +208,18 @@ module dnr_normalize (
     if (rst) begin
       scale_valid <= 1'b0;
     end else begin
-      scale_valid <= issue_valid;
+      scale_valid <= split_valid;
     end
   end
 
   always @(posedge clk) begin
-    scale_tap <= issue_tap;
-    scale_product <= issue_product[39:9];
-    scale_lead <= hold_lead;
-    scale_tag <= hold_tag;
-    scale_tuser <= hold_tuser;
-    scale_tlast <= hold_tlast;
-    scale_last <= hold_last;
+    scale_tap <= split_tap;
+    scale_product <= split_sum[31:1];
+    scale_lead <= split_lead;
+    scale_tag <= split_tag;
+    scale_tuser <= split_tuser;
+    scale_tlast <= split_tlast;
+    scale_last <= split_last;
   end
 
   // round at bit p + 5 and clamp to the stabilized range. A weight sum is at least 32, so p is
@@ -245,10 +295,43 @@ module dnr_normalize (
     square_last <= stable_last;
   end
 
-  // gain
+  // gain, on the two halves of the square
   wire signed [16:0] square_gain_signed = {1'b0, square_gain};
+  wire signed [14:0] square_high = square_value[30:16];
+  wire [31:0] square_low_product = square_gain * square_value[15:0];
+  wire signed [31:0] square_high_product = square_gain_signed * square_high;
 
-  wire signed [46:0] square_product = square_value * square_gain_signed;
+  reg partial_valid;
+  reg [1:0] partial_tap;
+  reg [15:0] partial_low;
+  reg [31:0] partial_high;
+  reg [15:0] partial_offset;
+  reg partial_tag;
+  reg partial_tuser;
+  reg partial_tlast;
+  reg partial_last;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      partial_valid <= 1'b0;
+    end else begin
+      partial_valid <= square_valid;
+    end
+  end
+
+  always @(posedge clk) begin
+    partial_tap <= square_tap;
+    partial_low <= square_low_product[31:16];
+    partial_high <= square_high_product;
+    partial_offset <= square_offset;
+    partial_tag <= square_tag;
+    partial_tuser <= square_tuser;
+    partial_tlast <= square_tlast;
+    partial_last <= square_last;
+  end
+
+  // the product shifted right by 16 is the high half plus the top of the low half
+  wire [31:0] partial_sum = partial_high + {16'd0, partial_low};
 
   reg gain_valid;
   reg [1:0] gain_tap;
@@ -263,18 +346,18 @@ module dnr_normalize (
     if (rst) begin
       gain_valid <= 1'b0;
     end else begin
-      gain_valid <= square_valid;
+      gain_valid <= partial_valid;
     end
   end
 
   always @(posedge clk) begin
-    gain_tap <= square_tap;
-    gain_product <= square_product[46:23];
-    gain_offset <= square_offset;
-    gain_tag <= square_tag;
-    gain_tuser <= square_tuser;
-    gain_tlast <= square_tlast;
-    gain_last <= square_last;
+    gain_tap <= partial_tap;
+    gain_product <= partial_sum[30:7];
+    gain_offset <= partial_offset;
+    gain_tag <= partial_tag;
+    gain_tuser <= partial_tuser;
+    gain_tlast <= partial_tlast;
+    gain_last <= partial_last;
   end
 
   // round, offset and saturate to the output tap

@@ -83,7 +83,7 @@ module dnr_ola #(
   wire [8:0] add_y = rec_add[25:17];
 
   wire slot_last = {28'd0, slot_cycle} == SLOT_CYCLES - 1;
-  wire add_first_column = add_block & (add_x == 10'd3);
+  wire slot_before_last = {28'd0, slot_cycle} == SLOT_CYCLES - 2;
   wire [1:0] add_mod = mod3(add_y);
   wire add_first_row = add_y == 9'd3;
 
@@ -171,7 +171,7 @@ module dnr_ola #(
   wire [1:0] next_mod = take_block ? add_mod : take_column ? column_mod : flush_mod;
   wire next_first = take_block ? add_first_row : column_first;
   wire next_tag = take_block ? add_tag : take_column ? column_tag : flush_tag;
-  wire next_tuser = take_block & add_first_column & add_first_row;
+  wire next_tuser = take_block & (add_x == 10'd3) & add_first_row;
   wire next_tlast = take_column ? column_count == 2'd1 : take_flush & flush_row_done;
   wire next_last = take_flush & flush_row_done & (flush_rows == 2'd1);
 
@@ -211,8 +211,26 @@ module dnr_ola #(
   end
 
   // accumulator window, column c holds column x-3+c of the last block added
+  //
+  // The window loads in the last cycle of a slot only. Its controls are registered from the
+  // record one cycle ahead, so that their wide fan-out starts at a flop.
   wire [WORD*16-1:0] window;
-  wire window_enable = slot_last & (add_block | complete_shift);
+  reg window_enable;
+  reg window_add;
+  reg window_first_column;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      window_enable <= 1'b0;
+    end else begin
+      window_enable <= slot_before_last & (add_block | complete_shift);
+    end
+  end
+
+  always @(posedge clk) begin
+    window_add <= add_block;
+    window_first_column <= add_block & (add_x == 10'd3);
+  end
 
   genvar column;
   genvar row;
@@ -236,15 +254,15 @@ module dnr_ola #(
         if (column == 3) begin : last
           assign base = {WORD{1'b0}};
         end else begin : shifted
-          assign base = add_first_column ? {WORD{1'b0}} : window[((column + 1) * 4 + row) * WORD +: WORD];
+          assign base = window_first_column ? {WORD{1'b0}} : window[((column + 1) * 4 + row) * WORD +: WORD];
         end
 
         for (tap = 0; tap < 4; tap = tap + 1) begin : tap_sum
-          wire [19:0] value = blk_data[(tap * 16 + row * 4 + column) * 20 +: 20] & {20{add_block}};
+          wire [19:0] value = blk_data[(tap * 16 + row * 4 + column) * 20 +: 20] & {20{window_add}};
           assign total[tap * 24 +: 24] = base[tap * 24 +: 24] + {{4{value[19]}}, value};
         end
 
-        assign total[111:96] = base[111:96] + ({4'd0, blk_weight} & {16{add_block}});
+        assign total[111:96] = base[111:96] + ({4'd0, blk_weight} & {16{window_add}});
 
         // one-cycle accumulate loop
         always @(posedge column_clk) begin
@@ -342,14 +360,24 @@ module dnr_ola #(
   end
 
   wire [1:0] access_mod = (access_offset == 2'd0) ? complete_mod : (access_offset == 2'd1) ? next_mod3(complete_mod) : next_mod3(next_mod3(complete_mod));
-  wire first_read = slot_last & (take_flush | (next_sums & ~next_first));
+  // The first read of the next slot is prepared a cycle early. Its inputs hold through the
+  // slot, since the queue moves only at the slot boundary and abandon comes with no drain slot.
+  reg first_read;
+  reg [7:0] first_select;
+  reg [7:0] first_address;
+
+  always @(posedge clk) begin
+    first_read <= take_flush | (next_sums & ~next_first);
+    first_select <= bank_select(next_column[2:0]);
+    first_address <= ps_address(next_mod, next_column[9:3]);
+  end
 
   always @(posedge clk) begin
     if (rst) begin
       ps_ce <= 8'd0;
       ps_we <= 1'b0;
     end else if (slot_last) begin
-      ps_ce <= bank_select(next_column[2:0]) & {8{first_read}};
+      ps_ce <= first_select & {8{first_read}};
       ps_we <= 1'b0;
     end else begin
       ps_ce <= bank_select(complete_column[2:0]) & {8{access_read | access_write}};
@@ -359,7 +387,7 @@ module dnr_ola #(
 
   always @(posedge clk) begin
     if (slot_last) begin
-      ps_addr <= ps_address(next_mod, next_column[9:3]);
+      ps_addr <= first_address;
     end else begin
       ps_addr <= ps_address(access_mod, complete_column[9:3]);
     end

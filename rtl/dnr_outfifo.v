@@ -31,74 +31,114 @@ module dnr_outfifo #(
     end
   endfunction
 
-  localparam POINTER_BITS = bits_for(OUT_DEPTH);
-  localparam COUNT_BITS = bits_for(OUT_DEPTH + 1);
-  localparam [POINTER_BITS-1:0] LAST_ENTRY = OUT_DEPTH - 1;
+  localparam STORE_DEPTH = OUT_DEPTH - 1;
+  localparam POINTER_BITS = bits_for(STORE_DEPTH);
+  localparam COUNT_BITS = bits_for(STORE_DEPTH + 1);
+  localparam [POINTER_BITS-1:0] LAST_ENTRY = STORE_DEPTH - 1;
 
+  // The head entry is a register of its own, so m_axis is driven straight from flops, and
+  // the other entries wait in a circular store behind it.
+  reg head_valid;
+  reg [65:0] head;
   reg [POINTER_BITS-1:0] write_pointer;
   reg [POINTER_BITS-1:0] read_pointer;
   reg [COUNT_BITS-1:0] count;
-  reg filled;
+
+  wire [65:0] push_word = {push_tuser, push_tlast, push_data};
+  wire stored = count != {COUNT_BITS{1'b0}};
+  wire head_free = ~head_valid | m_axis_tready;
+  wire store_push = push & (~head_free | stored);
 
   // No overflow check: the issue stage gives an output slot only against a free entry.
-  wire [65:0] entries [0:OUT_DEPTH-1];
+  wire [65:0] entries [0:STORE_DEPTH-1];
 
   genvar entry;
   generate
-    for (entry = 0; entry < OUT_DEPTH; entry = entry + 1) begin : storage
+    for (entry = 0; entry < STORE_DEPTH; entry = entry + 1) begin : storage
       wire entry_clk;
       reg [65:0] word;
 
       clock_gate u_gate (
         .clk(clk),
-        .enable(push & (write_pointer == entry)),
+        .enable(store_push & (write_pointer == entry)),
         .test_enable(scan_en),
         .gclk(entry_clk)
       );
 
       always @(posedge entry_clk) begin
-        word <= {push_tuser, push_tlast, push_data};
+        word <= push_word;
       end
 
       assign entries[entry] = word;
     end
   endgenerate
 
-  // output side
-  wire [65:0] head = entries[read_pointer];
+  // head, refilled whenever it is free so that m_axis_tready only selects the load
+  reg [65:0] refill;
 
-  assign m_axis_tvalid = filled & ~rst;
+  integer index;
+  always @(*) begin
+    refill = push_word;
+    for (index = 0; index < STORE_DEPTH; index = index + 1) begin
+      if (stored & ({{(32-POINTER_BITS){1'b0}}, read_pointer} == index)) begin
+        refill = entries[index];
+      end
+    end
+  end
+
+  always @(posedge clk) begin
+    if (rst) begin
+      head_valid <= 1'b0;
+    end else if (head_free) begin
+      head_valid <= stored | push;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (head_free) begin
+      head <= refill;
+    end
+  end
+
+  assign m_axis_tvalid = head_valid & ~rst;
   assign m_axis_tdata = head[63:0];
   assign m_axis_tlast = head[64];
   assign m_axis_tuser = head[65];
   assign out_pop = m_axis_tvalid & m_axis_tready;
 
-  // pointers
+  // store pointers, with m_axis_tready as the last select
+  wire [POINTER_BITS-1:0] write_next = (write_pointer == LAST_ENTRY) ? {POINTER_BITS{1'b0}} : write_pointer + 1'b1;
+  wire [POINTER_BITS-1:0] read_next = (read_pointer == LAST_ENTRY) ? {POINTER_BITS{1'b0}} : read_pointer + 1'b1;
+  wire [COUNT_BITS-1:0] count_held = count + {{(COUNT_BITS-1){1'b0}}, push};
+  wire [COUNT_BITS-1:0] count_freed = (stored & ~push) ? count - 1'b1 : count;
+
   always @(posedge clk) begin
     if (rst) begin
       write_pointer <= {POINTER_BITS{1'b0}};
+    end else if (head_free) begin
+      if (push & stored) begin
+        write_pointer <= write_next;
+      end
     end else if (push) begin
-      write_pointer <= (write_pointer == LAST_ENTRY) ? {POINTER_BITS{1'b0}} : write_pointer + 1'b1;
+      write_pointer <= write_next;
     end
   end
 
   always @(posedge clk) begin
     if (rst) begin
       read_pointer <= {POINTER_BITS{1'b0}};
-    end else if (out_pop) begin
-      read_pointer <= (read_pointer == LAST_ENTRY) ? {POINTER_BITS{1'b0}} : read_pointer + 1'b1;
+    end else if (head_free & stored) begin
+      read_pointer <= read_next;
     end
   end
-
-  wire [COUNT_BITS-1:0] count_next = count + {{(COUNT_BITS-1){1'b0}}, push} - {{(COUNT_BITS-1){1'b0}}, out_pop};
 
   always @(posedge clk) begin
     if (rst) begin
       count <= {COUNT_BITS{1'b0}};
-      filled <= 1'b0;
+    end else if (head_free) begin
+      count <= count_freed;
     end else begin
-      count <= count_next;
-      filled <= count_next != {COUNT_BITS{1'b0}};
+      count <= count_held;
     end
   end
 
