@@ -82,8 +82,25 @@ module dnr_ola #(
   wire [9:0] add_x = rec_add[16:7];
   wire [8:0] add_y = rec_add[25:17];
 
-  wire slot_last = {28'd0, slot_cycle} == SLOT_CYCLES - 1;
-  wire slot_before_last = {28'd0, slot_cycle} == SLOT_CYCLES - 2;
+  // cycle flags, registered from the slot counter
+  wire [31:0] cycle_count = {28'd0, slot_cycle};
+  wire slot_before_last = cycle_count == SLOT_CYCLES - 2;
+  reg [4:0] cycle_flag;
+  reg slot_last;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      cycle_flag <= 5'd0;
+      slot_last <= 1'b0;
+    end else begin
+      cycle_flag[0] <= cycle_count == SLOT_CYCLES - 1;
+      cycle_flag[1] <= cycle_count == 0;
+      cycle_flag[2] <= cycle_count == 1;
+      cycle_flag[3] <= cycle_count == 2;
+      cycle_flag[4] <= cycle_count == 3;
+      slot_last <= slot_before_last;
+    end
+  end
   wire [1:0] add_mod = mod3(add_y);
   wire add_first_row = add_y == 9'd3;
 
@@ -281,11 +298,13 @@ module dnr_ola #(
   reg [WORD-1:0] window_row;
 
   always @(*) begin
-    case (slot_cycle)
-      4'd3: window_row = window[1 * WORD +: WORD];
-      4'd4: window_row = window[2 * WORD +: WORD];
-      default: window_row = window[0 +: WORD];
-    endcase
+    if (cycle_flag[3]) begin
+      window_row = window[1 * WORD +: WORD];
+    end else if (cycle_flag[4]) begin
+      window_row = window[2 * WORD +: WORD];
+    end else begin
+      window_row = window[0 +: WORD];
+    end
   end
 
   wire keep_read = complete_flush | (complete_sums & ~complete_first);
@@ -306,12 +325,12 @@ module dnr_ola #(
     if (rst) begin
       pixel_valid <= 1'b0;
     end else begin
-      pixel_valid <= (slot_cycle == 4'd2) & (complete_sums | complete_flush);
+      pixel_valid <= cycle_flag[2] & (complete_sums | complete_flush);
     end
   end
 
   always @(posedge clk) begin
-    if (slot_cycle == 4'd2) begin
+    if (cycle_flag[2]) begin
       pixel_sums <= completed[95:0];
       pixel_weight <= completed[111:96];
       pixel_tag <= complete_tag;
@@ -324,42 +343,10 @@ module dnr_ola #(
   // partial-sum accesses: reads of rows y-3, y-2, y-1 in cycles 0 to 2, writes of rows y, y-2, y-1
   // in cycles 3 to 5. Row y goes first because a read row is written back only two cycles after
   // its data arrives.
-  reg access_read;
-  reg access_write;
-  reg [1:0] access_offset;
+  wire access_read = (cycle_flag[0] | cycle_flag[1]) & complete_sums & ~complete_first;
+  wire access_write = (cycle_flag[2] | cycle_flag[3] | cycle_flag[4]) & complete_sums;
+  wire [1:0] access_mod = cycle_flag[2] ? complete_mod : (cycle_flag[0] | cycle_flag[3]) ? next_mod3(complete_mod) : next_mod3(next_mod3(complete_mod));
 
-  always @(*) begin
-    access_read = 1'b0;
-    access_write = 1'b0;
-    access_offset = 2'd0;
-    case (slot_cycle)
-      4'd0: begin
-        access_read = complete_sums & ~complete_first;
-        access_offset = 2'd1;
-      end
-      4'd1: begin
-        access_read = complete_sums & ~complete_first;
-        access_offset = 2'd2;
-      end
-      4'd2: begin
-        access_write = complete_sums;
-        access_offset = 2'd0;
-      end
-      4'd3: begin
-        access_write = complete_sums;
-        access_offset = 2'd1;
-      end
-      4'd4: begin
-        access_write = complete_sums;
-        access_offset = 2'd2;
-      end
-      default: begin
-        access_read = 1'b0;
-      end
-    endcase
-  end
-
-  wire [1:0] access_mod = (access_offset == 2'd0) ? complete_mod : (access_offset == 2'd1) ? next_mod3(complete_mod) : next_mod3(next_mod3(complete_mod));
   // The first read of the next slot is prepared a cycle early. Its inputs hold through the
   // slot, since the queue moves only at the slot boundary and abandon comes with no drain slot.
   reg first_read;
@@ -396,9 +383,9 @@ module dnr_ola #(
   reg [WORD-1:0] write_word;
 
   always @(posedge clk) begin
-    if (slot_cycle == 4'd2) begin
+    if (cycle_flag[2]) begin
       write_word <= window[3 * WORD +: WORD];
-    end else if ((slot_cycle == 4'd3) | (slot_cycle == 4'd4)) begin
+    end else if (cycle_flag[3] | cycle_flag[4]) begin
       write_word <= completed;
     end
   end
