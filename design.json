@@ -1,0 +1,97 @@
+{
+  "top": "dnr",
+  "files": [
+    "rtl/clock_gate.v",
+    "rtl/sync_level.v",
+    "rtl/reset_sync.v",
+    "rtl/dnr_engine.v",
+    "rtl/dnr_shrink.v",
+    "rtl/dnr_pool.v",
+    "rtl/dnr_slot.v",
+    "rtl/dnr_slot_pipe.v",
+    "rtl/dnr_input.v",
+    "rtl/dnr_frontend.v",
+    "rtl/dnr_linebuf.v",
+    "rtl/dnr_ola.v",
+    "rtl/dnr_normalize.v",
+    "rtl/dnr_outfifo.v",
+    "rtl/dnr_cfg_core.v",
+    "rtl/dnr_status.v",
+    "rtl/dnr_regs.v",
+    "rtl/dnr_tap.v",
+    "rtl/dnr_mbist.v",
+    "rtl/sram_256x128.v",
+    "rtl/dnr_core.v",
+    "rtl/dnr.v"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.943,
+      "target_ns": 0.943
+    },
+    {
+      "port": "hclk",
+      "period_ns": 2.5,
+      "target_ns": 2.5
+    },
+    {
+      "port": "tck",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "hresetn",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "trst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "dnr_tb",
+    "files": [
+      "tb/dnr_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=smoke"
+    ]
+  },
+  "spec": "doc/plan.rst",
+  "model": "model/dnr_model.py",
+  "macros": [
+    "fakeram_256x128"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_mpixels_per_s",
+    "claimed": 151.0
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
