@@ -230,11 +230,13 @@ module dnr_ola #(
   // accumulator window, column c holds column x-3+c of the last block added
   //
   // The window loads in the last cycle of a slot only. Its controls are registered from the
-  // record one cycle ahead, so that their wide fan-out starts at a flop.
+  // record one cycle ahead, so that their wide fan-out starts at a flop. Every shift moves
+  // zeros into column 3, so the row-end shift and the three column items leave the window
+  // empty for the next row. After reset and abandon four shifts with nothing added clear it.
   wire [WORD*16-1:0] window;
   reg window_enable;
   reg window_add;
-  reg window_first_column;
+  reg [2:0] clear_count;
 
   always @(posedge clk) begin
     if (rst) begin
@@ -246,8 +248,19 @@ module dnr_ola #(
 
   always @(posedge clk) begin
     window_add <= add_block;
-    window_first_column <= add_block & (add_x == 10'd3);
   end
+
+  always @(posedge clk) begin
+    if (rst | abandon) begin
+      clear_count <= 3'd4;
+    end else if (clear_count != 3'd0) begin
+      clear_count <= clear_count - 3'd1;
+    end
+  end
+
+  wire window_clear = clear_count != 3'd0;
+  wire window_load = window_enable | window_clear;
+  wire window_addend = window_add & ~window_clear;
 
   genvar column;
   genvar row;
@@ -258,7 +271,7 @@ module dnr_ola #(
 
       clock_gate u_gate (
         .clk(clk),
-        .enable(window_enable),
+        .enable(window_load),
         .test_enable(scan_en),
         .gclk(column_clk)
       );
@@ -271,15 +284,15 @@ module dnr_ola #(
         if (column == 3) begin : last
           assign base = {WORD{1'b0}};
         end else begin : shifted
-          assign base = window_first_column ? {WORD{1'b0}} : window[((column + 1) * 4 + row) * WORD +: WORD];
+          assign base = window[((column + 1) * 4 + row) * WORD +: WORD];
         end
 
         for (tap = 0; tap < 4; tap = tap + 1) begin : tap_sum
-          wire [19:0] value = blk_data[(tap * 16 + row * 4 + column) * 20 +: 20] & {20{window_add}};
+          wire [19:0] value = blk_data[(tap * 16 + row * 4 + column) * 20 +: 20] & {20{window_addend}};
           assign total[tap * 24 +: 24] = base[tap * 24 +: 24] + {{4{value[19]}}, value};
         end
 
-        assign total[111:96] = base[111:96] + ({4'd0, blk_weight} & {16{window_add}});
+        assign total[111:96] = base[111:96] + ({4'd0, blk_weight} & {16{window_addend}});
 
         // one-cycle accumulate loop
         always @(posedge column_clk) begin
