@@ -14,10 +14,11 @@ ORFS_WORK = $(CURDIR)/$(BUILD)/orfs
 ORFS_RESULTS = $(ORFS_WORK)/results/asap7/$(TOP)/$(VARIANT)
 FLOORPLAN_DEF = $(BUILD)/floorplan/$(TOP).def
 PLACE_DEF = $(BUILD)/place/$(TOP).def
+PLACE_NETLIST = $(BUILD)/place/$(TOP).v
 
 # the platform sets its own list, so it is given on the command line
 FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQx4* SDFL* DHL* DLL*
-SCAN_EXCLUDE ?= u_tap* u_rst_*
+SCAN_EXCLUDE ?= u_tap[./]* u_clk_reset[./]* u_hclk_reset[./]*
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(ORFS_WORK) FLOW_VARIANT=$(VARIANT) \
@@ -33,7 +34,7 @@ $(NETLIST): $(RTL_FILES) $(wildcard constraints/*.sdc) $(SYNTH_SCRIPT_FILE)
 	DNR_TOP=$(TOP) DNR_RTL="$(RTL_FILES)" DNR_SDC=$(SDC) DNR_OUT=$(dir $@) DNR_THREADS=$(THREADS) \
 	PLATFORM_DIR=$(PLATFORM_DIR) $(SYNTH) $(SYNTH_SCRIPT_FILE) > $(BUILD)/synth/synth.log 2>&1 \
 	|| (tail -20 $(BUILD)/synth/synth.log; exit 1)
-	python3 scripts/unit_cells.py $@ > $(BUILD)/synth/units.txt
+	python3 scripts/unit_cells.py $@ u_core > $(BUILD)/synth/units.txt
 
 floorplan: $(NETLIST)
 	$(ORFS) floorplan
@@ -43,7 +44,7 @@ floorplan: $(NETLIST)
 place: floorplan
 	$(ORFS) place
 	mkdir -p $(dir $(PLACE_DEF))
-	FLOW_DATABASE=$(ORFS_RESULTS)/3_place.odb FLOW_DEF=$(PLACE_DEF) $(LAYOUT) flow/write_def.tcl > $(BUILD)/place/def.log 2>&1
+	FLOW_DATABASE=$(ORFS_RESULTS)/3_place.odb FLOW_DEF=$(PLACE_DEF) FLOW_VERILOG=$(PLACE_NETLIST) $(LAYOUT) flow/write_def.tcl > $(BUILD)/place/def.log 2>&1
 
 early:
 	signoff run signoff/dnr.toml -j $(THREADS) --early $(PLACE_DEF) --out $(BUILD)/early

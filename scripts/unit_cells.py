@@ -8,13 +8,16 @@ INSTANCE = re.compile(r"^\s*([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(")
 KEYWORDS = {"module", "input", "output", "inout", "wire", "assign", "reg"}
 
 
-def unit_of(name):
-    name = name.lstrip("\\")
-    head = re.split(r"[./]", name, maxsplit=1)
-    return head[0] if len(head) > 1 else "(top)"
+def unit_of(name, expand):
+    parts = re.split(r"[./]", name.lstrip("\\"))
+    if len(parts) == 1:
+        return "(top)"
+    if parts[0] in expand:
+        return parts[0] + "/" + parts[1] if len(parts) > 2 else parts[0]
+    return parts[0]
 
 
-def main(path):
+def main(path, expand):
     cells = collections.Counter()
     flops = collections.Counter()
     with open(path) as netlist:
@@ -23,7 +26,7 @@ def main(path):
             if not match or match.group(1) in KEYWORDS:
                 continue
             cell, name = match.groups()
-            unit = re.sub(r"\[\d+\]$", "[*]", unit_of(name))
+            unit = re.sub(r"\[\d+\]$", "[*]", unit_of(name, expand))
             cells[unit] += 1
             if re.match(r"(DFF|SDF)", cell):
                 flops[unit] += 1
@@ -36,4 +39,6 @@ def main(path):
 
 
 if __name__ == "__main__":
-    main(sys.argv[1])
+    if len(sys.argv) < 2:
+        sys.exit("usage: unit_cells.py NETLIST [UNIT_TO_EXPAND ...]")
+    main(sys.argv[1], set(sys.argv[2:]))
