@@ -55,12 +55,13 @@ module dnr_cfg_core (
   );
 
   // qualification of the request
-  // the snapshot is sampled only after the synchronized request has stayed high
-  // for four cycles, so a request dropped by hresetn never reaches the pending set;
-  // sampling also waits while a frame start is being decided, to keep the tag stable
+  // The snapshot is sampled only after the synchronized request has stayed high
+  // for four cycles, so a request dropped by hresetn never reaches the pending set.
+  // Sampling also waits while frame_req is high, which keeps the offered tag stable
+  // until the frame is issued (frame_issue is only raised with frame_req).
   reg  [2:0] qualify_count;
   wire       qualified = (qualify_count == 3'd4);
-  wire       capture = cfg_req_sync & ~cfg_ack & qualified & ~frame_req & ~frame_issue;
+  wire       capture = cfg_req_sync & ~cfg_ack & qualified & ~frame_req;
 
   always @(posedge clk) begin
     if (rst) begin
@@ -142,8 +143,8 @@ module dnr_cfg_core (
   end
 
   // frames in flight per tag
-  // several frames can share a tag while no set is pending, so a count is kept;
-  // a retire with a zero count is ignored to survive a retire after an abandon
+  // Several frames can share a tag while no set is pending, so a count is kept.
+  // A retire with a zero count is ignored, as after an abandon.
   wire issue_tag0 = frame_issue & ~frame_tag;
   wire issue_tag1 = frame_issue & frame_tag;
   wire retire_tag0 = retire & ~retire_tag & (frames_tag0 != 3'd0);

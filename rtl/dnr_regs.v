@@ -53,8 +53,8 @@ module dnr_regs (
   genvar tap;
 
   // address phase
-  // the capture runs on the raw hresetn, so a transfer in the first cycle after
-  // its release is taken while the bank is still held by the synchronized reset
+  // The capture is reset by the raw hresetn, so a transfer in the first cycle after
+  // its release is taken while the bank is still held by the synchronized reset.
   reg         dphase_valid;
   reg         dphase_write;
   reg  [9:0]  dphase_addr;
@@ -205,9 +205,9 @@ module dnr_regs (
   end
 
   // derivation of A and B, one tap at a time
-  // A = 2^28 / G by restoring division from a partial remainder of 2^9, since
-  // the quotient has at most 19 bits; OFFSET * A is accumulated from the quotient
-  // bits as they appear, most significant first
+  // A = 2^28 / G by restoring division, which starts from the partial remainder
+  // 2^9 because the quotient has at most 19 bits. OFFSET * A is accumulated from
+  // the quotient bits as they appear, most significant first.
   reg  [1:0]  derive_tap;
   reg  [4:0]  derive_step;
   reg  [15:0] remainder;
@@ -221,8 +221,8 @@ module dnr_regs (
   wire        divisor_fits = (remainder_doubled >= {1'b0, derive_gain});
   wire [15:0] remainder_reduced = remainder_doubled[15:0] - derive_gain;
 
-  // G = 1024 gives 2^18, one past the 18-bit range, so every bit below the top
-  // one is forced instead and A saturates at 2^18 - 1, B following it
+  // G = 1024 gives 2^18, one past the 18-bit field. The quotient bits below the
+  // top one are forced to 1 instead, so A saturates at 2^18 - 1 and B follows it.
   wire        saturate = (derive_gain == 16'd1024);
   wire        quotient_bit = saturate ? (derive_step != 5'd19) : divisor_fits;
   wire [33:0] product_addend = quotient_bit ? {{18{derive_offset[15]}}, derive_offset} : 34'd0;
@@ -335,8 +335,8 @@ module dnr_regs (
   end
 
   // interrupt sources
-  // the first snapshot after a core reset is compared with zero, because the
-  // core counters restarted there; the first one after hresetn only sets the copies
+  // The first snapshot after a core reset is compared with zero, because the core
+  // counters restarted there. The first one after hresetn only loads the copies.
   wire [79:0] count_before = stat_fresh ? 80'd0 : {count_taken, count_abandoned, count_early, count_long, count_short};
   wire [4:0]  count_changed;
 
