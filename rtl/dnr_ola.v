@@ -247,7 +247,7 @@ module dnr_ola #(
   end
 
   always @(posedge clk) begin
-    window_add <= add_block;
+    window_add <= add_block & ~(rst | abandon | (clear_count > 3'd1));
   end
 
   always @(posedge clk) begin
@@ -260,7 +260,6 @@ module dnr_ola #(
 
   wire window_clear = clear_count != 3'd0;
   wire window_load = window_enable | window_clear;
-  wire window_addend = window_add & ~window_clear;
 
   genvar column;
   genvar row;
@@ -288,11 +287,11 @@ module dnr_ola #(
         end
 
         for (tap = 0; tap < 4; tap = tap + 1) begin : tap_sum
-          wire [19:0] value = blk_data[(tap * 16 + row * 4 + column) * 20 +: 20] & {20{window_addend}};
+          wire [19:0] value = blk_data[(tap * 16 + row * 4 + column) * 20 +: 20] & {20{window_add}};
           assign total[tap * 24 +: 24] = base[tap * 24 +: 24] + {{4{value[19]}}, value};
         end
 
-        assign total[111:96] = base[111:96] + ({4'd0, blk_weight} & {16{window_addend}});
+        assign total[111:96] = base[111:96] + ({4'd0, blk_weight} & {16{window_add}});
 
         // one-cycle accumulate loop
         always @(posedge column_clk) begin
