@@ -47,9 +47,11 @@ module dnr_outfifo #(
   wire [65:0] push_word = {push_tuser, push_tlast, push_data};
   wire stored = count != {COUNT_BITS{1'b0}};
   wire head_free = ~head_valid | m_axis_tready;
-  wire store_push = push & (~head_free | stored);
 
-  // No overflow check: the issue stage gives an output slot only against a free entry.
+  // Every push writes the free entry at the write pointer, also when it goes straight to the
+  // head, so that m_axis_tready stays off the clock gate enables. Only a stored push moves
+  // the pointer. No overflow check: the issue stage gives an output slot only against a
+  // free entry.
   wire [65:0] entries [0:STORE_DEPTH-1];
 
   genvar entry;
@@ -60,7 +62,7 @@ module dnr_outfifo #(
 
       clock_gate u_gate (
         .clk(clk),
-        .enable(store_push & (write_pointer == entry)),
+        .enable(push & (write_pointer == entry)),
         .test_enable(scan_en),
         .gclk(entry_clk)
       );
