@@ -8,4 +8,4 @@ SIM = poppy
 VIEWER = QT_QPA_PLATFORM=offscreen openroad -threads $(THREADS) -exit
 
 SYNTH_SCRIPT_FILE = tools/synth.tcl
-EQUIV_JOB = tools/equiv.yaml
+EQUIV_RUN = tools/equiv.sh
