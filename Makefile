@@ -25,7 +25,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	SYNTH_NETLIST_FILES=$(CURDIR)/$(NETLIST) NUM_CORES=$(THREADS) OPENROAD_EXE=$(LAYOUT_EXE) \
 	DONT_USE_CELLS="$(FLOW_DONT_USE)" SCAN_EXCLUDE="$(SCAN_EXCLUDE)" TAPCELL_TCL=$(CURDIR)/flow/tapcell.tcl
 
-.PHONY: synth floorplan place early check-floorplan picture ci
+.PHONY: synth floorplan place early check-floorplan check-placed equiv picture bumps ci
 
 synth: $(NETLIST)
 
@@ -46,11 +46,32 @@ place: floorplan
 	mkdir -p $(dir $(PLACE_DEF))
 	FLOW_DATABASE=$(ORFS_RESULTS)/3_place.odb FLOW_DEF=$(PLACE_DEF) FLOW_VERILOG=$(PLACE_NETLIST) $(LAYOUT) flow/write_def.tcl > $(BUILD)/place/def.log 2>&1
 
+check-placed:
+	for mode in func shift capture mbist; do \
+		FLOW_DATABASE=$(ORFS_RESULTS)/3_place.odb CHECK_MODE=$$mode $(LAYOUT) scripts/check_placed.tcl \
+			> $(BUILD)/place/check_$$mode.log 2>&1 || { grep -E '^(FAIL|  )' $(BUILD)/place/check_$$mode.log | head -40; exit 1; }; \
+		tail -1 $(BUILD)/place/check_$$mode.log; \
+	done
+
+equiv:
+	$(EQUIV_RUN) $(PLACE_NETLIST) $(BUILD)/synth/stages $(BUILD)/equiv $(RTL_FILES)
+
 early:
 	signoff run signoff/dnr.toml -j $(THREADS) --early $(PLACE_DEF) --out $(BUILD)/early
 
 check-floorplan:
 	FLOORPLAN_DEF=$(PLACE_DEF) FLOW_CONFIG=flow/config.mk $(VIEWER) scripts/check_floorplan.tcl
+
+bumps:
+	python3 scripts/bumps.py $(PLACE_DEF) > flow/power_sources.toml
+
+ci:
+	signoff run signoff/dnr.toml -j $(THREADS) --only lock,design,bench --out $(BUILD)/ci_signoff
+	$(MAKE) place
+	$(MAKE) check-placed
+	$(MAKE) equiv
+	$(MAKE) early
+	$(MAKE) check-floorplan
 
 picture:
 	PICTURE_DEF=$(PLACE_DEF) PICTURE_PNG=$(BUILD)/place/$(TOP).png $(VIEWER) scripts/picture.tcl

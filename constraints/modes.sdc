@@ -30,7 +30,7 @@ switch $::sdc_mode {
         hold_register_outputs $bist_select_registers 1
     }
     shift {
-        # chains shift
+        # the scan chains shift
         set_case_analysis 1 [get_ports scan_en]
         # resets bypassed to the ports
         hold_register_outputs $test_mode_registers 1

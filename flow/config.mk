@@ -38,3 +38,8 @@ export PLACE_DENSITY = 0.62
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export SKIP_REPORT_METRICS = 0
+
+# clock tree
+export SKIP_CTS_REPAIR_TIMING = 1
+export FLOW_SDC = constraints/func.sdc
+export POST_CTS_TCL = flow/cts.tcl

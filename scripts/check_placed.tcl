@@ -1,0 +1,94 @@
+# usage (env): FLOW_DATABASE placed database, CHECK_MODE mode; run from the project root
+set platform /opt/orfs/flow/platforms/asap7
+set mode $env(CHECK_MODE)
+set failures 0
+proc fail {text} { upvar #0 failures failures; incr failures; puts "FAIL $text" }
+
+foreach vt {L R SL} {
+    foreach group {SEQ INVBUF SIMPLE AO OA} {
+        read_liberty [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_SS_nldm_*.lib*]] 0]
+    }
+}
+read_liberty $platform/lib/NLDM/fakeram_256x128.lib
+read_db $env(FLOW_DATABASE)
+
+# a query of the constraints that finds nothing is a fault
+foreach query {get_ports get_pins get_cells get_nets get_clocks get_lib_cells} {
+    rename $query unchecked_$query
+    proc $query {args} [string map [list QUERY $query] {
+        set found [unchecked_QUERY {*}$args]
+        if {![llength $found] && "-quiet" ni $args} {
+            fail "QUERY $args matches nothing"
+        }
+        return $found
+    }]
+}
+read_sdc constraints/$mode.sdc
+foreach query {get_ports get_pins get_cells get_nets get_clocks get_lib_cells} {
+    rename $query {}
+    rename unchecked_$query $query
+}
+source $platform/setRC.tcl
+estimate_parasitics -placement
+
+# unconstrained endpoints, unclocked registers, loops. rst_n has no input delay in func and mbist, only a
+# maximum delay, so inputs are judged by the endpoints they reach.
+set report [file join [file dirname $env(FLOW_DATABASE)] check_setup_[file tail $mode].txt]
+check_setup -verbose -no_output_delay -multiple_clock -no_clock -unconstrained_endpoints -loops -generated_clocks > $report
+set channel [open $report]
+set text [string trim [read $channel]]
+close $channel
+if {$text ne ""} {
+    fail "check_setup in $mode:\n$text"
+}
+
+if {$mode eq "func"} {
+    # placement and macros
+    if {[catch {check_placement -verbose} message]} { fail "check_placement: $message" }
+    set block [ord::get_db_block]
+    set tech [[ord::get_db] getTech]
+    set grid [$tech getManufacturingGrid]
+    set die [$block getDieArea]
+    set macros [lmap inst [$block getInsts] { expr {[[$inst getMaster] isBlock] ? $inst : [continue]} }]
+    foreach inst $macros {
+        set box [$inst getBBox]
+        if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} { fail "[$inst getName] is [$inst getPlacementStatus], not fixed" }
+        if {[$box xMin] < [$die xMin] || [$box yMin] < [$die yMin] || [$box xMax] > [$die xMax] || [$box yMax] > [$die yMax]} {
+            fail "[$inst getName] lies outside the die"
+        }
+        lassign [$inst getLocation] x y
+        if {$x % $grid || $y % $grid} { fail "[$inst getName] is off the manufacturing grid" }
+        foreach other $macros {
+            if {$other eq $inst} continue
+            set near [$other getBBox]
+            if {[$box xMin] < [$near xMax] && [$box xMax] > [$near xMin] && [$box yMin] < [$near yMax] && [$box yMax] > [$near yMin]} {
+                fail "[$inst getName] overlaps [$other getName]"
+            }
+        }
+    }
+    puts "checked [llength $macros] macros"
+
+    # every supply pin on its net, and each grid joined
+    set open_pins 0
+    foreach inst [$block getInsts] {
+        foreach iterm [$inst getITerms] {
+            set type [[$iterm getMTerm] getSigType]
+            if {$type ni {POWER GROUND}} continue
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] ne $type} {
+                incr open_pins
+                if {$open_pins <= 5} { fail "[$inst getName]/[[$iterm getMTerm] getName] is not on a $type net" }
+            }
+        }
+    }
+    if {$open_pins} { fail "$open_pins supply pins unconnected" }
+    foreach net {VDD VSS} {
+        if {[catch {check_power_grid -net $net -dont_require_terminals} message]} { fail "check_power_grid $net: $message" }
+    }
+}
+
+if {$failures} {
+    puts "check-placed $mode: $failures failures"
+    exit 1
+}
+puts "check-placed $mode: passed"
