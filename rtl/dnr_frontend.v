@@ -3,6 +3,7 @@ module dnr_frontend #(
     parameter REC_W = 26
 ) (
     input  wire         clk,
+    input  wire         scan_en,
     input  wire [3:0]   slot_cycle,
     input  wire [REC_W*13-1:0] rec_bus,
     input  wire [47:0]  issue_data,
@@ -15,11 +16,15 @@ module dnr_frontend #(
 
     localparam SLOT_CYCLES = (84 + ENGINES - 1) / ENGINES;
 
-    // register stages of the square root after the multiply-add
+    // registers before iterations 4, 7, 10 and 13 of the root
+    localparam [14:0] BOUNDARY = 15'b010_0100_1001_0000;
+
+    // register stages from the multiply-add to the root
     localparam ROOT_STAGES = 5;
 
-    // first tap is started so that every tap ends inside slot 2 and after the last use of its hold
-    localparam START = (SLOT_CYCLES > ROOT_STAGES + 2) ? SLOT_CYCLES - ROOT_STAGES - 2 : 0;
+    // taps are started so that the last one ends in the last cycle of slot 2 where slot 1 allows it
+    localparam LATE_START = 2 * SLOT_CYCLES - ROOT_STAGES - 6;
+    localparam START = (LATE_START > SLOT_CYCLES - 4) ? SLOT_CYCLES - 4 : (LATE_START < 0) ? 0 : LATE_START;
 
     localparam integer LAST_CYCLE = SLOT_CYCLES - 1;
 
@@ -28,11 +33,18 @@ module dnr_frontend #(
 
     // taps of the slot 1 pixel
 
-    reg [47:0] taps;
+    reg  [47:0] taps;
+    wire        taps_clock;
 
-    always @(posedge clk) begin
-        if (slot_last)
-            taps <= issue_data;
+    clock_gate u_taps_gate (
+        .clk         (clk),
+        .enable      (slot_last & rec_bus[0]),
+        .test_enable (scan_en),
+        .gclk        (taps_clock)
+    );
+
+    always @(posedge taps_clock) begin
+        taps <= issue_data;
     end
 
     // operand select, one tap a cycle
@@ -48,15 +60,22 @@ module dnr_frontend #(
     reg [17:0] op_a;
     reg [31:0] op_b;
 
-    always @(posedge clk) begin
-        if (tap_load) begin
-            op_x <= taps[tap*12 +: 12];
-            op_a <= tag_a[tap*18 +: 18];
-            op_b <= tag_b[tap*32 +: 32];
-        end
+    wire op_clock;
+
+    clock_gate u_op_gate (
+        .clk         (clk),
+        .enable      (tap_load),
+        .test_enable (scan_en),
+        .gclk        (op_clock)
+    );
+
+    always @(posedge op_clock) begin
+        op_x <= taps[tap*12 +: 12];
+        op_a <= tag_a[tap*18 +: 18];
+        op_b <= tag_b[tap*32 +: 32];
     end
 
-    // multiply and add
+    // multiply and add, then clamp in the first stage of the root
 
     wire [29:0] product = op_a * op_x;
     reg  [32:0] sum;
@@ -64,8 +83,6 @@ module dnr_frontend #(
     always @(posedge clk) begin
         sum <= {3'b000, product} + {op_b[31], op_b};
     end
-
-    // clamp
 
     wire [29:0] clamped = sum[32]        ? 30'd0 :
                           (|sum[31:30])  ? {30{1'b1}} :
@@ -75,80 +92,53 @@ module dnr_frontend #(
 
     wire [16:0] rem_out  [1:15];
     wire [14:0] root_out [1:15];
+    wire [14:0] rem_in   [0:14];
+    wire [14:0] root_in  [0:14];
+    wire [29:0] rest     [0:14];
+    reg  [14:0] root_done;
 
-    reg [4:0]  s1_rem;
-    reg [3:0]  s1_root;
-    reg [21:0] s1_rest;
-    reg [7:0]  s2_rem;
-    reg [6:0]  s2_root;
-    reg [15:0] s2_rest;
-    reg [10:0] s3_rem;
-    reg [9:0]  s3_root;
-    reg [9:0]  s3_rest;
-    reg [13:0] s4_rem;
-    reg [12:0] s4_root;
-    reg [3:0]  s4_rest;
-    reg [14:0] root_done;
+    assign rem_in[0]  = 15'd0;
+    assign root_in[0] = 15'd0;
+    assign rest[0]    = clamped;
 
     genvar j;
     generate
         for (j = 0; j < 15; j = j + 1) begin : iteration
-            wire [14:0] rem_in;
-            wire [14:0] root_in;
-            wire [1:0]  pair;
+            if (j > 0 && BOUNDARY[j]) begin : stage
+                // after iteration j-1 the remainder fits j+1 bits and the root j bits
+                reg [j:0]      rem;
+                reg [j-1:0]    root;
+                reg [29-2*j:0] low;
 
-            // register stages start at iterations 4, 7, 10 and 13
-            if (j == 0) begin : first
-                assign rem_in  = 15'd0;
-                assign root_in = 15'd0;
-                assign pair    = clamped[29:28];
-            end else if (j < 4) begin : stage0
-                assign rem_in  = rem_out[j][14:0];
-                assign root_in = root_out[j];
-                assign pair    = clamped[29-2*j -: 2];
-            end else if (j < 7) begin : stage1
-                assign rem_in  = (j == 4) ? {10'd0, s1_rem} : rem_out[j][14:0];
-                assign root_in = (j == 4) ? {11'd0, s1_root} : root_out[j];
-                assign pair    = s1_rest[29-2*j -: 2];
-            end else if (j < 10) begin : stage2
-                assign rem_in  = (j == 7) ? {7'd0, s2_rem} : rem_out[j][14:0];
-                assign root_in = (j == 7) ? {8'd0, s2_root} : root_out[j];
-                assign pair    = s2_rest[29-2*j -: 2];
-            end else if (j < 13) begin : stage3
-                assign rem_in  = (j == 10) ? {4'd0, s3_rem} : rem_out[j][14:0];
-                assign root_in = (j == 10) ? {5'd0, s3_root} : root_out[j];
-                assign pair    = s3_rest[29-2*j -: 2];
-            end else begin : stage4
-                assign rem_in  = (j == 13) ? {1'd0, s4_rem} : rem_out[j][14:0];
-                assign root_in = (j == 13) ? {2'd0, s4_root} : root_out[j];
-                assign pair    = s4_rest[29-2*j -: 2];
+                always @(posedge clk) begin
+                    rem  <= rem_out[j][j:0];
+                    root <= root_out[j][j-1:0];
+                    low  <= rest[j-1][29-2*j:0];
+                end
+
+                assign rem_in[j]  = {{(14-j){1'b0}}, rem};
+                assign root_in[j] = {{(15-j){1'b0}}, root};
+                assign rest[j]    = {{(2*j){1'b0}}, low};
+            end else if (j > 0) begin : chain
+                assign rem_in[j]  = rem_out[j][14:0];
+                assign root_in[j] = root_out[j];
+                assign rest[j]    = rest[j-1];
             end
 
             // the masks let the early, narrow steps shrink to their real width
-            wire [16:0] shifted = {rem_in[14:0], pair};
-            wire [16:0] trial   = {root_in[14:0], 2'b01};
+            wire [1:0]  pair    = rest[j][29-2*j -: 2];
+            wire [16:0] shifted = {rem_in[j], pair};
+            wire [16:0] trial   = {root_in[j], 2'b01};
             wire [17:0] diff    = {1'b0, shifted} - {1'b0, trial};
             wire        bit_set = ~diff[17];
             wire [16:0] mask    = (17'd1 << (j + 2)) - 17'd1;
 
             assign rem_out[j+1]  = (bit_set ? diff[16:0] : shifted) & mask;
-            assign root_out[j+1] = {root_in[13:0], bit_set};
+            assign root_out[j+1] = {root_in[j][13:0], bit_set};
         end
     endgenerate
 
     always @(posedge clk) begin
-        s1_rem    <= rem_out[4][4:0];
-        s1_root   <= root_out[4][3:0];
-        s1_rest   <= clamped[21:0];
-        s2_rem    <= rem_out[7][7:0];
-        s2_root   <= root_out[7][6:0];
-        s2_rest   <= s1_rest[15:0];
-        s3_rem    <= rem_out[10][10:0];
-        s3_root   <= root_out[10][9:0];
-        s3_rest   <= s2_rest[9:0];
-        s4_rem    <= rem_out[13][13:0];
-        s4_root   <= root_out[13][12:0];
-        s4_rest   <= s3_rest[3:0];
         root_done <= root_out[15];
     end
 
@@ -156,23 +146,46 @@ module dnr_frontend #(
     localparam DONE = START + ROOT_STAGES + 2 - SLOT_CYCLES;
 
     wire [3:0]  done_tap = slot_cycle - DONE[3:0];
-    reg  [14:0] done [0:3];
+    wire [59:0] done;
+
+    genvar t;
+    generate
+        for (t = 0; t < 4; t = t + 1) begin : tap_done
+            if (DONE + t == SLOT_CYCLES - 1) begin : direct
+                // the last tap ends with the slot and goes straight into the result
+                assign done[15*t +: 15] = root_done;
+            end else begin : held
+                reg  [14:0] root;
+                wire        done_clock;
+
+                clock_gate u_gate (
+                    .clk         (clk),
+                    .enable      (done_tap == t),
+                    .test_enable (scan_en),
+                    .gclk        (done_clock)
+                );
+
+                always @(posedge done_clock) begin
+                    root <= root_done;
+                end
+
+                assign done[15*t +: 15] = root;
+            end
+        end
+    endgenerate
+
     reg  [59:0] result;
+    wire        result_clock;
 
-    always @(posedge clk) begin
-        if (done_tap == 4'd0)
-            done[0] <= root_done;
-        if (done_tap == 4'd1)
-            done[1] <= root_done;
-        if (done_tap == 4'd2)
-            done[2] <= root_done;
-        if (done_tap == 4'd3)
-            done[3] <= root_done;
-    end
+    clock_gate u_result_gate (
+        .clk         (clk),
+        .enable      (slot_last),
+        .test_enable (scan_en),
+        .gclk        (result_clock)
+    );
 
-    always @(posedge clk) begin
-        if (slot_last)
-            result <= {done[3], done[2], done[1], done[0]};
+    always @(posedge result_clock) begin
+        result <= done;
     end
 
     // y is twice the root, so bit 0 of every tap is zero

@@ -4,6 +4,7 @@ module dnr_input #(
 ) (
     input  wire        clk,
     input  wire        rst,
+    input  wire        scan_en,
     input  wire [3:0]  slot_cycle,
     input  wire        slot_start,
 
@@ -65,7 +66,7 @@ module dnr_input #(
 
     // input queue
 
-    reg [49:0] queue [0:3];
+    wire [49:0] queue [0:3];
     reg [1:0]  queue_wr;
     reg [1:0]  queue_rd;
     reg [2:0]  queue_count;
@@ -80,10 +81,27 @@ module dnr_input #(
 
     assign s_axis_tready = tready & ~rst;
 
-    always @(posedge clk) begin
-        if (push)
-            queue[queue_wr] <= {s_axis_tlast, s_axis_tuser, s_axis_tdata};
-    end
+    genvar entry;
+    generate
+        for (entry = 0; entry < 4; entry = entry + 1) begin : slot
+            wire entry_clock;
+
+            clock_gate u_gate (
+                .clk         (clk),
+                .enable      (push & (queue_wr == entry)),
+                .test_enable (scan_en),
+                .gclk        (entry_clock)
+            );
+
+            reg [49:0] word;
+
+            always @(posedge entry_clock) begin
+                word <= {s_axis_tlast, s_axis_tuser, s_axis_tdata};
+            end
+
+            assign queue[entry] = word;
+        end
+    endgenerate
 
     // frame state
 
@@ -167,9 +185,17 @@ module dnr_input #(
     end
 
     // padding repeats the last issued pixel, so the data register only loads on a pop
-    always @(posedge clk) begin
-        if (issue_pop)
-            issue_data <= head_data;
+    wire data_clock;
+
+    clock_gate u_data_gate (
+        .clk         (clk),
+        .enable      (issue_pop),
+        .test_enable (scan_en),
+        .gclk        (data_clock)
+    );
+
+    always @(posedge data_clock) begin
+        issue_data <= head_data;
     end
 
     // queue pointers and ready
@@ -267,20 +293,34 @@ module dnr_input #(
 
     // drain debt and output credit, booked in the first cycle of the issued slot
 
-    wire       rec_blk       = rec_issue[1];
-    wire       rec_drain     = rec_issue[2];
-    wire       rec_row_end   = rec_issue[4];
-    wire       rec_frame_end = rec_issue[5];
-    wire [9:0] rec_width     = rec_issue[3] ? set1_width : set0_width;
-    wire [10:0] flush_items  = {rec_width, 1'b0} + {1'b0, rec_width};
-    wire [10:0] queued_items = 11'd3 + (rec_frame_end ? flush_items : 11'd0);
+    wire        rec_blk       = rec_issue[1];
+    wire        rec_drain     = rec_issue[2];
+    wire        rec_row_end   = rec_issue[4];
+    wire        rec_frame_end = rec_issue[5];
+    wire [9:0]  rec_width     = rec_issue[3] ? set1_width : set0_width;
+    wire [10:0] flush_items   = {rec_width, 1'b0} + {1'b0, rec_width};
+
+    // the items a row end queues are counted in cycle 0 and booked in cycle 1, well ahead of the next issue
+    reg  [10:0] queued_items;
+    reg         debt_cycle;
+
+    always @(posedge clk) begin
+        queued_items <= 11'd3 + (rec_frame_end ? flush_items : 11'd0);
+    end
+
+    always @(posedge clk) begin
+        if (rst)
+            debt_cycle <= 1'b0;
+        else
+            debt_cycle <= slot_start;
+    end
 
     always @(posedge clk) begin
         if (rst | abandon)
             debt <= 11'd0;
-        else if (slot_start & rec_row_end)
+        else if (debt_cycle & rec_row_end)
             debt <= debt + queued_items;
-        else if (slot_start & rec_drain)
+        else if (debt_cycle & rec_drain)
             debt <= debt - 11'd1;
     end
 

@@ -4,6 +4,7 @@ module dnr_linebuf #(
 ) (
     input  wire                 clk,
     input  wire                 rst,
+    input  wire                 scan_en,
     input  wire [3:0]           slot_cycle,
     input  wire [REC_W*13-1:0]  rec_bus,
     input  wire [63:0]          fe_y,
@@ -39,32 +40,55 @@ module dnr_linebuf #(
     wire read2  = pix2 & ~x2[0] & ((|y2[8:2]) | (&y2[1:0]));
     wire write3 = pix3 & x3[0];
 
-    function [1:0] mod3;
-        input [8:0] value;
-        reg [2:0] sum;
-        integer i;
+    function [1:0] residue_add;
+        input [1:0] a;
+        input [1:0] b;
+        reg   [2:0] sum;
         begin
-            // 4 = 1 mod 3, so the base-4 digits add up to the same residue
-            sum = 3'd0;
-            for (i = 0; i < 5; i = i + 1) begin
-                sum = sum + {1'b0, (i < 4) ? value[2*i +: 2] : {1'b0, value[8]}};
-                sum = (sum >= 3'd3) ? sum - 3'd3 : sum;
-            end
-            mod3 = sum[1:0];
+            sum = {1'b0, a} + {1'b0, b};
+            residue_add = (sum >= 3'd3) ? sum[1:0] - 2'd3 : sum[1:0];
         end
     endfunction
 
-    // word address is row slot * 80 + x div 8
+    function [1:0] digit_residue;
+        input [1:0] digit;
+        begin
+            digit_residue = (digit == 2'd3) ? 2'd0 : digit;
+        end
+    endfunction
+
+    // 4 = 1 mod 3, so the base-4 digits of the row add up to its residue
+    function [1:0] mod3;
+        input [8:0] value;
+        begin
+            mod3 = residue_add(residue_add(residue_add(digit_residue(value[1:0]), digit_residue(value[3:2])),
+                                           residue_add(digit_residue(value[5:4]), digit_residue(value[7:6]))),
+                               {1'b0, value[8]});
+        end
+    endfunction
+
+    // word address is row slot * 80 + x div 8, so its upper nibble is row slot * 5 + x[9:7]
     function [7:0] word_address;
         input [1:0] row_slot;
         input [6:0] column;
+        reg   [3:0] base;
         begin
-            word_address = {2'b00, row_slot, 4'd0} + {row_slot, 6'd0} + {1'b0, column};
+            base = (row_slot == 2'd2) ? 4'd10 : (row_slot == 2'd1) ? 4'd5 : 4'd0;
+            word_address = {base + {1'b0, column[6:4]}, column[3:0]};
         end
     endfunction
 
-    wire [7:0] first_read = word_address(mod3(y1), x1[9:3]);
-    wire [7:0] write_addr = word_address(mod3(y3), x3[9:3]);
+    // row slots of the offset 1 and 3 pixels, a cycle ahead of their use
+    reg [1:0] row_slot1;
+    reg [1:0] row_slot3;
+
+    always @(posedge clk) begin
+        row_slot1 <= mod3(y1);
+        row_slot3 <= mod3(y3);
+    end
+
+    wire [7:0] first_read = word_address(row_slot1, x1[9:3]);
+    wire [7:0] write_addr = word_address(row_slot3, x3[9:3]);
 
     // next row slot of a read burst: +80, wrapping at 240
     wire [3:0] upper     = lb_addr[7:4];
@@ -102,11 +126,18 @@ module dnr_linebuf #(
     end
 
     // row y of the first pixel waits for the second; the front end holds the second through slot 3
-    reg [59:0] first_y;
+    reg  [59:0] first_y;
+    wire        first_clock;
 
-    always @(posedge clk) begin
-        if (slot_last & pix3 & ~x3[0])
-            first_y <= {fe_y[63:49], fe_y[47:33], fe_y[31:17], fe_y[15:1]};
+    clock_gate u_first_gate (
+        .clk         (clk),
+        .enable      (slot_last & pix3 & ~x3[0]),
+        .test_enable (scan_en),
+        .gclk        (first_clock)
+    );
+
+    always @(posedge first_clock) begin
+        first_y <= {fe_y[63:49], fe_y[47:33], fe_y[31:17], fe_y[15:1]};
     end
 
     assign lb_wdata = {fe_y,
@@ -120,26 +151,43 @@ module dnr_linebuf #(
     wire [59:0] word_low  = {word[63:49],  word[47:33],  word[31:17],  word[15:1]};
     wire [59:0] word_high = {word[127:113], word[111:97], word[95:81], word[79:65]};
 
-    reg [59:0] low_rows  [0:2];
-    reg [59:0] high_rows [0:2];
-    reg [59:0] col_rows  [0:2];
+    wire [59:0] col_rows [0:2];
+    wire        col_clock;
+
+    clock_gate u_col_gate (
+        .clk         (clk),
+        .enable      (slot_last & pix2),
+        .test_enable (scan_en),
+        .gclk        (col_clock)
+    );
 
     genvar r;
     generate
         for (r = 0; r < 3; r = r + 1) begin : row
-            always @(posedge clk) begin
-                if (read2 & (slot_cycle == r + 2)) begin
-                    low_rows[r]  <= word_low;
-                    high_rows[r] <= word_high;
-                end
+            reg  [59:0] low;
+            reg  [59:0] high;
+            reg  [59:0] column;
+            wire        arrive_clock;
+
+            clock_gate u_gate (
+                .clk         (clk),
+                .enable      (read2 & (slot_cycle == r + 2)),
+                .test_enable (scan_en),
+                .gclk        (arrive_clock)
+            );
+
+            always @(posedge arrive_clock) begin
+                low  <= word_low;
+                high <= word_high;
             end
 
             // the second pixel of a pair can follow the first directly, so its half is copied out
             // before the next pair's reads arrive
-            always @(posedge clk) begin
-                if (slot_last)
-                    col_rows[r] <= x2[0] ? high_rows[r] : low_rows[r];
+            always @(posedge col_clock) begin
+                column <= x2[0] ? high : low;
             end
+
+            assign col_rows[r] = column;
         end
     endgenerate
 

@@ -5,6 +5,7 @@ module dnr_slot_pipe #(
 ) (
     input  wire                     clk,
     input  wire                     rst,
+    input  wire                     scan_en,
     input  wire [3:0]               slot_cycle,
     input  wire [REC_W-1:0]         rec_issue,
     output wire [REC_W*DEPTH-1:0]   rec_bus
@@ -19,6 +20,16 @@ module dnr_slot_pipe #(
 
     wire slot_last = (slot_cycle == LAST_CYCLE[3:0]);
 
+    // every stage moves at the slot boundary, so one gate serves the whole pipeline
+    wire pipe_clock;
+
+    clock_gate u_gate (
+        .clk         (clk),
+        .enable      (slot_last | rst),
+        .test_enable (scan_en),
+        .gclk        (pipe_clock)
+    );
+
     assign rec_bus[REC_W-1:0] = rec_issue;
 
     genvar k;
@@ -27,16 +38,15 @@ module dnr_slot_pipe #(
             reg [FLAGS-1:0]       flags;
             reg [REC_W-1:FLAGS]   position;
 
-            always @(posedge clk) begin
+            always @(posedge pipe_clock) begin
                 if (rst)
                     flags <= {FLAGS{1'b0}};
-                else if (slot_last)
+                else
                     flags <= rec_bus[REC_W*(k-1) +: FLAGS];
             end
 
-            always @(posedge clk) begin
-                if (slot_last)
-                    position <= rec_bus[REC_W*(k-1)+FLAGS +: REC_W-FLAGS];
+            always @(posedge pipe_clock) begin
+                position <= rec_bus[REC_W*(k-1)+FLAGS +: REC_W-FLAGS];
             end
 
             assign rec_bus[REC_W*k +: REC_W] = {position, flags};
