@@ -75,3 +75,11 @@ ci:
 
 picture:
 	PICTURE_DEF=$(PLACE_DEF) PICTURE_PNG=$(BUILD)/place/$(TOP).png $(VIEWER) scripts/picture.tcl
+
+# gate-level runs of a netlist of the flow
+GATE_NETLIST ?= $(BUILD)/final/$(TOP).v
+
+.PHONY: bist-netlist
+
+bist-netlist:
+	NETLIST_SIM=$(CURDIR)/$(NETLIST_SIM) scripts/bist_netlist $(GATE_NETLIST)
