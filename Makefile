@@ -79,7 +79,10 @@ picture:
 # gate-level runs of a netlist of the flow
 GATE_NETLIST ?= $(BUILD)/final/$(TOP).v
 
-.PHONY: bist-netlist
+.PHONY: bist-netlist xcheck
 
 bist-netlist:
 	NETLIST_SIM=$(CURDIR)/$(NETLIST_SIM) scripts/bist_netlist $(GATE_NETLIST)
+
+xcheck:
+	NETLIST_SIM=$(CURDIR)/$(NETLIST_SIM) scripts/xcheck $(GATE_NETLIST)
