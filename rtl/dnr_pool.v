@@ -17,9 +17,13 @@ module dnr_pool #(
 
     localparam SLOT_CYCLES = (84 + ENGINES - 1) / ENGINES;
     localparam LAST = SLOT_CYCLES - 1;
-    localparam PRODUCT_FIRST = 2;
+    localparam PRODUCT_FIRST = 1;
     localparam MULTIPLIERS = (64 + SLOT_CYCLES - PRODUCT_FIRST - 1) / (SLOT_CYCLES - PRODUCT_FIRST);
     localparam WINDOW_WRITE = 3 / ENGINES + 1;
+
+    // With ten or more engines every row op reads its operands before the next column shifts into the
+    // window, so the row ops read the window and the row buffer needs no copy.
+    localparam ROW_FROM_WINDOW = (19 / ENGINES <= WINDOW_WRITE);
 
     // Buffers are numbered by stage: 0 column window, 1 row, 2 tap, 3 shrink, 4 inverse tap, 5 inverse row,
     // 6 inverse column, 7 output. Entry i of buffer b is stage_value[(b*64 + i)*20 +: 20], with
@@ -104,6 +108,7 @@ module dnr_pool #(
     generate
         for (b = 1; b < 8; b = b + 1) begin : stage
             localparam PATTERNS = pattern_count(b);
+            localparam MOVES = !(b == 1 && ROW_FROM_WINDOW);
 
             wire [PATTERNS-1:0] gclk;
             reg  [LAST:0]       hot;
@@ -128,7 +133,7 @@ module dnr_pool #(
 
                     clock_gate u_gate (
                         .clk         (clk),
-                        .enable      ((last && move_enable[b]) || own_write || late_write),
+                        .enable      ((MOVES && last && move_enable[b]) || own_write || late_write),
                         .test_enable (scan_en),
                         .gclk        (gclk[pattern_index(b, p)])
                     );
@@ -145,30 +150,35 @@ module dnr_pool #(
                 localparam OWN_RESULT = lane_base(entry_op(b, i), entry_lane(b, i));
                 localparam PREVIOUS_RESULT = lane_base(PREVIOUS_OP, entry_lane(b - 1, i));
 
-                wire [19:0] move_source;
                 wire [19:0] next;
                 reg  [19:0] value;
 
-                if (MOVE_RESULT) begin : move_result
-                    assign move_source = engine_result[PREVIOUS_RESULT +: 20];
-                end else if (MOVE_PRODUCT) begin : move_product
-                    assign move_source = product[(i % MULTIPLIERS)*20 +: 20];
-                end else begin : move_copy
-                    assign move_source = stage_value[((b-1)*64 + i)*20 +: 20];
-                end
+                if (!MOVES) begin : own_in_place
+                    assign next = engine_result[OWN_RESULT +: 20];
+                end else begin : moving
+                    wire [19:0] move_source;
 
-                if (OWN != 0 && b == 3) begin : own_product
-                    assign next = last ? move_source : product[(i % MULTIPLIERS)*20 +: 20];
-                end else if (OWN != 0 && LATE != 0) begin : own_and_late
-                    assign next = last ? move_source :
-                                  first ? engine_result[PREVIOUS_RESULT +: 20] :
-                                  engine_result[OWN_RESULT +: 20];
-                end else if (OWN != 0) begin : own_only
-                    assign next = last ? move_source : engine_result[OWN_RESULT +: 20];
-                end else if (LATE != 0) begin : late_only
-                    assign next = last ? move_source : engine_result[PREVIOUS_RESULT +: 20];
-                end else begin : move_only
-                    assign next = move_source;
+                    if (MOVE_RESULT) begin : move_result
+                        assign move_source = engine_result[PREVIOUS_RESULT +: 20];
+                    end else if (MOVE_PRODUCT) begin : move_product
+                        assign move_source = product[(i % MULTIPLIERS)*20 +: 20];
+                    end else begin : move_copy
+                        assign move_source = stage_value[((b-1)*64 + i)*20 +: 20];
+                    end
+
+                    if (OWN != 0 && b == 3) begin : own_product
+                        assign next = last ? move_source : product[(i % MULTIPLIERS)*20 +: 20];
+                    end else if (OWN != 0 && LATE != 0) begin : own_and_late
+                        assign next = last ? move_source :
+                                      first ? engine_result[PREVIOUS_RESULT +: 20] :
+                                      engine_result[OWN_RESULT +: 20];
+                    end else if (OWN != 0) begin : own_only
+                        assign next = last ? move_source : engine_result[OWN_RESULT +: 20];
+                    end else if (LATE != 0) begin : late_only
+                        assign next = last ? move_source : engine_result[PREVIOUS_RESULT +: 20];
+                    end else begin : move_only
+                        assign next = move_source;
+                    end
                 end
 
                 localparam BANK = pattern_index(b, PATTERN);
@@ -207,17 +217,17 @@ module dnr_pool #(
 
             for (n = 0; n <= LAST; n = n + 1) begin : slot
                 localparam OP = n * ENGINES + e;
-                localparam BUFFER = op_buffer(OP);
+                localparam BUFFER = (op_buffer(OP) == 1 && ROW_FROM_WINDOW) ? 0 : op_buffer(OP);
 
                 if (OP < 84) begin : used
                     for (l = 0; l < 4; l = l + 1) begin : lane
-                        if (BUFFER == 0) begin : column
+                        if (OP < 4) begin : column
                             assign candidates[(n*4 + l)*20 +: 20] = {4'd0, col_data[(OP*4 + l)*16 +: 16]};
                         end else begin : block
                             assign candidates[(n*4 + l)*20 +: 20] = stage_value[(BUFFER*64 + op_entry(OP, l))*20 +: 20];
                         end
                     end
-                    assign inverse_map[n] = (BUFFER >= 4);
+                    assign inverse_map[n] = (op_buffer(OP) >= 4);
                 end else begin : idle
                     assign candidates[n*80 +: 80] = 80'd0;
                     assign inverse_map[n] = 1'b0;
@@ -245,8 +255,9 @@ module dnr_pool #(
     end
 
     dnr_shrink #(
-        .SLOT_CYCLES (SLOT_CYCLES),
-        .MULTIPLIERS (MULTIPLIERS)
+        .SLOT_CYCLES   (SLOT_CYCLES),
+        .PRODUCT_FIRST (PRODUCT_FIRST),
+        .MULTIPLIERS   (MULTIPLIERS)
     ) u_shrink (
         .clk          (clk),
         .rst          (rst),
@@ -297,11 +308,21 @@ module dnr_pool #(
         end
     endfunction
 
+    // forward results leave the engine as X0, X3, X1, X2
     function integer lane_base;
         input integer op;
         input integer lane;
+        integer place;
         begin
-            lane_base = ((op % ENGINES) * 4 + lane) * 20;
+            if (op_buffer(op) >= 4 || lane == 0)
+                place = lane;
+            else if (lane == 1)
+                place = 2;
+            else if (lane == 2)
+                place = 3;
+            else
+                place = 1;
+            lane_base = ((op % ENGINES) * 4 + place) * 20;
         end
     endfunction
 

@@ -1,6 +1,7 @@
 module dnr_shrink #(
     parameter SLOT_CYCLES = 7,
-    parameter MULTIPLIERS = 13
+    parameter PRODUCT_FIRST = 1,
+    parameter MULTIPLIERS = 11
 ) (
     input  wire                      clk,
     input  wire                      rst,
@@ -16,7 +17,6 @@ module dnr_shrink #(
 );
 
     localparam LAST = SLOT_CYCLES - 1;
-    localparam PRODUCT_FIRST = 2;
     
     genvar i;
     genvar m;
@@ -91,21 +91,7 @@ module dnr_shrink #(
         end
     endgenerate
 
-    wire count_clock;
-    reg  [5:0] count;
-
-    clock_gate u_count_gate (
-        .clk         (clk),
-        .enable      (shrink_valid && hot[0]),
-        .test_enable (scan_en),
-        .gclk        (count_clock)
-    );
-
-    always @(posedge count_clock) begin
-        count <= tally[62*6 +: 6];
-    end
-
-    // weight table, round(2048 / n) for n = count + 1
+    // weight table, round(2048 / n) for n = count + 1, looked up in the first cycle of the shrink stage
     wire [64*12-1:0] weight_table;
 
     generate
@@ -115,13 +101,13 @@ module dnr_shrink #(
         end
     endgenerate
 
-    wire [11:0] weight_next = weight_table[count*12 +: 12];
+    wire [11:0] weight_next = weight_table[tally[62*6 +: 6]*12 +: 12];
 
     wire weight_clock;
 
     clock_gate u_weight_gate (
         .clk         (clk),
-        .enable      (shrink_valid && hot[1]),
+        .enable      (shrink_valid && hot[0]),
         .test_enable (scan_en),
         .gclk        (weight_clock)
     );
