@@ -18,8 +18,10 @@ switch $::sdc_mode {
         set_case_analysis 0 [get_ports scan_en]
         # test_mode is static, set from the tap
         hold_register_outputs $test_mode_registers 0
-        # macros belong to the core
-        hold_register_outputs $bist_select_registers 0
+        if {![info exists ::sdc_bist_select_free]} {
+            # macros belong to the core
+            hold_register_outputs $bist_select_registers 0
+        }
     }
     mbist {
         # bist owns the macros, scan idle

@@ -1,0 +1,11 @@
+# the flow times func and mbist at once, so the macros' select is left free
+set ::sdc_mode func
+set ::sdc_bist_select_free 1
+source constraints/clocks.sdc
+source constraints/modes.sdc
+source constraints/environment.sdc
+source constraints/pixel.sdc
+source constraints/ahb.sdc
+source constraints/tap.sdc
+source constraints/scan.sdc
+source constraints/crossings.sdc
