@@ -4,7 +4,7 @@ export FLOW_VARIANT ?= base
 
 # netlist and constraints
 export SYNTH_NETLIST_FILES ?= $(WORK_HOME)/synth/dnr.v
-export SDC_FILE = constraints/func.sdc
+export SDC_FILE = constraints/flow.sdc
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
 
@@ -38,8 +38,10 @@ export PLACE_DENSITY = 0.62
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export SKIP_REPORT_METRICS = 0
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = flow/stitch.tcl
+export POST_RESIZE_TCL = flow/place_repair.tcl
 
 # clock tree
 export SKIP_CTS_REPAIR_TIMING = 1
-export FLOW_SDC = constraints/func.sdc
+export FLOW_SDC = constraints/flow.sdc
 export POST_CTS_TCL = flow/cts.tcl
