@@ -7,7 +7,8 @@ TOP = dnr
 BUILD ?= build/dnr
 VARIANT ?= base
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-SDC = constraints/func.sdc
+SDC = constraints/flow.sdc
+SYNTH_EFFORT ?= high
 
 NETLIST = $(BUILD)/synth/$(TOP).v
 ORFS_WORK = $(CURDIR)/$(BUILD)/orfs
@@ -31,7 +32,7 @@ synth: $(NETLIST)
 
 $(NETLIST): $(RTL_FILES) $(wildcard constraints/*.sdc) $(SYNTH_SCRIPT_FILE)
 	mkdir -p $(dir $@)
-	DNR_TOP=$(TOP) DNR_RTL="$(RTL_FILES)" DNR_SDC=$(SDC) DNR_OUT=$(dir $@) DNR_THREADS=$(THREADS) \
+	DNR_TOP=$(TOP) DNR_RTL="$(RTL_FILES)" DNR_SDC=$(SDC) DNR_OUT=$(dir $@) DNR_THREADS=$(THREADS) DNR_EFFORT=$(SYNTH_EFFORT) \
 	PLATFORM_DIR=$(PLATFORM_DIR) $(SYNTH) $(SYNTH_SCRIPT_FILE) > $(BUILD)/synth/synth.log 2>&1 \
 	|| (tail -20 $(BUILD)/synth/synth.log; exit 1)
 	python3 scripts/unit_cells.py $@ u_core > $(BUILD)/synth/units.txt

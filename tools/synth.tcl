@@ -30,7 +30,8 @@ read_rtl -top $top {*}$env(DNR_RTL)
 set synthesis 1
 read_sdc -read_dir /opt/signoff -read_dir [pwd]/constraints $env(DNR_SDC)
 
-synthesize -stages $out/stages
+set effort [expr {[info exists env(DNR_EFFORT)] ? $env(DNR_EFFORT) : "medium"}]
+synthesize -effort $effort -stages $out/stages
 
 report_results > $out/results.txt
 report_cell_usage > $out/cell_usage.txt
