@@ -8,7 +8,7 @@ BUILD ?= build/dnr
 VARIANT ?= base
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SDC = constraints/flow.sdc
-SYNTH_EFFORT ?= high
+SYNTH_EFFORT ?= medium
 
 NETLIST = $(BUILD)/synth/$(TOP).v
 ORFS_WORK = $(CURDIR)/$(BUILD)/orfs
