@@ -133,7 +133,7 @@ module dnr_input #(
 
     // head handling between issues
 
-    wire drop  = ~mbist_quiesce & head_valid & ~head_tuser & (~in_frame | dropping);
+    wire drop  = head_valid & ~head_tuser & (~in_frame | dropping);
     wire early = ~mbist_quiesce & in_frame & ~pad_line & ~pad_frame & head_valid & head_tuser;
 
     // issue decision
@@ -142,7 +142,7 @@ module dnr_input #(
     wire cand_pad   = in_frame & (pad_line | pad_frame | (head_valid & head_tuser));
     wire cand_head  = in_frame & ~pad_line & ~pad_frame & ~dropping & head_valid & ~head_tuser;
     wire cand_pix   = cand_start | cand_pad | cand_head;
-    wire cand_blk   = in_frame & pos_blk;
+    wire cand_blk   = pos_blk;
 
     wire debt_pending = (debt != 11'd0);
     wire credit_free  = (credit != {CREDIT_W{1'b0}});
@@ -352,7 +352,7 @@ module dnr_input #(
             core_idle <= 1'b0;
             abandon <= 1'b0;
         end else begin
-            core_idle <= mbist_quiesce & (core_idle | (quiet & credit_full));
+            core_idle <= mbist_quiesce & quiet & credit_full;
             abandon <= mbist_quiesce & ~core_idle & quiet & credit_full;
         end
     end
@@ -371,7 +371,7 @@ module dnr_input #(
                 if (frames_lost != 2'd0)
                     frames_lost <= frames_lost - 2'd1;
             end
-            ev_abandon <= ~abandon & (frames_lost != 2'd0);
+            ev_abandon <= (frames_lost != 2'd0);
         end
     end
 
