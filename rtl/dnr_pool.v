@@ -123,6 +123,7 @@ module dnr_pool #(
             wire first = hot[0];
             wire last = hot[LAST];
 
+            // one clock gate for each set of entries with the same write cycles
             for (p = 0; p < 32; p = p + 1) begin : bank
                 if (pattern_used(b, p)) begin : used
                     localparam OWN = p % 16;
@@ -140,6 +141,8 @@ module dnr_pool #(
                 end
             end
 
+            // entries take the move in the last cycle, their own result before it, and a late result
+            // of the previous stage in cycle 0
             for (i = 0; i < 64; i = i + 1) begin : entry
                 localparam PATTERN = entry_pattern(b, i);
                 localparam OWN = PATTERN % 16;
