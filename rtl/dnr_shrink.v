@@ -17,7 +17,7 @@ module dnr_shrink #(
 );
 
     localparam LAST = SLOT_CYCLES - 1;
-    
+
     genvar i;
     genvar m;
     genvar n;
@@ -181,14 +181,14 @@ module dnr_shrink #(
             end
 
             wire [20:0] selected = gathered[SLOT_CYCLES*21 +: 21];
-            reg  [19:0] coefficient;
+            reg signed [19:0] coefficient;
 
             always @(posedge operand_clock) begin
                 coefficient <= selected[20] ? selected[19:0] : 20'd0;
             end
 
             wire signed [12:0] factor = {1'b0, weight_copies[(m/4)*12 +: 12]};
-            wire signed [30:0] scaled = $signed(coefficient) * factor + 31'sd1024;
+            wire signed [30:0] scaled = coefficient * factor + 31'sd1024;
 
             assign product[m*20 +: 20] = scaled[30:11];
         end
