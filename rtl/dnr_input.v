@@ -62,7 +62,12 @@ module dnr_input #(
 
     localparam integer LAST_CYCLE = SLOT_CYCLES - 1;
 
-    wire slot_last = (slot_cycle == LAST_CYCLE[3:0]);
+    // the issue decision hangs on this flag, so it comes from a flop of its own
+    reg slot_last;
+
+    always @(posedge clk) begin
+        slot_last <= (slot_cycle == LAST_CYCLE[3:0] - 4'd1);
+    end
 
     // input queue
 
@@ -75,9 +80,12 @@ module dnr_input #(
     wire        push = s_axis_tvalid & s_axis_tready;
     wire [49:0] head = queue[queue_rd];
     wire        head_valid = (queue_count != 3'd0);
-    wire        head_tuser = head[48];
-    wire        head_tlast = head[49];
     wire [47:0] head_data = head[47:0];
+    wire [49:0] next_head;
+
+    // the head's flags are kept in flops of their own, so the issue decision does not wait for the read mux
+    reg         head_tuser;
+    reg         head_tlast;
 
     assign s_axis_tready = tready & ~rst;
 
@@ -144,7 +152,8 @@ module dnr_input #(
     wire cand_pix   = cand_start | cand_pad | cand_head;
     wire cand_blk   = pos_blk;
 
-    wire debt_pending = (debt != 11'd0);
+    // the debt only changes in cycle 1 of a slot, so a registered flag is exact at the issue
+    reg  debt_pending;
     wire credit_free  = (credit != {CREDIT_W{1'b0}});
 
     wire hold        = (cand_blk & debt_pending) | (cand_start & ~frame_grant);
@@ -203,6 +212,15 @@ module dnr_input #(
     wire       pop = issue_pop | drop;
     wire [2:0] count_next = queue_count + {2'b00, push} - {2'b00, pop};
 
+    wire [1:0]  rd_next = queue_rd + {1'b0, pop};
+    wire        empty_after_pop = (queue_count == {2'b00, pop});
+    assign next_head = queue[rd_next];
+
+    always @(posedge clk) begin
+        head_tuser <= empty_after_pop ? s_axis_tuser : next_head[48];
+        head_tlast <= empty_after_pop ? s_axis_tlast : next_head[49];
+    end
+
     reg pad_line_next;
     reg pad_frame_next;
 
@@ -231,10 +249,9 @@ module dnr_input #(
         end else begin
             if (push)
                 queue_wr <= queue_wr + 2'd1;
-            if (pop)
-                queue_rd <= queue_rd + 2'd1;
+            queue_rd <= rd_next;
             queue_count <= count_next;
-            tready <= ~mbist_quiesce & ~pad_line_next & ~pad_frame_next & (count_next != 3'd4);
+            tready <= ~mbist_quiesce & ~pad_line & ~pad_frame & ~early & (queue_count + {2'b00, push} != 3'd4);
         end
     end
 
@@ -313,6 +330,10 @@ module dnr_input #(
             debt_cycle <= 1'b0;
         else
             debt_cycle <= slot_start;
+    end
+
+    always @(posedge clk) begin
+        debt_pending <= (debt != 11'd0);
     end
 
     always @(posedge clk) begin
