@@ -107,10 +107,9 @@ module dnr_ola #(
   // drain queue
   //
   // The last three window columns of a block row are not copied out. They stay in the
-  // window, which shifts once for each column item taken, and the first block of the next
-  // row starts from zero in place of its neighbours. This holds because the issue stage
-  // holds a block pixel while the drain debt is above zero: the first block of the next
-  // row reaches this stage no earlier than the slot in which the last column item is
+  // window, which shifts once for each column item taken. This holds because the issue
+  // stage holds a block pixel while the drain debt is above zero: the first block of the
+  // next row reaches this stage no earlier than the slot in which the last column item is
   // completed, and both need the same single shift. So the queue holds at most one row
   // end (three column items, counted here) and then at most one frame-end flush, and a
   // second row end can only be queued after both are empty.
