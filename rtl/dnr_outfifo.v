@@ -98,7 +98,16 @@ module dnr_outfifo #(
 
   always @(posedge clk) begin
     if (head_free) begin
-      head <= refill;
+      head[63:0] <= refill[63:0];
+    end
+  end
+
+  // the frame flags leave the block as control outputs, so they are reset with the valid bit
+  always @(posedge clk) begin
+    if (rst) begin
+      head[65:64] <= 2'b00;
+    end else if (head_free) begin
+      head[65:64] <= refill[65:64];
     end
   end
 
