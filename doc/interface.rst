@@ -149,7 +149,10 @@ WIDTH x HEIGHT pixels have been issued.
      - none
 
 The WIDTH-th pixel of a line ends the line whether TLAST is set or not. A short line and a long line are each counted
-once per line.
+once per line. A line counts as long only if at least one beat arrives after its WIDTH-th pixel and before the frame
+ends. Beats after the last pixel of a frame are outside the frame, so the tail of a long last line is dropped without a
+count. A line cut by an early start of frame counts only as an early start of frame. A beat with TUSER always starts a
+frame, also while the rest of a long line is being dropped.
 
 Pixel output
 ------------
@@ -253,15 +256,17 @@ Committing a set
 ~~~~~~~~~~~~~~~~
 
 A write of 1 to COMMIT bit 0 takes WIDTH, HEIGHT, THRESH, GAIN and OFFSET as they stand after any write in the same
-cycle, limits them (WIDTH is made even and clamped to 8..640, HEIGHT clamped to 4..480, GAIN raised to at least
+cycle, limits them (bit 0 of WIDTH is cleared and the result clamped to 8..640, HEIGHT clamped to 4..480, GAIN raised to at least
 1024), derives A_t and B_t and holds the result as the committed snapshot. The copy to the core then starts, and
-COMMIT bit 0 reads 1 until the core has acknowledged it. A commit while a copy is in flight is held (bit 1) and
+COMMIT bit 0 reads 1 until the register bank has seen the core's acknowledge. A commit while a copy is in flight is held (bit 1) and
 starts a new snapshot and copy when the first ends. A further commit while one is held only refreshes the held one,
 so the core gets the last committed values. No AHB access ever waits for the core, and writes to the writable set are
 free at any time, since the snapshot is separate.
 
 The core takes a set from its pending set at the first pixel of a frame (doc/plan.rst, Configuration). The count in
-COMMIT bits 31:16 and IRQ_STATUS bit 4 follow each set that is taken.
+COMMIT bits 31:16 and IRQ_STATUS bit 4 follow each set that is taken. The counters reach the fabric clock domain as a
+snapshot that is renewed about every 15 ns, so a count or an interrupt bit follows its event by a few tens of
+nanoseconds.
 
 Colliding requests
 ~~~~~~~~~~~~~~~~~~
@@ -300,8 +305,9 @@ Reset behaviour
      - what it leaves
    * - rst_n alone
      - 8 clk cycles and 4 hclk cycles
-     - the core: input queue, slot pipeline, drain queue, output FIFO, frame position, frame sets (set 0 and the tag
-       take the reset values of the register bank), event counters, MBIST controller. Output pixels in flight are lost.
+     - the core: input queue, slot pipeline, drain queue, output FIFO, frame position, both frame sets (they take the
+       reset values of the register bank) and the tag, event counters and the taken count of COMMIT bits 31:16,
+       MBIST controller. Output pixels in flight are lost. The first snapshot after the reset raises no interrupt
      - the register bank and the committed snapshot. A copy in flight is taken again after the reset, since the
        request is still high
    * - hresetn alone
@@ -311,7 +317,9 @@ Reset behaviour
        the core. No interrupt is raised by the counters after the reset until they change
    * - trst_n alone
      - 2 tck cycles and 8 clk cycles
-     - the TAP (Test-Logic-Reset, instruction IDCODE), test_mode, the MBIST request and the held MBIST result
+     - the TAP (Test-Logic-Reset, instruction IDCODE), test_mode, the MBIST request and the held MBIST result. A
+       Test-Logic-Reset reached by TMS alone resets the instruction and test_mode, and keeps the request and the held
+       result
      - the core; a BIST run in progress stops and its macros return to the core when the request falls
    * - all together
      - the longest of the above
@@ -363,7 +371,9 @@ Updating the instruction register with MBIST_RUN sets the held request, which st
 been seen by the TAP, whatever instruction follows. The clk side closes s_axis, lets the slots in flight finish and the
 output FIFO empty through normal handshakes, abandons the rest of every frame not yet emitted (each counted in
 ABANDONED), and then runs March C- on all twelve macros at once. When it ends it returns done with the result, which
-the TAP holds until the next MBIST_RUN update or a TAP reset. The request then falls, the clk side lowers done,
+the TAP holds until the next MBIST_RUN update or trst_n. An MBIST_RUN update during a run only clears the held result,
+and one made while done is still high starts the new run after done falls. A macro that did not fail reads address 0.
+tdo is 0 outside Shift-IR and Shift-DR. The request then falls, the clk side lowers done,
 returns the macros to the core, and the core starts again at the next start of frame.
 
 .. list-table:: MBIST result register (captured in Capture-DR, bit 0 shifted out first)

@@ -74,10 +74,11 @@ The transform has the form y = 2 sqrt(max(0, (x - OFFSET) / alpha + 3/8)), in wh
 the read-noise term sigma^2 / alpha, computed by software. At a commit the register bank derives, for each tap t::
 
     G = max(GAIN_t, 1024)
-    A_t = floor(2^28 / G)
+    A_t = min(floor(2^28 / G), 2^18 - 1)
     B_t = 24576 - ((OFFSET_t * A_t) >> 4)
 
-24576 is 3/8 in Q.16. The derivation runs in the fabric clock domain before the set is offered to the core.
+24576 is 3/8 in Q.16. A saturates only at G = 1024, where the quotient is 2^18, and B is derived from the saturated
+A. The derivation runs in the fabric clock domain before the set is offered to the core.
 
 Forward transform (front end)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -188,7 +189,8 @@ The stages of the slot pipeline follow. Slot offsets count from the slot that is
      - 16 tap transforms
    * - 6
      - shrink
-     - threshold, count, weight, 64 products
+     - count, weight, 64 products (the threshold compare is made in the last cycle of the tap stage, with the tap
+       stage's frame tag)
    * - 7, 8, 9
      - inverse tap, row, column
      - 16 inverse transforms each
@@ -198,9 +200,10 @@ The stages of the slot pipeline follow. Slot offsets count from the slot that is
    * - 11
      - column completion
      - column x-3: read rows y-3..y-1 of partial sums, add, emit row y-3, write rows y-2..y back; or one drain item
-   * - 12 to 14
+   * - 11 to 13
      - normalize
-     - reciprocal, four multiplies, inverse transform to tap units, into the output FIFO
+     - reciprocal, four multiplies, inverse transform to tap units, into the output FIFO (the pixel leaves column
+       completion in cycle 3 of slot 11 and enters the FIFO 14 cycles later)
 
 Engine schedule
 ~~~~~~~~~~~~~~~
@@ -223,7 +226,9 @@ Output work that no block completes is kept in a drain queue, in output order, w
 - at the end of a frame (after block (WIDTH-1, HEIGHT-1)), one flush item for each pixel of rows HEIGHT-3..HEIGHT-1,
   which is read from the partial-sum memory and normalized.
 
-A slot whose column-completion stage has no block takes the next queued item. In sustained streaming the next frame's
+A slot whose column-completion stage has no block takes the next queued item. The column items of a row end stay in
+the accumulator window, which moves on by one column for each item taken, so the queue holds the window's three
+columns and at most one flush descriptor. This holds because a block pixel waits while the drain debt is above zero. In sustained streaming the next frame's
 rows 0..2 and the first three slots of its row 3 carry exactly the previous frame's 3 x WIDTH + 3 items.
 
 The issue stage keeps the drain debt: the number of items that earlier slots will queue less those that earlier slots
@@ -275,9 +280,10 @@ Line buffer cycle map: the three reads of a pair (rows y-3, y-2, y-1) are in cyc
 first pixel. The write of row y of the pair is in cycle 3 of slot 3 of its second pixel. No macro sees two accesses in
 one cycle.
 
-Partial-sum cycle map: a column completion reads rows y-3, y-2, y-1 in cycles 0, 1, 2 and writes rows y-2, y-1, y in
-cycles 3, 4, 5 of its slot. A flush item reads one word in cycle 0. Partial sums of block row 3, the first of a frame,
-are taken as zero, so the memory needs no clearing.
+Partial-sum cycle map: a column completion reads rows y-3, y-2, y-1 in cycles 0, 1, 2 and writes rows y, y-2, y-1 in
+cycles 3, 4, 5 of its slot. Row y is written first because it needs no read data, and read data reaches the unit two
+cycles after its access. A flush item reads one word in cycle 0. Partial sums of block row 3, the first of a frame,
+are taken as zero and not read, so the memory needs no clearing.
 
 Configuration
 -------------
@@ -288,7 +294,10 @@ The core has two frame sets, selected by a one-bit frame tag that every slot car
 is issued with a pending set present, the frame takes the other tag and the pending set is loaded into that tag's set.
 If the frame that last used that tag still has a pixel ahead of the output FIFO, the first pixel waits until that
 frame's last pixel has left normalize. Without a pending set the frame keeps the tag and set of the frame before it,
-and never waits. A snapshot that reaches the core before the first pixel of a frame is issued is used by that frame.
+and never waits. A snapshot that reaches the core before the first pixel of a frame is issued is used by that frame. Several frames
+can share a tag, so the core counts the frames in flight on each tag, and a tag is free when its count is zero. The
+core takes a new snapshot into the pending set only while no first pixel is waiting for a grant, so the offered tag
+cannot change under it. Both frame sets take the register bank's reset values at rst_n.
 
 Clocks, resets and crossings
 ----------------------------
