@@ -110,6 +110,9 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     [$out_buffer findITerm Y] connect $out_net
     lappend lengths [llength $order]
 }
+# the new latches and buffers join the supply nets
+global_connect
+
 set shortest [tcl::mathfunc::min {*}$lengths]
 set longest [tcl::mathfunc::max {*}$lengths]
 puts "stitch: $total scan flops in $chain_count chains of $shortest to $longest, $lockups lockup latches"
