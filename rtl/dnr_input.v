@@ -77,7 +77,7 @@ module dnr_input #(
     reg [2:0]  queue_count;
     reg        tready;
 
-    wire        push = s_axis_tvalid & s_axis_tready;
+    wire        accept = s_axis_tvalid & s_axis_tready;
     wire [49:0] head = queue[queue_rd];
     wire        head_valid = (queue_count != 3'd0);
     wire [47:0] head_data = head[47:0];
@@ -89,10 +89,27 @@ module dnr_input #(
 
     assign s_axis_tready = tready & ~rst;
 
+    // an accepted beat is registered at the port and enters the queue in the next cycle, so the port sees
+    // flops only and the entry gates are enabled from inside the unit
+    reg        push;
+    reg [49:0] beat;
+
+    always @(posedge clk) begin
+        if (rst | abandon)
+            push <= 1'b0;
+        else
+            push <= accept;
+    end
+
+    always @(posedge clk) begin
+        beat <= {s_axis_tlast, s_axis_tuser, s_axis_tdata};
+    end
+
     genvar entry;
     generate
         for (entry = 0; entry < 4; entry = entry + 1) begin : slot
-            wire entry_clock;
+            wire       entry_clock;
+            reg [49:0] word;
 
             clock_gate u_gate (
                 .clk         (clk),
@@ -101,10 +118,8 @@ module dnr_input #(
                 .gclk        (entry_clock)
             );
 
-            reg [49:0] word;
-
             always @(posedge entry_clock) begin
-                word <= {s_axis_tlast, s_axis_tuser, s_axis_tdata};
+                word <= beat;
             end
 
             assign queue[entry] = word;
@@ -213,12 +228,14 @@ module dnr_input #(
     wire [2:0] count_next = queue_count + {2'b00, push} - {2'b00, pop};
 
     wire [1:0]  rd_next = queue_rd + {1'b0, pop};
-    wire        empty_after_pop = (queue_count == {2'b00, pop});
-    assign next_head = queue[rd_next];
+    assign next_head = queue[queue_rd + 2'd1];
+
+    // both outcomes of the pop are ready before the issue decision picks one
+    wire [1:0] flags_kept   = (queue_count == 3'd0) ? beat[49:48] : {head_tlast, head_tuser};
+    wire [1:0] flags_popped = (queue_count == 3'd1) ? beat[49:48] : next_head[49:48];
 
     always @(posedge clk) begin
-        head_tuser <= empty_after_pop ? s_axis_tuser : next_head[48];
-        head_tlast <= empty_after_pop ? s_axis_tlast : next_head[49];
+        {head_tlast, head_tuser} <= pop ? flags_popped : flags_kept;
     end
 
     reg pad_line_next;
@@ -251,7 +268,9 @@ module dnr_input #(
                 queue_wr <= queue_wr + 2'd1;
             queue_rd <= rd_next;
             queue_count <= count_next;
-            tready <= ~mbist_quiesce & ~pad_line & ~pad_frame & ~early & (queue_count + {2'b00, push} != 3'd4);
+            // the queue keeps room for the beat in the port register and for one more
+            tready <= ~mbist_quiesce & ~pad_line & ~pad_frame & ~early &
+                      (queue_count + {2'b00, push} + {2'b00, accept} < 3'd4);
         end
     end
 
