@@ -162,7 +162,7 @@ module dnr_input #(
     // issue decision
 
     wire cand_start = ~in_frame & head_valid & head_tuser;
-    wire cand_pad   = in_frame & (pad_line | pad_frame | (head_valid & head_tuser));
+    wire cand_pad   = in_frame & (pad_line | pad_frame);
     wire cand_head  = in_frame & ~pad_line & ~pad_frame & ~dropping & head_valid & ~head_tuser;
     wire cand_pix   = cand_start | cand_pad | cand_head;
     wire cand_blk   = pos_blk;

@@ -40,6 +40,7 @@ module dnr_linebuf #(
     wire read2  = pix2 & ~x2[0] & ((|y2[8:2]) | (&y2[1:0]));
     wire write3 = pix3 & x3[0];
 
+    // residues of 3 stand for 0 until the last add, which has one operand of at most 1
     function [1:0] residue_add;
         input [1:0] a;
         input [1:0] b;
@@ -50,19 +51,11 @@ module dnr_linebuf #(
         end
     endfunction
 
-    function [1:0] digit_residue;
-        input [1:0] digit;
-        begin
-            digit_residue = (digit == 2'd3) ? 2'd0 : digit;
-        end
-    endfunction
-
     // 4 = 1 mod 3, so the base-4 digits of the row add up to its residue
     function [1:0] mod3;
         input [8:0] value;
         begin
-            mod3 = residue_add(residue_add(residue_add(digit_residue(value[1:0]), digit_residue(value[3:2])),
-                                           residue_add(digit_residue(value[5:4]), digit_residue(value[7:6]))),
+            mod3 = residue_add(residue_add(residue_add(value[1:0], value[3:2]), residue_add(value[5:4], value[7:6])),
                                {1'b0, value[8]});
         end
     endfunction
