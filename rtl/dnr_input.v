@@ -294,7 +294,7 @@ module dnr_input #(
                 if (head_tlast)
                     dropping <= 1'b0;
             end
-            if (~mbist_quiesce & head_valid & head_tuser)
+            if (head_valid & head_tuser)
                 dropping <= 1'b0;
 
             if (issue_pix) begin
