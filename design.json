@@ -71,7 +71,17 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=smoke"
+      "+test=smoke",
+      "+test=backtoback",
+      "+test=gaps",
+      "+test=width10",
+      "+test=irregular",
+      "+test=fullscale",
+      "+test=random",
+      "+test=workload",
+      "+test=resets",
+      "+test=mbist",
+      "+test=ahb"
     ]
   },
   "spec": "doc/plan.rst",

@@ -143,6 +143,7 @@ module dnr_core #(
     .OUT_DEPTH (OUT_DEPTH)
   ) u_input (
     .clk           (clk),
+    .scan_en       (scan_en),
     .rst           (rst),
     .slot_cycle    (slot_cycle),
     .slot_start    (slot_start),
@@ -181,6 +182,7 @@ module dnr_core #(
     .DEPTH   (13)
   ) u_slot_pipe (
     .clk        (clk),
+    .scan_en    (scan_en),
     .rst        (rst),
     .slot_cycle (slot_cycle),
     .rec_issue  (rec_issue),
@@ -200,6 +202,7 @@ module dnr_core #(
     .REC_W   (REC_W)
   ) u_frontend (
     .clk        (clk),
+    .scan_en    (scan_en),
     .slot_cycle (slot_cycle),
     .rec_bus    (rec_bus),
     .issue_data (issue_data),
@@ -218,6 +221,7 @@ module dnr_core #(
     .REC_W   (REC_W)
   ) u_linebuf (
     .clk        (clk),
+    .scan_en    (scan_en),
     .rst        (rst),
     .slot_cycle (slot_cycle),
     .rec_bus    (rec_bus),
