@@ -125,8 +125,9 @@ Pixel input
 
 The input follows AXI4-Stream. A beat is accepted when s_axis_tvalid and s_axis_tready are both high at a rising
 edge of clk. s_axis_tready is low while rst_n or its synchronized release is asserted, while the four-entry input
-queue is full, while the core pads a line or a frame, and from an MBIST request until the next start of frame after
-the run. A frame starts with a beat whose TUSER is set. TLAST marks the last beat of a line. A frame is complete when
+queue is full, while the core pads a line or a frame, and while an MBIST request is held. s_axis_tready is registered,
+so it falls one cycle after padding or an MBIST request starts. A beat accepted in that cycle is kept. After an MBIST
+run, beats are accepted and dropped until the next start of frame. A frame starts with a beat whose TUSER is set. TLAST marks the last beat of a line. A frame is complete when
 WIDTH x HEIGHT pixels have been issued.
 
 .. list-table:: Irregular input
@@ -370,7 +371,9 @@ MBIST
 Updating the instruction register with MBIST_RUN sets the held request, which stays set until the run's done has
 been seen by the TAP, whatever instruction follows. The clk side closes s_axis, lets the slots in flight finish and the
 output FIFO empty through normal handshakes, abandons the rest of every frame not yet emitted (each counted in
-ABANDONED), and then runs March C- on all twelve macros at once. When it ends it returns done with the result, which
+ABANDONED), together with the beats in the input queue, and then runs March C- on all twelve macros at once. The
+memories are handed over only when every output slot has reached the FIFO, the FIFO is empty and the slot pipeline
+holds no pixel, so the last line-buffer writes are done. When it ends it returns done with the result, which
 the TAP holds until the next MBIST_RUN update or trst_n. An MBIST_RUN update during a run only clears the held result,
 and one made while done is still high starts the new run after done falls. A macro that did not fail reads address 0.
 tdo is 0 outside Shift-IR and Shift-DR. The request then falls, the clk side lowers done,

@@ -276,9 +276,9 @@ so data read in cycle c is available to the unit in cycle c + 2.
      - tap sums 0 to 3 in bits 24t+23:24t, weight sum in bits 111:96, bits 127:112 zero
      - column c in bank c mod 8, address (row mod 3) x 80 + c div 8
 
-Line buffer cycle map: the three reads of a pair (rows y-3, y-2, y-1) are in cycles 0, 1 and 2 of slot 2 of its
+Line buffer cycle map: for rows y >= 3 the three reads of a pair (rows y-3, y-2, y-1) are in cycles 0, 1 and 2 of slot 2 of its
 first pixel. The write of row y of the pair is in cycle 3 of slot 3 of its second pixel. No macro sees two accesses in
-one cycle.
+one cycle. Rows 0 to 2 of a frame start no block, so their pairs are not read and their column data is not used.
 
 Partial-sum cycle map: a column completion reads rows y-3, y-2, y-1 in cycles 0, 1, 2 and writes rows y, y-2, y-1 in
 cycles 3, 4, 5 of its slot. Row y is written first because it needs no read data, and read data reaches the unit two
