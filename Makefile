@@ -26,7 +26,9 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	SYNTH_NETLIST_FILES=$(CURDIR)/$(NETLIST) NUM_CORES=$(THREADS) OPENROAD_EXE=$(LAYOUT_EXE) \
 	DONT_USE_CELLS="$(FLOW_DONT_USE)" SCAN_EXCLUDE="$(SCAN_EXCLUDE)" TAPCELL_TCL=$(CURDIR)/flow/tapcell.tcl
 
-.PHONY: synth floorplan place early check-floorplan check-placed equiv picture bumps ci
+CTS_DEF = $(BUILD)/cts/$(TOP).def
+
+.PHONY: synth floorplan place cts early check-floorplan check-placed equiv picture bumps ci
 
 synth: $(NETLIST)
 
@@ -46,6 +48,11 @@ place: floorplan
 	$(ORFS) place
 	mkdir -p $(dir $(PLACE_DEF))
 	FLOW_DATABASE=$(ORFS_RESULTS)/3_place.odb FLOW_DEF=$(PLACE_DEF) FLOW_VERILOG=$(PLACE_NETLIST) $(LAYOUT) flow/write_def.tcl > $(BUILD)/place/def.log 2>&1
+
+cts: place
+	$(ORFS) cts
+	mkdir -p $(dir $(CTS_DEF))
+	FLOW_DATABASE=$(ORFS_RESULTS)/4_cts.odb FLOW_DEF=$(CTS_DEF) $(LAYOUT) flow/write_def.tcl > $(BUILD)/cts/def.log 2>&1
 
 check-placed:
 	for mode in func shift capture mbist; do \

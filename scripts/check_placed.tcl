@@ -36,10 +36,27 @@ estimate_parasitics -placement
 set report [file join [file dirname $env(FLOW_DATABASE)] check_setup_[file tail $mode].txt]
 check_setup -verbose -no_output_delay -multiple_clock -no_clock -unconstrained_endpoints -loops -generated_clocks > $report
 set channel [open $report]
-set text [string trim [read $channel]]
+set lines [split [string trim [read $channel]] \n]
 close $channel
-if {$text ne ""} {
-    fail "check_setup in $mode:\n$text"
+
+# in func and mbist the scan inputs are false paths, so the first scan input of each chain has nothing else to
+# time; such a pin is set aside only if every path into it starts at a scan_in port
+set kept {}
+set set_aside 0
+foreach line $lines {
+    set name [string trim $line]
+    if {[string match */SI $name] && ($mode eq "func" || $mode eq "mbist")} {
+        set starts [lmap start [get_fanin -to [get_pins $name] -startpoints_only] { get_full_name $start }]
+        if {[llength $starts] && [llength [lsearch -all -inline -not -glob $starts {scan_in*}]] == 0} {
+            incr set_aside
+            continue
+        }
+    }
+    lappend kept $line
+}
+if {$set_aside} { puts "note: $set_aside chain heads fed only by scan_in set aside in $mode" }
+if {[llength [lsearch -all -inline -glob $kept {  *}]] || [llength [lsearch -all -inline -not -glob $kept {Warning: There * unconstrained endpoint*}]] } {
+    fail "check_setup in $mode:\n[join $kept \n]"
 }
 
 if {$mode eq "func"} {

@@ -32,7 +32,8 @@ open(sys.argv[2], "w").write(head + ");" + body)
 END
 cp -r "$stages" "$work/in/stages"
 liberty=$(printf "'%s', " $libs)
-sed "s|^liberty_files: LIBERTY|liberty_files: [${liberty%, }]|" tools/equiv.yaml > "$work/job.yaml"
+sed -e "s|^liberty_files: LIBERTY|liberty_files: [${liberty%, }]|" -e "s|^threads: THREADS|threads: ${EQUIV_THREADS:-8}|" \
+    tools/equiv.yaml > "$work/job.yaml"
 
 cd "$work"
 eqcheck --config job.yaml
