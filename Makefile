@@ -94,3 +94,13 @@ bist-netlist:
 
 xcheck:
 	NETLIST_SIM=$(CURDIR)/$(NETLIST_SIM) scripts/xcheck $(GATE_NETLIST)
+
+# project checks of the layout and netlist
+CHECKS = build/checks
+SCAN_NETLIST = $(if $(wildcard $(GATE_NETLIST)),$(GATE_NETLIST),$(PLACE_NETLIST))
+
+.PHONY: scan-shift
+
+scan-shift:
+	@echo "scan shift of $(SCAN_NETLIST)"
+	NETLIST_SIM=$(CURDIR)/$(NETLIST_SIM) scripts/scan_shift $(SCAN_NETLIST) $(CHECKS)/scan/$(notdir $(patsubst %/,%,$(dir $(SCAN_NETLIST))))
