@@ -1,4 +1,5 @@
-# usage (env): FLOW_DATABASE placed database, REPORT_MODE mode, REPORT_FILE output; run from the project root
+# usage (env): FLOW_DATABASE placed database, REPORT_MODE mode, REPORT_FILE output, REPORT_TREE if the clock tree
+# is built; run from the project root
 set platform /opt/orfs/flow/platforms/asap7
 foreach vt {L R SL} {
     foreach group {SEQ INVBUF SIMPLE AO OA} {
@@ -7,13 +8,19 @@ foreach vt {L R SL} {
 }
 read_liberty $platform/lib/NLDM/fakeram_256x128.lib
 read_db $env(FLOW_DATABASE)
+# behind a built tree the clocks are propagated and the port budgets count from the registers' mean arrival
+set clocks "ideal clocks"
+if {[info exists env(REPORT_TREE)]} {
+    set ::clock_tree_built 1
+    set clocks "propagated clocks"
+}
 read_sdc constraints/$env(REPORT_MODE).sdc
 source $platform/setRC.tcl
 estimate_parasitics -placement
 
 set out $env(REPORT_FILE)
 set channel [open $out w]
-puts $channel "mode $env(REPORT_MODE), slow corner, placement parasitics, ideal clocks"
+puts $channel "mode $env(REPORT_MODE), slow corner, placement parasitics, $clocks"
 puts $channel "case analysis on test_mode: [llength [get_cells -quiet -hierarchical -filter {ref_name =~ *DF*} *test_mode*]] registers"
 close $channel
 report_wns -digits 1 >> $out
