@@ -21,14 +21,15 @@ PLACE_NETLIST = $(BUILD)/place/$(TOP).v
 FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQx4* SDFL* DHL* DLL*
 SCAN_EXCLUDE ?= u_tap[./]* u_clk_reset[./]* u_hclk_reset[./]*
 
-ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+ORFS_NETLIST = $(ORFS_RESULTS)/1_2_yosys.v
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile -o $(ORFS_NETLIST) -o $(ORFS_RESULTS)/1_2_yosys.sdc \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(ORFS_WORK) FLOW_VARIANT=$(VARIANT) \
 	SYNTH_NETLIST_FILES=$(CURDIR)/$(NETLIST) NUM_CORES=$(THREADS) OPENROAD_EXE=$(LAYOUT_EXE) \
 	DONT_USE_CELLS="$(FLOW_DONT_USE)" SCAN_EXCLUDE="$(SCAN_EXCLUDE)" TAPCELL_TCL=$(CURDIR)/flow/tapcell.tcl
 
 CTS_DEF = $(BUILD)/cts/$(TOP).def
 
-.PHONY: synth floorplan place cts early check-floorplan check-placed equiv picture bumps ci
+.PHONY: synth floorplan place cts clean-layout early check-floorplan check-placed equiv picture bumps ci
 
 synth: $(NETLIST)
 
@@ -39,7 +40,15 @@ $(NETLIST): $(RTL_FILES) $(wildcard constraints/*.sdc) $(SYNTH_SCRIPT_FILE)
 	|| (tail -20 $(BUILD)/synth/synth.log; exit 1)
 	python3 scripts/unit_cells.py $@ u_core > $(BUILD)/synth/units.txt
 
-floorplan: $(NETLIST)
+# handed a netlist, the stock flow remakes every stage unless the netlist is marked old, so a new netlist
+# removes the first database instead and the stages after it are made again
+$(ORFS_NETLIST): $(NETLIST)
+	mkdir -p $(dir $@)
+	cp $(NETLIST) $@
+	cp $(SDC) $(ORFS_RESULTS)/1_2_yosys.sdc
+	rm -f $(ORFS_RESULTS)/1_synth.odb
+
+floorplan: $(ORFS_NETLIST)
 	$(ORFS) floorplan
 	mkdir -p $(dir $(FLOORPLAN_DEF))
 	FLOW_DATABASE=$(ORFS_RESULTS)/2_floorplan.odb FLOW_DEF=$(FLOORPLAN_DEF) $(LAYOUT) flow/write_def.tcl > $(BUILD)/floorplan/def.log 2>&1
@@ -53,6 +62,10 @@ cts: place
 	$(ORFS) cts
 	mkdir -p $(dir $(CTS_DEF))
 	FLOW_DATABASE=$(ORFS_RESULTS)/4_cts.odb FLOW_DEF=$(CTS_DEF) $(LAYOUT) flow/write_def.tcl > $(BUILD)/cts/def.log 2>&1
+
+# the stages do not follow edits of the flow's hooks, so such an edit needs a clean layout
+clean-layout:
+	rm -rf $(ORFS_WORK) $(BUILD)/floorplan $(BUILD)/place $(BUILD)/cts
 
 check-placed:
 	for mode in func shift capture mbist; do \
@@ -104,3 +117,18 @@ SCAN_NETLIST = $(if $(wildcard $(GATE_NETLIST)),$(GATE_NETLIST),$(PLACE_NETLIST)
 scan-shift:
 	@echo "scan shift of $(SCAN_NETLIST)"
 	NETLIST_SIM=$(CURDIR)/$(NETLIST_SIM) scripts/scan_shift $(SCAN_NETLIST) $(CHECKS)/scan/$(notdir $(patsubst %/,%,$(dir $(SCAN_NETLIST))))
+
+CLOCK_DATABASE ?= $(ORFS_RESULTS)/4_cts.odb
+
+.PHONY: check-clocks
+
+check-clocks:
+	mkdir -p $(CHECKS)/clocks
+	cp $(CLOCK_DATABASE) $(CHECKS)/clocks/dnr$(suffix $(CLOCK_DATABASE))
+	@status=0; \
+	for mode in func mbist shift capture; do for corner in slow fast; do \
+		CHECK_DATABASE=$(CHECKS)/clocks/dnr$(suffix $(CLOCK_DATABASE)) CHECK_MODE=$$mode CHECK_CORNER=$$corner \
+			$(LAYOUT) scripts/check_clocks.tcl > $(CHECKS)/clocks/$${mode}_$$corner.log 2>&1 || status=1; \
+		grep -E "^(FAIL|$$mode |parasitics)" $(CHECKS)/clocks/$${mode}_$$corner.log || { echo "FAIL no table in $${mode}_$$corner.log"; status=1; }; \
+	done; done; \
+	grep -h "^note" $(CHECKS)/clocks/*.log | sort -u; exit $$status
