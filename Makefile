@@ -125,7 +125,8 @@ CLOCK_DATABASE ?= $(ORFS_RESULTS)/4_cts.odb
 check-clocks:
 	mkdir -p $(CHECKS)/clocks
 	cp $(CLOCK_DATABASE) $(CHECKS)/clocks/dnr$(suffix $(CLOCK_DATABASE))
-	@status=0; \
+	@printf '%-7s %-5s %-6s %6s %9s %9s %9s %9s %9s  %s\n' mode corner clock sinks "ins min" "ins max" skew "slew max" limit "worst slew pin"; \
+	status=0; \
 	for mode in func mbist shift capture; do for corner in slow fast; do \
 		CHECK_DATABASE=$(CHECKS)/clocks/dnr$(suffix $(CLOCK_DATABASE)) CHECK_MODE=$$mode CHECK_CORNER=$$corner \
 			$(LAYOUT) scripts/check_clocks.tcl > $(CHECKS)/clocks/$${mode}_$$corner.log 2>&1 || status=1; \
