@@ -1,0 +1,101 @@
+Runs
+====
+
+One row for each run that decided something. Setup and hold are at the slow corner with placement parasitics
+and ideal clocks, from ``scripts/report_timing.tcl`` (hold is not repaired before the clock tree). Overflow is
+the global placer's final overflow. No run has been routed, so there is no DRC count yet. Area is the placed
+design area with macros and taps, as the placer reports it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - RTL
+     - stage
+     - setup WNS func / mbist (ps)
+     - setup TNS func (ns)
+     - hold WNS (ps)
+     - overflow
+     - DRC
+     - area (um2)
+     - record
+   * - stand-in top
+     - stand-in, six engines
+     - detailed placement
+     - -2.1 / not run
+     - -0.004
+     - not run
+     - 0.099
+     - not routed
+     - not taken
+     - flow_bringup.rst
+   * - first placement
+     - working tree, units not yet committed
+     - detailed placement
+     - -766.5 / not run
+     - -4,817.9
+     - not run
+     - 0.099
+     - not routed
+     - not taken
+     - first_placement.rst
+   * - rst_n bound to its synchronizer
+     - working tree, later
+     - detailed placement
+     - -261.0 / -260.5
+     - -993.4
+     - 7.4
+     - not taken
+     - not routed
+     - not taken
+     - first_placement.rst
+   * - setup repair at placement
+     - working tree, later
+     - detailed placement
+     - -69.2 / -69.2
+     - -27.4
+     - -19.7
+     - 0.0997
+     - not routed
+     - 36,240
+     - first_placement.rst
+   * - high effort, chains stitched
+     - working tree, later
+     - detailed placement
+     - +5.9 / -141.9
+     - 0.0
+     - 5.9
+     - 0.0987
+     - not routed
+     - 35,133
+     - first_placement.rst
+   * - flow constraints with the macros' select free
+     - working tree, later
+     - detailed placement
+     - -135.4 / -135.4
+     - -1.5
+     - -19.5
+     - not taken
+     - not routed
+     - not taken
+     - first_placement.rst
+   * - commit 5ac0d1e, RTL exported
+     - 5ac0d1e
+     - detailed placement
+     - +34.9 / +34.9 (worst clk endpoint)
+     - 0.0
+     - -19.4 (hresetn removal)
+     - 0.0990
+     - not routed
+     - 34,631
+     - first_placement.rst
+   * - clock tree trial on the same placement
+     - 5ac0d1e
+     - clock tree with repair
+     - +5.2 / +5.2 (propagated clocks)
+     - 0.0
+     - +7.6 (slow corner only)
+     - 0.0990
+     - not routed
+     - not taken
+     - first_placement.rst
