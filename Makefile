@@ -29,7 +29,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile -o $(ORFS_NETLIST) 
 
 CTS_DEF = $(BUILD)/cts/$(TOP).def
 
-.PHONY: synth floorplan place cts clean-layout early check-floorplan check-placed equiv picture bumps ci
+.PHONY: synth floorplan place cts clean-layout early check-floorplan check-placed equiv picture bumps ci ci-bench
 
 synth: $(NETLIST)
 
@@ -86,13 +86,22 @@ check-floorplan:
 bumps:
 	python3 scripts/bumps.py $(PLACE_DEF) > flow/power_sources.toml
 
+# every step runs, so that one failure does not hide the others
+CI_STEPS = ci-bench place check-placed equiv early check-floorplan
+
 ci:
+	@failed=""; \
+	for step in $(CI_STEPS); do \
+		echo "== $$step"; \
+		start=$$(date +%s); \
+		$(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+		echo "== $$step took $$(( $$(date +%s) - start )) s"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "ci failed:$$failed"; exit 1; fi; \
+	echo "ci passed"
+
+ci-bench:
 	signoff run signoff/dnr.toml -j $(THREADS) --only lock,design,bench --out $(BUILD)/ci_signoff
-	$(MAKE) place
-	$(MAKE) check-placed
-	$(MAKE) equiv
-	$(MAKE) early
-	$(MAKE) check-floorplan
 
 picture:
 	PICTURE_DEF=$(PLACE_DEF) PICTURE_PNG=$(BUILD)/place/$(TOP).png $(VIEWER) scripts/picture.tcl

@@ -23,7 +23,7 @@ foreach {from to limit} $crossings {
 # keeps a consensus term through which the timer still sees rst_n reach the synchronous resets, although no change of
 # rst_n can pass it, so the bound ends at the synchronizer's own flops.
 if {$::sdc_mode in {func mbist}} {
-    set clk_reset_flops [get_cells -hierarchical -filter $register_filter u_clk_reset*]
+    set clk_reset_flops [get_cells -hierarchical -filter $register_filter u_clk_reset.*]
     # rst_n is asserted asynchronously and released through its synchronizer
     set_max_delay 943 -ignore_clock_latency -from [get_ports rst_n] -to $clk_reset_flops
     # no hold relation to clk for the same reason
