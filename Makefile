@@ -142,3 +142,13 @@ check-clocks:
 		grep -E "^(FAIL|$$mode |parasitics)" $(CHECKS)/clocks/$${mode}_$$corner.log || { echo "FAIL no table in $${mode}_$$corner.log"; status=1; }; \
 	done; done; \
 	grep -h "^note" $(CHECKS)/clocks/*.log | sort -u; exit $$status
+
+FINAL_DATABASE ?= $(ORFS_RESULTS)/6_final.odb
+
+.PHONY: check-vt
+
+check-vt:
+	mkdir -p $(CHECKS)/vt
+	cp $(FINAL_DATABASE) $(CHECKS)/vt/dnr$(suffix $(FINAL_DATABASE))
+	CHECK_DATABASE=$(CHECKS)/vt/dnr$(suffix $(FINAL_DATABASE)) $(LAYOUT) scripts/check_vt.tcl > $(CHECKS)/vt/check.log 2>&1; \
+		status=$$?; grep -v '^\[INFO\|^read \|^generated-by' $(CHECKS)/vt/check.log; exit $$status
