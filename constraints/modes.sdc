@@ -1,7 +1,7 @@
 # registers have no cell yet while the netlist is built
 set register_filter [expr {[info exists ::synthesis] ? "ref_name == register" : "ref_name =~ *DF*"}]
-set test_mode_registers [get_cells -quiet -hierarchical -filter $register_filter *test_mode*]
-set bist_select_registers [get_cells -quiet -hierarchical -filter $register_filter {*bist_sel* u_lb?*sel_q* u_ps?*sel_q*}]
+set test_mode_registers [get_cells -hierarchical -filter $register_filter *test_mode*]
+set bist_select_registers [get_cells -hierarchical -filter $register_filter {*bist_sel* u_lb?*sel_q* u_ps?*sel_q*}]
 
 proc hold_register_outputs {registers value} {
     foreach register $registers {
