@@ -77,10 +77,11 @@
       "+test=width10",
       "+test=irregular",
       "+test=fullscale",
-      "+test=random",
+      "+test=random +seed=1",
       "+test=workload",
-      "+test=resets",
+      "+test=resets +verilator+rand+reset+2",
       "+test=mbist",
+      "+test=mbist +sram_fault=u_lb1:37:9:1,u_ps6:201:100:0",
       "+test=ahb"
     ]
   },
