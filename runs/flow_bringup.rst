@@ -52,8 +52,17 @@ and named a port that does not exist::
     FAIL check_setup in ../build/flow/throwaway/bad/func_bad:
     Warning: There are 68 output ports missing set_output_delay.
 
-Its macro checks (fixed status, inside the die, manufacturing grid, overlap) have not been seen to fail yet,
-since the layout tool refuses to write an illegal macro and its databases can't be edited by another tool.
+Its macro checks were run later on a copy of a placed database of the RTL in which ``u_lb1.u_macro`` had been
+moved by 5 um onto ``u_lb0.u_macro`` and set to PLACED::
+
+    FAIL check_placement: DPL-0033
+    FAIL u_lb0.u_macro overlaps u_lb1.u_macro
+    FAIL u_lb1.u_macro is PLACED, not fixed
+    FAIL u_lb1.u_macro overlaps u_lb0.u_macro
+    check-placed func: 4 failures
+
+Its supply check first failed on the real layout, where the lockup latches of the scan chains had been created
+after the power grid and had open supply pins.
 
 Results on the stand-in
 -----------------------
