@@ -171,4 +171,10 @@ Open
 ----
 
 The chains are stitched, but no shift through them has been simulated, and they invert at every flop (SDFH has
-only QN). The clock tree, routing and the fast corner have not been run in the flow. 
+only QN). The clock tree, routing and the fast corner have not been run in the flow.
+
+The core grid's M6 straps also cross the macro row (867 strap pieces above the logic band in the placed DEF),
+where the floorplan plans M5 straps alone below the M7 mesh. The grid has not been through DRC or a drop
+analysis yet. The bump points in ``flow/power_sources.toml`` were taken from the placement of commit 5ac0d1e
+(die 313.470 x 196.830 um) and must be generated again (``make bumps``) from the final layout, since the die
+follows the synthesized area.
