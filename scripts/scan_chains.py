@@ -87,7 +87,7 @@ def clock_source(net):
         name, cell, pins = driver[net]
         if cell.startswith("ICG"):
             net = pins["CLK"]
-        elif cell == "assign" or re.match(r"(BUF|CKINV|INV|HB)", cell):
+        elif cell == "assign" or re.match(r"(BUF|CKBUF|CKINV|INV|HB)", cell):
             inverted ^= cell.startswith(("INV", "CKINV"))
             net = pins[single_input(cell, pins) if cell != "assign" else "A"]
         else:
@@ -123,8 +123,8 @@ for chain in range(CHAIN_COUNT):
             clock, clock_inverted = clock_source(pins["CLK"])
             elements.append(("lockup", name, cell, clock, clock_inverted))
             net = pins["D"]
-        elif cell == "assign" or (single_input(cell, pins) and re.match(r"(BUF|INV|HB)", cell)):
-            inversions += cell.startswith("INV")
+        elif cell == "assign" or (single_input(cell, pins) and re.match(r"(BUF|INV|HB|CKBUF|CKINV)", cell)):
+            inversions += cell.startswith(("INV", "CKINV"))
             net = pins[single_input(cell, pins) if cell != "assign" else "A"]
         else:
             errors.append(f"chain {chain}: {name} ({cell}) drives {net}, which is no buffer, latch or scan flop")
