@@ -152,3 +152,14 @@ check-vt:
 	cp $(FINAL_DATABASE) $(CHECKS)/vt/dnr$(suffix $(FINAL_DATABASE))
 	CHECK_DATABASE=$(CHECKS)/vt/dnr$(suffix $(FINAL_DATABASE)) $(LAYOUT) scripts/check_vt.tcl > $(CHECKS)/vt/check.log 2>&1; \
 		status=$$?; grep -v '^\[INFO\|^read \|^generated-by' $(CHECKS)/vt/check.log; exit $$status
+include verify.mk
+
+IR_DATABASE ?= $(FINAL_DATABASE)
+IR_NETLIST ?= $(GATE_NETLIST)
+
+.PHONY: ir-loads
+
+ir-loads:
+	mkdir -p $(CHECKS)/ir
+	cp $(IR_DATABASE) $(CHECKS)/ir/dnr$(suffix $(IR_DATABASE))
+	LAYOUT="$(LAYOUT)" NETLIST_SIM=$(CURDIR)/$(NETLIST_SIM) scripts/ir_loads $(CHECKS)/ir/dnr$(suffix $(IR_DATABASE)) $(IR_NETLIST) $(CHECKS)/ir
