@@ -47,8 +47,6 @@ if {[[[$block findBTerm clk] getNet] getWire] ne "NULL"} {
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 } else {
     set parasitics "placement estimate"
-    # the tree is routed on M5, as the flow's estimate also assumes
-    set_wire_rc -clock -layer M5
     estimate_parasitics -placement
 }
 
