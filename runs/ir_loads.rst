@@ -9,7 +9,8 @@ load puts every macro at 5 mW and takes each net's activity from a 500 ns window
 simulation from a random start state (``tests/netlist/mbist_activity_tb.sv``), and the shift load toggles every
 net in half of the 10 ns cycles with the macros at 0.47 mW.
 
-The final database does not exist yet, so the check was run on the placed database and on a trial clock tree.
+The final database does not exist yet, so the check was run on the placed database, on a trial clock tree and on
+the flow's clock-tree database (``4_cts.odb``), each with a netlist of the same database for the activity.
 
 Placed database
 ---------------
@@ -59,10 +60,25 @@ detailed placement. This tree is not the flow's, and the figures only show where
      - 18.8
      - 0.30%
      - 0.28%
+   * - flow's clock tree
+     - MBIST
+     - 108
+     - 1.97%
+     - 1.83%
+   * - flow's clock tree
+     - shift
+     - 18.8
+     - 0.30%
+     - 0.31%
 
-With the tree the MBIST load passes by 0.25 points. Its lowest VDD pin is the supply pin of LB0, the westmost
-macro, at 616.4 mV, and the next ones are the other macros of the row. The 60 mW of the macros is more than half of
-the load, so the margin rests on the 5 mW estimate.
+On the flow's clock-tree database (placement estimate of the wires) the MBIST load passes by 0.43 points on VDD::
+
+    mbist VDD        72   124601     12.43    1.97%    2.4%
+    mbist VSS        72   124601     11.51    1.83%    2.4%
+
+Its lowest VDD pin is the supply pin of LB0, the westmost macro, at 617.6 mV, and the next one is LB1's. The 60 mW
+of the macros is more than half of the load, so the margin rests on the 5 mW estimate. The whole target took 2
+minutes 53 seconds, of which the simulation and the activity file took about 2 minutes 45 seconds.
 
 Failed on a bad input
 ---------------------
