@@ -1,0 +1,64 @@
+Layout checks on the clock-tree database
+========================================
+
+The project's own checks of the layout were first run on the flow's clock-tree database (``4_cts.odb``) and on a
+netlist written from it, both copied to ``build/checks``. The drop check has a record of its own (``ir_loads.rst``).
+Times are wall-clock for the whole make target on 4 threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - result
+     - time
+   * - ``make scan-shift``
+     - pass: 32 chains of 682 to 683 flops, 5 lockup latches, 21,854 of 21,854 scan flops on a chain, control table
+       rejected
+     - 8 s
+   * - ``make check-clocks``
+     - pass: no register clock pin outside a tree, no clock-path slew limit in any mode's constraints
+     - 17 s
+   * - ``make check-vt``
+     - pass: 25.20% SLVT of 121,243 cells, hold buffers 2.04% of 18,364 um2
+     - 1 s
+   * - ``make ir-loads``
+     - pass: see ``ir_loads.rst``
+     - 2 min 53 s
+
+Clock tree
+----------
+
+Insertion delay and skew in func (the other modes read the same), with placement estimates of the wires::
+
+    mode    corner clock   sinks   ins min   ins max      skew  slew max     limit  worst slew pin
+    func    slow  clk     20985     253.6     328.9      30.0     102.8      none  clkbuf_leaf_0_u_core_u_frontend__0332_/A
+    func    slow  hclk      890      90.6     112.8       4.0      41.6      none  u_regs.snap_b\[79\]$_DFFE_PP_/CLK
+    func    slow  tck       239      97.5     116.1       1.3      72.0      none  clkbuf_0_tck/A
+    func    fast  clk     20985     139.1     196.4      35.3      85.9      none  clkbuf_leaf_0_u_core_u_frontend__0332_/A
+
+Skew here is the spread of late latency over all sinks of a clock, which is larger than the skew between
+registers joined by a path. The worst clock slew of clk, 102.8 ps, is at the input of a leaf buffer behind the
+front end's operand clock gate.
+
+Scan chains
+-----------
+
+The first run of ``make scan-shift`` was on the placed netlist of a synthesis made before the clock gates of
+the input, the record pipeline, the front end and the line buffer took scan_en. Their 17 ICGs had SE tied low,
+so the gated flops held X through the shift and 26 chains failed. The netlists since then shift clean. Setup
+repair can put an inverter on a chain (CKINVDCx20 on chain 24 of the placed netlist), which the trace counts
+in the chain's polarity.
+
+Weaknesses
+----------
+
+- The shift bench runs without cell timing, so hold on the shift paths and through the lockup latches is left
+  to the timing sign-off. Flop and latch outputs have a 100 ps delay in the bench, so its clock trees have no
+  race, which is not shown to hold on silicon by this bench.
+- test_mode has no effect that the shift can see, so the bench does not show that SCAN_MODE set it.
+- A lockup latch is checked against the clock port of the flop before it, not against its gated branch.
+- Hold buffers are known only by the hold repair's instance names (hold followed by a number). A buffer that
+  another step adds for hold, or a rename, is not counted.
+- The clock check judges slew only against a clock-path limit in the constraints, and none is set. Skew and
+  insertion delay have no limit in the specification and are reported only.
+- No check has been run on a routed or final database.
