@@ -40,8 +40,8 @@ set_propagated_clock [all_clocks]
 
 # wire values of the platform; M8 and M9 have none there, so they take the extraction rules' values
 source $platform/setRC.tcl
-set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.5e-1
-set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.5e-1
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
 if {[[[$block findBTerm clk] getNet] getWire] ne "NULL"} {
     set parasitics "extracted"
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules
