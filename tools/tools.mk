@@ -5,6 +5,9 @@ LAYOUT_EXE = $(shell command -v laypnr)
 LAYOUT = $(LAYOUT_EXE) -threads $(THREADS) -exit
 EQUIV = eqcheck
 SIM = poppy
+# the layout tool's own bounds on the skew of a clock tree and the slew at its registers
+CTS_TOOL_ARGS = -max_skew 40 -max_slew 60
+
 VIEWER = QT_QPA_PLATFORM=offscreen openroad -threads $(THREADS) -exit
 
 SYNTH_SCRIPT_FILE = tools/synth.tcl
