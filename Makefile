@@ -25,7 +25,7 @@ ORFS_NETLIST = $(ORFS_RESULTS)/1_2_yosys.v
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile -o $(ORFS_NETLIST) -o $(ORFS_RESULTS)/1_2_yosys.sdc \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(ORFS_WORK) FLOW_VARIANT=$(VARIANT) \
 	SYNTH_NETLIST_FILES=$(CURDIR)/$(NETLIST) NUM_CORES=$(THREADS) OPENROAD_EXE=$(LAYOUT_EXE) \
-	DONT_USE_CELLS="$(FLOW_DONT_USE)" SCAN_EXCLUDE="$(SCAN_EXCLUDE)" TAPCELL_TCL=$(CURDIR)/flow/tapcell.tcl
+	DONT_USE_CELLS="$(FLOW_DONT_USE)" SCAN_EXCLUDE="$(SCAN_EXCLUDE)" TAPCELL_TCL=$(CURDIR)/flow/tapcell.tcl CTS_TOOL_ARGS="$(CTS_TOOL_ARGS)"
 
 CTS_DEF = $(BUILD)/cts/$(TOP).def
 
@@ -63,9 +63,31 @@ cts: place
 	mkdir -p $(dir $(CTS_DEF))
 	FLOW_DATABASE=$(ORFS_RESULTS)/4_cts.odb FLOW_DEF=$(CTS_DEF) $(LAYOUT) flow/write_def.tcl > $(BUILD)/cts/def.log 2>&1
 
+GRT_DEF = $(BUILD)/grt/$(TOP).def
+FINAL = $(BUILD)/final
+
+.PHONY: grt route final
+
+grt: cts
+	$(ORFS) grt
+	mkdir -p $(dir $(GRT_DEF))
+	FLOW_DATABASE=$(ORFS_RESULTS)/5_1_grt.odb FLOW_DEF=$(GRT_DEF) $(LAYOUT) flow/write_def.tcl > $(BUILD)/grt/def.log 2>&1
+
+route: grt
+	$(ORFS) route
+
+# the stream reads the flow's own DEF, whose technology file finds the LEFs relative to it, and sign-off gets copies
+final: route
+	$(ORFS) finish
+	mkdir -p $(FINAL)
+	cp $(ORFS_RESULTS)/6_final.def $(FINAL)/$(TOP).def
+	cp $(ORFS_RESULTS)/6_final.gds $(FINAL)/$(TOP).gds
+	cp $(ORFS_RESULTS)/6_final.v $(FINAL)/$(TOP).v
+	cp $(ORFS_RESULTS)/6_final.sdc $(FINAL)/$(TOP).sdc
+
 # the stages do not follow edits of the flow's hooks, so such an edit needs a clean layout
 clean-layout:
-	rm -rf $(ORFS_WORK) $(BUILD)/floorplan $(BUILD)/place $(BUILD)/cts
+	rm -rf $(ORFS_WORK) $(BUILD)/floorplan $(BUILD)/place $(BUILD)/cts $(BUILD)/grt $(FINAL)
 
 check-placed:
 	for mode in func shift capture mbist; do \

@@ -22,7 +22,7 @@ export CORE_ASPECT_RATIO = 1.6
 export FLOORPLAN_UTILIZATION = 0.54
 export KEEPOUT_SIZE = 30
 export MACRO_PLACEMENT_TCL = flow/macros.tcl
-export MACRO_CHANNEL = 6
+export MACRO_CHANNEL = 11.5
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
 export PRE_IO_PLACEMENT_TCL = flow/pins.tcl
@@ -35,6 +35,7 @@ export MAX_ROUTING_LAYER = M7
 
 # placement
 export PLACE_DENSITY = 0.62
+export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export SKIP_REPORT_METRICS = 0
@@ -42,6 +43,13 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = flow/stitch.tcl
 export POST_RESIZE_TCL = flow/place_repair.tcl
 
 # clock tree
+export CTS_ARGS = -buf_list {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L} \
+	-root_buf BUFx12f_ASAP7_75t_L -apply_ndr half $(CTS_TOOL_ARGS)
 export SKIP_CTS_REPAIR_TIMING = 1
 export FLOW_SDC = constraints/flow.sdc
+export PRE_CTS_TCL = flow/pre_cts.tcl
 export POST_CTS_TCL = flow/cts.tcl
+export HOLD_SLACK_MARGIN = 10
+
+# final report
+export PRE_FINAL_REPORT_TCL = flow/final_rc.tcl

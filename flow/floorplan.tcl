@@ -41,9 +41,9 @@ for {set pass 0} {$pass < 3} {incr pass} {
     set tap_total [expr {$rows * ($core_width / 25.0 + 2) * $tap_area}]
 }
 
-# the macro row and its pin channels must clear the keep-out
+# the macro row and its pin channels must end at least 10 um short of the keep-out
 set row_length [expr {$macro_width + $macro_count / 2 * $::env(MACRO_CHANNEL)}]
-set least_width [expr {$row_length + 14 + $keepout}]
+set least_width [expr {$row_length + 10 + $keepout}]
 if {$core_width < $least_width} {
     puts "floorplan: core widened from [format %.1f $core_width] to [format %.1f $least_width] um for the macro row"
     set core_width $least_width

@@ -43,21 +43,35 @@ foreach inst $order {
     $inst setPlacementStatus FIRM
 }
 
-# no rows or taps fit a channel or a gap under 14 um, so cells are kept out of them
+# no rows or taps fit a channel, so cells are kept out of them
 foreach inst $order {
     set box [$inst getBBox]
     lappend edges [$box xMin] [$box xMax]
 }
 set row_end [tcl::mathfunc::max {*}$edges]
-set keepout_west [expr {[[$block getDieArea] xMax] - int(round($::env(KEEPOUT_SIZE) * $dbu))}]
 set bottom [tcl::mathfunc::min {*}[lmap inst $order { [$inst getBBox] yMin }]]
 set gaps {}
 foreach box $channels {
     lassign $box x0 y0 x1 y1
     lappend gaps [list [expr {int(round($x0 * $dbu))}] $bottom [expr {int(round($x1 * $dbu))}] [$core yMax]]
 }
-if {$keepout_west - $row_end < 14 * $dbu} {
-    lappend gaps [list $row_end $bottom $keepout_west [$core yMax]]
+
+# east of the row the logic would sit far from the band and draw the read data of every macro along the row, so
+# the rows there are cut at the row's end and the area is blocked
+lappend gaps [list $row_end $bottom [$core xMax] [$core yMax]]
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMax] <= $bottom || [$box xMax] <= $row_end} continue
+    set site [$row getSite]
+    set site_width [$site getWidth]
+    set count [expr {($row_end - [$box xMin]) / $site_width}]
+    lassign [$row getOrigin] origin_x origin_y
+    set name [$row getName]
+    set orient [$row getOrient]
+    odb::dbRow_destroy $row
+    if {$count > 0} {
+        odb::dbRow_create $block $name $site $origin_x $origin_y $orient HORIZONTAL $count $site_width
+    }
 }
 foreach gap $gaps {
     odb::dbBlockage_create $block {*}$gap
