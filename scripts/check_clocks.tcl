@@ -49,12 +49,15 @@ rename set_max_transition {}
 rename sdc_set_max_transition set_max_transition
 set_propagated_clock [all_clocks]
 
-# routed wires are extracted, placed ones estimated
+# routed wires are extracted, global routes and placed cells estimated
 source $platform/setRC.tcl
 set clock_net [[$block findBTerm clk] getNet]
 if {[$clock_net getWire] ne "NULL"} {
     set parasitics "extracted"
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+} elseif {[llength [[[$block findBTerm clk] getNet] getGuides]]} {
+    set parasitics "global route estimate"
+    estimate_parasitics -global_routing
 } else {
     set parasitics "placement estimate"
     estimate_parasitics -placement

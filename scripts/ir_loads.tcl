@@ -45,6 +45,9 @@ set_layer_rc -layer M9 -resistance 8.9e-3
 if {[[[$block findBTerm clk] getNet] getWire] ne "NULL"} {
     set parasitics "extracted"
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+} elseif {[llength [[[$block findBTerm clk] getNet] getGuides]]} {
+    set parasitics "global route estimate"
+    estimate_parasitics -global_routing
 } else {
     set parasitics "placement estimate"
     estimate_parasitics -placement
