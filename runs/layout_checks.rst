@@ -49,6 +49,19 @@ so the gated flops held X through the shift and 26 chains failed. The netlists s
 repair can put an inverter on a chain (CKINVDCx20 on chain 24 of the placed netlist), which the trace counts
 in the chain's polarity.
 
+Global route
+------------
+
+A later flow run reached global routing (``5_1_grt.odb``, a placement of its own with 6 lockup latches). The
+wires are then estimated from the global routes. Every check passed, with the hold buffers grown to 10,844::
+
+    func    slow  clk     20986     254.7     360.0      65.0     120.3      none  clkbuf_4_3__f_clk/A
+    func    fast  clk     20986     149.6     217.5      45.1      96.0      none  clkbuf_4_3__f_clk/A
+    SLVT cells                  35404              27.59%    35.0%
+    hold buffers                10844      850.1    4.49%    10.0%
+    mbist VDD        72   131703     12.41    1.97%    2.4%
+    shift VDD        72   131703      1.93    0.31%    2.4%
+
 Weaknesses
 ----------
 
@@ -61,4 +74,5 @@ Weaknesses
   another step adds for hold, or a rename, is not counted.
 - The clock check judges slew only against a clock-path limit in the constraints, and none is set. Skew and
   insertion delay have no limit in the specification and are reported only.
-- No check has been run on a routed or final database.
+- No check has been run on a detailed-routed or final database, so the extraction branch of the clock and drop
+  checks has not run.
