@@ -55,6 +55,9 @@ set clock_net [[$block findBTerm clk] getNet]
 if {[$clock_net getWire] ne "NULL"} {
     set parasitics "extracted"
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    set spef [file rootname $database].spef
+    write_spef $spef
+    read_spef $spef
 } elseif {[llength [[[$block findBTerm clk] getNet] getGuides]]} {
     set parasitics "global route estimate"
     estimate_parasitics -global_routing

@@ -45,6 +45,9 @@ set_layer_rc -layer M9 -resistance 8.9e-3
 if {[[[$block findBTerm clk] getNet] getWire] ne "NULL"} {
     set parasitics "extracted"
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    set spef [file rootname $database].spef
+    write_spef $spef
+    read_spef $spef
 } elseif {[llength [[[$block findBTerm clk] getNet] getGuides]]} {
     set parasitics "global route estimate"
     estimate_parasitics -global_routing
@@ -67,10 +70,16 @@ switch $load {
         # simulation does not name, such as those of the clock tree, take their activity from their drivers.
         set channel [open $env(CHECK_ACTIVITY)]
         set groups {}
+        set ports {}
         set found 0
         set missing 0
         foreach line [split [read $channel] \n] {
-            if {[llength $line] != 3} continue
+            if {[string trim $line] eq ""} continue
+            if {[catch {llength $line} count] || $count != 3 || ![string is double -strict [lindex $line 1]]
+                    || ![string is double -strict [lindex $line 2]]} {
+                puts "FAIL unreadable line in $env(CHECK_ACTIVITY): $line"
+                exit 1
+            }
             lassign $line name toggles duty
             set net [$block findNet [string map {[ \\[ ] \\]} $name]]
             if {$net eq "NULL"} { set net [$block findNet $name] }
@@ -84,9 +93,15 @@ switch $load {
                     set driver "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
                 }
             }
-            if {$driver eq ""} continue
+            set values [list [format %.2g $toggles] [format %.2f $duty]]
+            if {$driver ne ""} {
+                dict lappend groups $values $driver
+            } else {
+                foreach bterm [$net getBTerms] {
+                    if {[$bterm getIoType] eq "INPUT"} { dict lappend ports $values [$bterm getName] }
+                }
+            }
             incr found
-            dict lappend groups [list [format %.2g $toggles] [format %.2f $duty]] $driver
         }
         close $channel
         if {$found < 0.9 * ($found + $missing)} {
@@ -96,6 +111,10 @@ switch $load {
         dict for {values pins} $groups {
             lassign $values toggles duty
             set_power_activity -pins [get_pins $pins] -activity $toggles -duty $duty -clock clk
+        }
+        dict for {values names} $ports {
+            lassign $values toggles duty
+            set_power_activity -input_ports [get_ports $names] -activity $toggles -duty $duty -clock clk
         }
         append activity " ($found nets set, $missing not in the layout)"
     }
