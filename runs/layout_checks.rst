@@ -74,5 +74,6 @@ Weaknesses
   another step adds for hold, or a rename, is not counted.
 - The clock check judges slew only against a clock-path limit in the constraints, and none is set. Skew and
   insertion delay have no limit in the specification and are reported only.
-- No check has been run on a detailed-routed or final database, so the extraction branch of the clock and drop
-  checks has not run.
+- No check has been run on a detailed-routed or final database of this design. The extraction branch of the
+  clock check ran once, on the flow's small example design (gcd) routed in a scratch folder, with its own
+  constraints. That of the drop check, which needs the twelve macros, has not run.
