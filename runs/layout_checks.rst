@@ -49,6 +49,10 @@ so the gated flops held X through the shift and 26 chains failed. The netlists s
 repair can put an inverter on a chain (CKINVDCx20 on chain 24 of the placed netlist), which the trace counts
 in the chain's polarity.
 
+A copy of the global-route netlist with the SE pin of one flop tied low (the 301st flop of chain 3, in the
+overlap-add window) failed on chain 3 alone, with 147 of 257 compared bits wrong, since the trace still follows
+its SI pin but the flop takes its functional input.
+
 Global route
 ------------
 
