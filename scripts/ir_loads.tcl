@@ -44,9 +44,12 @@ set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
 if {[[[$block findBTerm clk] getNet] getWire] ne "NULL"} {
     set parasitics "extracted"
-    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    # one extraction serves every later session on the same copy of the database
     set spef [file rootname $database].spef
-    write_spef $spef
+    if {![file exists $spef] || [file mtime $spef] < [file mtime $database]} {
+        extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+        write_spef $spef
+    }
     read_spef $spef
 } elseif {[llength [[[$block findBTerm clk] getNet] getGuides]]} {
     set parasitics "global route estimate"
