@@ -9,8 +9,9 @@ load puts every macro at 5 mW and takes each net's activity from a 500 ns window
 simulation from a random start state (``tests/netlist/mbist_activity_tb.sv``), and the shift load toggles every
 net in half of the 10 ns cycles with the macros at 0.47 mW.
 
-The final database does not exist yet, so the check was run on the placed database, on a trial clock tree and on
-the flow's clock-tree database (``4_cts.odb``), each with a netlist of the same database for the activity.
+The check was run on the placed database, on a trial clock tree, on the flow's clock-tree database
+(``4_cts.odb``) and on the first final database (``6_final.odb`` with ``build/dnr/final/dnr.v``, extracted wires),
+each with a netlist of the same database for the activity.
 
 Placed database
 ---------------
@@ -70,13 +71,24 @@ detailed placement. This tree is not the flow's, and the figures only show where
      - 18.8
      - 0.30%
      - 0.31%
+   * - final
+     - MBIST
+     - 112
+     - 1.97%
+     - 1.99%
+   * - final
+     - shift
+     - 19.9
+     - 0.30%
+     - 0.35%
 
 On the flow's clock-tree database (placement estimate of the wires) the MBIST load passes by 0.43 points on VDD::
 
     mbist VDD        72   124601     12.43    1.97%    2.4%
     mbist VSS        72   124601     11.51    1.83%    2.4%
 
-Its lowest VDD pin is the supply pin of LB0, the westmost macro, at 617.6 mV, and the next one is LB1's. The 60 mW
+Its lowest VDD pin is the supply pin of LB0, the westmost macro, at 617.6 mV, and the next one is LB1's. The final
+database reads the same on VDD (LB0 at 617.6 mV) and 1.99% on VSS, in 3 minutes 17 seconds. The 60 mW
 of the macros is more than half of the load, so the margin rests on the 5 mW estimate. The whole target took 2
 minutes 53 seconds, of which the simulation and the activity file took about 2 minutes 45 seconds.
 
@@ -89,7 +101,7 @@ VDD and 16.83% on VSS, and the check exited non-zero.
 Not checked
 -----------
 
-The final database and its netlist have not been run. The activity comes from a simulation without cell
+The activity comes from a simulation without cell
 timing, so glitches are not counted. The window covers 530 clk cycles of one part of March C-, not the whole
 run. Nets that the simulation does not name (the clock tree, repair buffers) take their activity from their
 drivers. Decap cells and current density are not part of this check.

@@ -1,34 +1,53 @@
-Layout checks on the clock-tree database
-========================================
+Layout checks
+=============
 
-The project's own checks of the layout were first run on the flow's clock-tree database (``4_cts.odb``) and on a
-netlist written from it, both copied to ``build/checks``. The drop check has a record of its own (``ir_loads.rst``).
-Times are wall-clock for the whole make target on 4 threads.
+The project's own checks of the layout were first run on the flow's clock-tree database (``4_cts.odb``), then on a
+global-route database and on the first final database (``6_final.odb`` and ``build/dnr/final/dnr.v``, flow run of
+05:21). Databases are copied to ``build/checks`` before a check reads them. The drop check has a record of its own
+(``ir_loads.rst``). Times are wall-clock for the whole make target on 4 threads.
 
 .. list-table::
    :header-rows: 1
 
    * - target
-     - result
-     - time
+     - clock-tree database
+     - final database
+     - time on the final database
    * - ``make scan-shift``
-     - pass: 32 chains of 682 to 683 flops, 5 lockup latches, 21,854 of 21,854 scan flops on a chain, control table
+     - pass: 32 chains of 682 to 683 flops, 5 lockup latches
+     - pass: 32 chains of 682 to 683 flops, 6 lockup latches, 21,854 of 21,854 scan flops on a chain, control table
        rejected
-     - 8 s
+     - 7 s
    * - ``make check-clocks``
-     - pass: no register clock pin outside a tree, no clock-path slew limit in any mode's constraints
-     - 17 s
+     - pass (placement estimate)
+     - pass (extracted): every register clock pin on a tree, no clock-path slew limit in any mode's constraints
+     - 28 s
    * - ``make check-vt``
      - pass: 25.20% SLVT of 121,243 cells, hold buffers 2.04% of 18,364 um2
+     - pass: 29.30% SLVT of 128,010 cells, hold buffers (8,405) 3.44% of 18,922 um2
      - 1 s
    * - ``make ir-loads``
-     - pass: see ``ir_loads.rst``
-     - 2 min 53 s
+     - pass: MBIST 1.97%, shift 0.30% (VDD)
+     - pass: MBIST 1.97% (VDD) and 1.99% (VSS), shift 0.30% and 0.35%
+     - 3 min 17 s
 
-Clock tree
-----------
+The chain definition handed over with the layout is ``dnr.chains`` of the final run (``build/checks/scan/final``).
 
-Insertion delay and skew in func (the other modes read the same), with placement estimates of the wires::
+Final clock tree
+----------------
+
+Extracted, func (the other modes read the same)::
+
+    mode    corner clock   sinks   ins min   ins max      skew  slew max     limit  worst slew pin
+    func    slow  clk     20986     229.6     318.6      51.3     120.6      none  clkbuf_leaf_1_u_core_u_pool__010471_/A
+    func    slow  hclk      890      89.4     113.8       6.3      55.8      none  u_regs.snap_gain\[15\]$_DFFE_PP_/CLK
+    func    slow  tck       239      89.6     108.6       2.3      60.7      none  clkbuf_0_tck/A
+    func    fast  clk     20986     132.0     189.4      36.1      94.1      none  clkbuf_leaf_1_u_core_u_pool__010471_/A
+
+Clock-tree database
+-------------------
+
+Insertion delay and skew in func, with placement estimates of the wires::
 
     mode    corner clock   sinks   ins min   ins max      skew  slew max     limit  worst slew pin
     func    slow  clk     20985     253.6     328.9      30.0     102.8      none  clkbuf_leaf_0_u_core_u_frontend__0332_/A
@@ -78,6 +97,5 @@ Weaknesses
   another step adds for hold, or a rename, is not counted.
 - The clock check judges slew only against a clock-path limit in the constraints, and none is set. Skew and
   insertion delay have no limit in the specification and are reported only.
-- No check has been run on a detailed-routed or final database of this design. The extraction branch of the
-  clock check ran once, on the flow's small example design (gcd) routed in a scratch folder, with its own
-  constraints. That of the drop check, which needs the twelve macros, has not run.
+- The final database is that of one flow run. The checks have to be run again on the database that is signed
+  off.
