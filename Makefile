@@ -149,11 +149,12 @@ scan-shift:
 	@echo "scan shift of $(SCAN_NETLIST)"
 	NETLIST_SIM=$(CURDIR)/$(NETLIST_SIM) scripts/scan_shift $(SCAN_NETLIST) $(CHECKS)/scan/$(notdir $(patsubst %/,%,$(dir $(SCAN_NETLIST))))
 
-CLOCK_DATABASE ?= $(ORFS_RESULTS)/4_cts.odb
+CLOCK_DATABASE ?= $(if $(wildcard $(FINAL_DATABASE)),$(FINAL_DATABASE),$(ORFS_RESULTS)/4_cts.odb)
 
 .PHONY: check-clocks
 
 check-clocks:
+	@echo "clock check of $(CLOCK_DATABASE)"
 	mkdir -p $(CHECKS)/clocks
 	cp $(CLOCK_DATABASE) $(CHECKS)/clocks/dnr$(suffix $(CLOCK_DATABASE))
 	@printf '%-7s %-5s %-6s %6s %9s %9s %9s %9s %9s  %s\n' mode corner clock sinks "ins min" "ins max" skew "slew max" limit "worst slew pin"; \
