@@ -153,7 +153,7 @@ for chain, elements, _ in chains:
             errors.append(f"chain {chain}: lockup latch {name} is not on the clock of the flop before it")
         previous = (kind, name, cell, clock)
 
-print(f"# scan chains of {netlist_path}")
+print(f"# scan chains of {netlist_path}, written by scripts/scan_chains.py")
 print("# chain NUMBER scan_in scan_out FLOPS LOCKUPS inverting|plain; then one line per cell from scan_in on")
 for chain, elements, inversions in chains:
     flops = sum(kind == "flop" for kind, *_ in elements)
