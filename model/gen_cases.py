@@ -183,6 +183,9 @@ def case_fullscale():
                 for _ in range(6)])
     case.frame_registers(8, 4, 0xFFFFF, lowest, (0x8000,) * 4)
     case.frame(flat(8, 4, 4095))
+    case.frame_registers(16, 12, 0x10000, lowest, DEFAULT_OFFSET)
+    case.frame([[tuple(case.random.choice((0, 4095)) for _ in range(4)) for _ in range(16)]
+                for _ in range(12)])
     return case
 
 
