@@ -81,7 +81,7 @@
       "+test=workload",
       "+test=resets +verilator+rand+reset+2",
       "+test=mbist",
-      "+test=mbist +sram_fault=u_lb1:37:9:1,u_ps6:201:100:0",
+      "+test=mbist +sram_fault=u_lb0:255:127:0,u_lb1:37:9:1,u_lb2:128:64:1,u_lb3:90:31:0,u_ps0:1:1:1,u_ps1:170:85:0,u_ps2:85:42:1,u_ps3:17:5:1,u_ps4:240:120:0,u_ps5:66:77:1,u_ps6:201:100:0,u_ps7:254:126:1",
       "+test=ahb"
     ]
   },
