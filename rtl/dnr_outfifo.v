@@ -102,12 +102,13 @@ module dnr_outfifo #(
     end
   end
 
-  // the frame flags leave the block as control outputs, so they are reset with the valid bit
+  // the frame flags leave the block as control outputs, so they are cleared with the valid bit
+  // and loaded only with a valid entry
   always @(posedge clk) begin
     if (rst) begin
       head[65:64] <= 2'b00;
     end else if (head_free) begin
-      head[65:64] <= refill[65:64];
+      head[65:64] <= refill[65:64] & {2{stored | push}};
     end
   end
 
