@@ -36,6 +36,7 @@ export MAX_ROUTING_LAYER = M7
 # placement
 export PLACE_DENSITY = 0.62
 export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
+export GLOBAL_PLACEMENT_ARGS = -routability_target_rc_metric 0.7
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export SKIP_REPORT_METRICS = 0
