@@ -186,3 +186,25 @@ ir-loads:
 	mkdir -p $(CHECKS)/ir
 	cp $(IR_DATABASE) $(CHECKS)/ir/dnr$(suffix $(IR_DATABASE))
 	LAYOUT="$(LAYOUT)" NETLIST_SIM=$(CURDIR)/$(NETLIST_SIM) scripts/ir_loads $(CHECKS)/ir/dnr$(suffix $(IR_DATABASE)) $(IR_NETLIST) $(CHECKS)/ir
+
+# hand-off views of the final layout; each timing view is written in a session of its own corner
+VIEWS = $(BUILD)/views
+VIEW_DATABASE ?= $(ORFS_RESULTS)/6_final.odb
+VIEW_CASES = func_slow func_fast mbist_slow mbist_fast shift_slow shift_fast capture_slow capture_fast
+CELL_MODELS = $(PLATFORM_DIR)/verilog/stdcell
+
+.PHONY: views
+
+views:
+	rm -rf $(VIEWS) && mkdir -p $(VIEWS)
+	VIEW_DATABASE=$(VIEW_DATABASE) VIEW_OUT=$(VIEWS) VIEW_STEP=physical $(LAYOUT) flow/views.tcl > $(VIEWS)/physical.log 2>&1 \
+		|| { tail -20 $(VIEWS)/physical.log; exit 1; }
+	echo $(VIEW_CASES) | tr ' ' '\n' | xargs -P 4 -I CASE sh -c 'mode=$${1%_*}; corner=$${1#*_}; \
+		VIEW_DATABASE=$(VIEW_DATABASE) VIEW_OUT=$(VIEWS) VIEW_MODE=$$mode VIEW_CORNER=$$corner \
+		$(LAYOUT_EXE) -threads 2 -exit flow/views.tcl > $(VIEWS)/$$1.log 2>&1 || { tail -20 $(VIEWS)/$$1.log; exit 1; }' - CASE
+	cp $(FINAL)/$(TOP).v $(FINAL)/$(TOP).gds $(VIEWS)/
+	python3 scripts/netlist_cells.py $(CELL_MODELS) $(VIEWS)/cells.v > $(VIEWS)/chains.log 2>&1
+	python3 scripts/scan_chains.py $(VIEWS)/$(TOP).v $(VIEWS)/cells.v tb/fakeram_256x128.v > $(VIEWS)/$(TOP).chains 2>> $(VIEWS)/chains.log \
+		|| { cat $(VIEWS)/chains.log; exit 1; }
+	rm $(VIEWS)/cells.v
+	ls -l $(VIEWS)

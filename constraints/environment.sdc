@@ -1,5 +1,7 @@
-# ports
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# ports; a timing view of the block leaves the driver out, since the view would count it into every arc
+if {![info exists ::sdc_timing_view]} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 5 [all_outputs]
 
 # on-chip variation
