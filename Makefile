@@ -106,7 +106,7 @@ check-floorplan:
 	FLOORPLAN_DEF=$(PLACE_DEF) FLOW_CONFIG=flow/config.mk $(VIEWER) scripts/check_floorplan.tcl
 
 bumps:
-	python3 scripts/bumps.py $(PLACE_DEF) > flow/power_sources.toml
+	python3 scripts/bumps.py $(FINAL)/$(TOP).def > flow/power_sources.toml
 
 # every step runs, so that one failure does not hide the others
 CI_STEPS = ci-bench place check-placed equiv early check-floorplan
@@ -125,8 +125,12 @@ ci:
 ci-bench:
 	signoff run signoff/dnr.toml -j $(THREADS) --only lock,design,bench --out $(BUILD)/ci_signoff
 
+# the final layout once there is one
+PICTURE_RESOLUTION ?= 0.3
+PICTURE_DEF ?= $(if $(wildcard $(BUILD)/final/$(TOP).def),$(BUILD)/final/$(TOP).def,$(PLACE_DEF))
+
 picture:
-	PICTURE_DEF=$(PLACE_DEF) PICTURE_PNG=$(BUILD)/place/$(TOP).png $(VIEWER) scripts/picture.tcl
+	PICTURE_DEF=$(PICTURE_DEF) PICTURE_PNG=$(dir $(PICTURE_DEF))$(TOP).png PICTURE_RESOLUTION=$(PICTURE_RESOLUTION) $(VIEWER) scripts/picture.tcl
 
 # gate-level runs of a netlist of the flow
 GATE_NETLIST ?= $(BUILD)/final/$(TOP).v

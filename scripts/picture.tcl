@@ -1,4 +1,4 @@
-# usage: openroad -exit scripts/picture.tcl (env PICTURE_DEF, PICTURE_PNG)
+# usage: openroad -exit scripts/picture.tcl (env PICTURE_DEF, PICTURE_PNG, PICTURE_RESOLUTION in um a pixel)
 set platform /opt/orfs/flow/platforms/asap7
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {L R SL} { read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef }
@@ -9,4 +9,5 @@ set options {}
 foreach layer {M2 M3 M4 M5 M6 M7 M8 M9 V1 V2 V3 V4 V5 V6 V7 V8} {
     lappend options -display_option [list Layers/$layer false]
 }
-save_image -resolution 0.1 {*}$options $env(PICTURE_PNG)
+set resolution [expr {[info exists env(PICTURE_RESOLUTION)] ? $env(PICTURE_RESOLUTION) : 0.1}]
+save_image -resolution $resolution {*}$options $env(PICTURE_PNG)
