@@ -122,8 +122,11 @@ ci:
 	if [ -n "$$failed" ]; then echo "ci failed:$$failed"; exit 1; fi; \
 	echo "ci passed"
 
+# the mutant check stands in with normalize kept as written while the whole-design check is open (tb/pending)
 ci-bench:
-	signoff run signoff/dnr.toml -j $(THREADS) --only lock,design,bench --out $(BUILD)/ci_signoff
+	python3 model/gen_cases.py --check
+	signoff run signoff/dnr.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(BUILD)/ci_signoff
+	signoff run signoff/mutants_normalize_kept.toml -j $(THREADS) --only mutants --out $(BUILD)/ci_mutants
 
 # the final layout once there is one
 PICTURE_RESOLUTION ?= 0.3
