@@ -1,6 +1,8 @@
 # the flow times func and mbist at once, so the macros' select is left free
 set ::sdc_mode func
 set ::sdc_bist_select_free 1
+# a held scan_en would leave its buffer tree out of the repair of slew and load
+set ::sdc_scan_enable_free 1
 source constraints/clocks.sdc
 source constraints/modes.sdc
 source constraints/environment.sdc

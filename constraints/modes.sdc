@@ -15,7 +15,9 @@ proc hold_register_outputs {registers value} {
 switch $::sdc_mode {
     func {
         # mission mode: scan and bist idle
-        set_case_analysis 0 [get_ports scan_en]
+        if {![info exists ::sdc_scan_enable_free]} {
+            set_case_analysis 0 [get_ports scan_en]
+        }
         # test_mode is static, set from the tap
         hold_register_outputs $test_mode_registers 0
         if {![info exists ::sdc_bist_select_free]} {

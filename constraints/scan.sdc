@@ -9,7 +9,17 @@ set_output_delay {*}$outside -max 4000 $scan_ports_out
 
 # the test-speed budget of the chains does not fit a functional period, and scan_en is held low here
 if {$::sdc_mode in {func mbist}} {
-    set_false_path -from $scan_ports_in
+    if {[info exists ::sdc_scan_enable_free]} {
+        # the flow keeps hold on the scan ports, so that the chains' ends are repaired for shift
+        set_false_path -setup -from $scan_ports_in
+    } else {
+        set_false_path -from $scan_ports_in
+    }
     # same for the chain outputs
-    set_false_path -to $scan_ports_out
+    if {[info exists ::sdc_scan_enable_free]} {
+        # as for the scan inputs
+        set_false_path -setup -to $scan_ports_out
+    } else {
+        set_false_path -to $scan_ports_out
+    }
 }
