@@ -50,7 +50,7 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export FLOW_SDC = constraints/flow.sdc
 export PRE_CTS_TCL = flow/pre_cts.tcl
 export POST_CTS_TCL = flow/cts.tcl
-export HOLD_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 15
 
 # final report
 export PRE_FINAL_REPORT_TCL = flow/final_rc.tcl

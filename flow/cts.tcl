@@ -2,8 +2,11 @@ source flow/macro_clocks.tcl
 
 # port budgets count from the mean arrival of the built tree, so the constraints are read again before repair
 set ::clock_tree_built 1
-read_sdc $::env(FLOW_SDC)
 set_wire_rc -clock -layer M5
+read_sdc $::env(FLOW_SDC)
 estimate_parasitics -placement
+source flow/balance_clocks.tcl
+source flow/reset_delay.tcl
+
 repair_timing_helper
 detailed_placement
