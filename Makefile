@@ -215,3 +215,21 @@ views:
 		|| { cat $(VIEWS)/chains.log; exit 1; }
 	rm $(VIEWS)/cells.v
 	ls -l $(VIEWS)
+
+.PHONY: signoff
+
+# from a clean checkout: the layout to GDS, then sign-off and the project's own checks, every one of them run
+SIGNOFF_STEPS = scan-shift check-clocks check-vt ir-loads bist-netlist xcheck check-floorplan engines
+
+signoff: final
+	@failed=""; \
+	echo "== sign-off"; \
+	signoff run signoff/dnr.toml -j $(THREADS) || failed="$$failed sign-off"; \
+	for step in $(SIGNOFF_STEPS); do \
+		echo "== $$step"; \
+		start=$$(date +%s); \
+		$(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+		echo "== $$step took $$(( $$(date +%s) - start )) s"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff failed:$$failed"; exit 1; fi; \
+	echo "signoff passed"
