@@ -120,11 +120,6 @@ reason = "MBIST result, held in clk registers once done is set and taken in tck 
 
 [[crossing]]
 scheme = "static"
-from = ["u_tap.test_mode"]
-reason = "test_mode is written through the TAP before a test and held for its whole length"
-
-[[crossing]]
-scheme = "static"
 from = ["u_regs.*"]
 to = ["scan_out"]
 reason = "an hclk flop at the end of a scan chain; scan_out is read in shift mode alone, where clk and hclk come from one tester clock"
