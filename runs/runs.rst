@@ -1,10 +1,11 @@
 Runs
 ====
 
-One row for each run that decided something. Setup and hold are at the slow corner with placement parasitics
-and ideal clocks, from ``scripts/report_timing.tcl`` (hold is not repaired before the clock tree). Overflow is
-the global placer's final overflow. No run has been routed, so there is no DRC count yet. Area is the placed
-design area with macros and taps, as the placer reports it.
+One row for each run that decided something. Up to the clock tree trial, setup and hold are at the slow corner
+with placement parasitics and ideal clocks, from ``scripts/report_timing.tcl`` (hold is not repaired before the
+clock tree), and overflow is the global placer's final overflow. From the clock tree on, overflow is that of
+global routing in tracks after its repair, and the timing figures are named in each row. Area is the design
+area with macros and taps, as the flow reports it.
 
 .. list-table::
    :header-rows: 1
@@ -99,3 +100,53 @@ design area with macros and taps, as the placer reports it.
      - not routed
      - not taken
      - first_placement.rst
+   * - global route, 6 um channels
+     - working tree
+     - global route
+     - +16.4 (repair at the tree, both corners)
+     - 0.0
+     - +10.0 (repair aim)
+     - 1,455
+     - not routed
+     - 36,005
+     - clock_tree_and_routing.rst
+   * - routability aim 0.7 (grt7)
+     - working tree
+     - global route
+     - +13.5 (repair at global route)
+     - 0.0
+     - +10.0 (repair aim)
+     - 3
+     - not routed
+     - not taken
+     - clock_tree_and_routing.rst
+   * - first routed layout (grt4)
+     - working tree
+     - final
+     - +11.5 (func, slow, extracted)
+     - 0.0
+     - +6.9 (func, fast, extracted)
+     - 1,573
+     - 0 (router)
+     - 35,875
+     - clock_tree_and_routing.rst
+   * - first whole sign-off
+     - working tree with the output FIFO change
+     - final
+     - +35.5 / +35.5 (sign-off, SS)
+     - 0.0
+     - +7.8 (func, FF); shift and capture -115.5 (SS)
+     - 33
+     - 0 (router), deck passed
+     - 36,598
+     - clock_tree_and_routing.rst
+   * - final layout: hclk balanced, 15 ps hold margin
+     - same
+     - final
+     - +34.7 / +34.7 (sign-off, SS)
+     - 0.0
+     - +10.3 (func, FF); +2.3 (shift and capture, FF)
+     - 80
+     - 0 (router), deck passed
+     - 36,778
+     - clock_tree_and_routing.rst
