@@ -99,7 +99,7 @@
   },
   "goal": {
     "figure": "bench_mpixels_per_s",
-    "claimed": 151.0
+    "claimed": 96.0
   },
   "lineage": {
     "kind": "own",

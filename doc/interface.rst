@@ -165,7 +165,7 @@ m_axis_tlast are stable while m_axis_tvalid is high and m_axis_tready is low. m_
 synchronized release is asserted.
 
 The output pixel values are those of the reference model (model/dnr_model.py) for the frame and its configuration set.
-With m_axis_tready held high and input at full rate the block emits one pixel every C = 7 cycles of clk (151
+With m_axis_tready held high and input at full rate the block emits one pixel every C = 11 cycles of clk (96.4
 Mpixel/s at 1.06 GHz).
 
 AHB-Lite slave

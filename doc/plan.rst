@@ -158,10 +158,10 @@ GAIN_t here is the register value as committed (the derivation's G), OFFSET_t is
 Slot pipeline
 -------------
 
-The core works in slots of C = ceil(84 / ENGINES) clk cycles (7 at the chosen 12 engines). A slot has cycles 0 to
+The core works in slots of C = ceil(84 / ENGINES) clk cycles (11 at the chosen 8 engines). A slot has cycles 0 to
 C-1. The slot sequencer starts a slot every C cycles. In each slot the core takes at most one input pixel from its
 input queue and emits at most one output pixel into the output FIFO, so the sustained rate is 1060 / C Mpixel/s
-(151 at 12 engines). A slot with no pixel is a bubble: it advances no input position, but the stages still move and
+(96.4 at 8 engines). A slot with no pixel is a bubble: it advances no input position, but the stages still move and
 the slot can take drain work.
 
 The stages of the slot pipeline follow. Slot offsets count from the slot that issues pixel (x, y).

@@ -1,5 +1,5 @@
 module dnr #(
-  parameter ENGINES = 12
+  parameter ENGINES = 8
 ) (
   input  wire        clk,
   input  wire        rst_n,

@@ -1,5 +1,5 @@
 module dnr_core #(
-  parameter ENGINES = 12,
+  parameter ENGINES = 8,
   parameter OUT_DEPTH = 20
 ) (
   input  wire          clk,

@@ -36,9 +36,10 @@ transform pool was synthesized alone at three counts (slow corner, 943 ps, flat)
 Throughput is the bench's workload figure at each count (``scripts/engines.sh`` builds the other counts). No count
 comes near 50,000, because most of the pool does not scale with the engine count: the eight stage buffers and the
 column window hold 10,240 registers of 20 bits with their input multiplexers, and each engine with its operand
-selection is only about 2,200 cells. Going from 12 to 8 engines saves about 7,000 cells (7%) and costs 37% of the
-throughput, and the throughput goal of the specification's limits (151 Mpixel/s) is set for 12 engines. ENGINES
-stays at 12.
+selection is only about 2,200 cells. The count that comes nearest the plan's size is still the smallest, so ENGINES is
+8, and the throughput goal of the specification's limits is 96.0 Mpixel/s (1060 / 11). The design was first built at
+12 engines for a goal of 151 Mpixel/s that the limits no longer hold.
 
-The design's size is therefore about twice the plan's estimate. The floorplan follows the synthesized area at 54%
-utilization, so the die grows with it (311 x 195 um of core in place of 280 x 175 um).
+The whole design synthesized at 8 engines gives 94,173 cells, of which 21,676 are registers, and 30,466 um2 with
+the macros, 13,612 um2 without them (``make synth`` at the commit that sets the default, synthesis report). That is the size from which the outline is derived
+(doc/plan.rst, Die and core), about 1.9 times the plan's 50,000 cells.

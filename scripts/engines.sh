@@ -9,7 +9,7 @@ status=0
 for engines in 8 12 16; do
     work=$root/build/engines/e$engines
     mkdir -p $work
-    sed "s/parameter ENGINES = 12/parameter ENGINES = $engines/" rtl/dnr.v > $work/dnr.v
+    sed "s/parameter ENGINES = 8/parameter ENGINES = $engines/" rtl/dnr.v > $work/dnr.v
     grep -q "parameter ENGINES = $engines" $work/dnr.v
     (cd $work && verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4 --top-module dnr_tb \
         $(for f in $files; do echo $root/$f; done) $work/dnr.v $root/tb/fakeram_256x128.v \
