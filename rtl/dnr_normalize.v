@@ -386,7 +386,12 @@ module dnr_normalize (
 
   always @(posedge clk) begin
     if (gain_valid) begin
-      out_data[gain_tap * 16 +: 16] <= gain_value;
+      case (gain_tap)
+        2'd0: out_data[15:0] <= gain_value;
+        2'd1: out_data[31:16] <= gain_value;
+        2'd2: out_data[47:32] <= gain_value;
+        2'd3: out_data[63:48] <= gain_value;
+      endcase
     end
   end
 
