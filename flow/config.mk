@@ -16,10 +16,11 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # floorplan
+export DIE_AREA = 0 0 307.152 192.780
+export CORE_AREA = 1.080 1.080 306.072 191.700
+export FLOORPLAN_UTILIZATION = 0.54
 export PRE_FLOORPLAN_TCL = flow/floorplan.tcl
 export POST_FLOORPLAN_TCL = flow/post_floorplan.tcl
-export CORE_ASPECT_RATIO = 1.6
-export FLOORPLAN_UTILIZATION = 0.54
 export KEEPOUT_SIZE = 30
 export MACRO_PLACEMENT_TCL = flow/macros.tcl
 export MACRO_CHANNEL = 11.5

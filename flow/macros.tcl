@@ -43,12 +43,21 @@ foreach inst $order {
     $inst setPlacementStatus FIRM
 }
 
-# no rows or taps fit a channel, so cells are kept out of them
+# row end against the keep-out
 foreach inst $order {
     set box [$inst getBBox]
     lappend edges [$box xMin] [$box xMax]
 }
 set row_end [tcl::mathfunc::max {*}$edges]
+
+# the last macro's east edge has no pins, so the row may come as close to the keep-out as its halo
+set keepout_x [expr {[[$block getDieArea] xMax] - int(round($::env(KEEPOUT_SIZE) * $dbu))}]
+set clearance [expr {double($keepout_x - $row_end) / $dbu}]
+if {$clearance < $::env(MACRO_ROWS_HALO_X)} {
+    error "macros: the row ends [format %.3f $clearance] um short of the keep-out, less than its halo"
+}
+
+# no rows or taps fit a channel, so cells are kept out of them
 set bottom [tcl::mathfunc::min {*}[lmap inst $order { [$inst getBBox] yMin }]]
 set gaps {}
 foreach box $channels {
@@ -77,4 +86,5 @@ foreach gap $gaps {
     odb::dbBlockage_create $block {*}$gap
 }
 puts "macros: row of [llength $order] from x [format %.3f [expr {double([$core xMin]) / $dbu}]] to\
- [format %.3f [expr {double($row_end) / $dbu}]] um, [llength $gaps] blocked gaps"
+ [format %.3f [expr {double($row_end) / $dbu}]] um, [format %.3f $clearance] um short of the keep-out,\
+ [llength $gaps] blocked gaps"
