@@ -209,8 +209,8 @@ def case_random():
 
 def case_workload():
     case = Case("workload", 8)
-    case.frame_registers(640, 6)
-    case.frame(scene(640, 6, case.random, noise=90))
+    case.frame_registers(640, 5)
+    case.frame(scene(640, 5, case.random, noise=90))
     return case
 
 
