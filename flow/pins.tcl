@@ -11,6 +11,31 @@ proc port_names {block pattern} {
     return $names
 }
 
+# the chains' scan-out buffers are made after the first placement and are not placed yet, so the pin placer
+# would take them at the core's centre; each stands on the cell that drives it until global placement
+set moved 0
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL"} continue
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$inst isPlaced]} continue
+        foreach input [$inst getITerms] {
+            set input_net [$input getNet]
+            if {[$inst isPlaced] || ![$input isInputSignal] || $input_net eq "NULL"} continue
+            foreach source [$input_net getITerms] {
+                if {[$source isOutputSignal] && [[$source getInst] isPlaced]} {
+                    $inst setLocation {*}[[$source getInst] getLocation]
+                    $inst setPlacementStatus PLACED
+                    incr moved
+                    break
+                }
+            }
+        }
+    }
+}
+puts "pins: $moved port cells put on their drivers"
+
 # logic band: below the macro row
 set macro_bottom [$core yMax]
 foreach inst [$block getInsts] {
