@@ -53,5 +53,8 @@ export PRE_CTS_TCL = flow/pre_cts.tcl
 export POST_CTS_TCL = flow/cts.tcl
 export HOLD_SLACK_MARGIN = 15
 
+# global route
+export PRE_GLOBAL_ROUTE_TCL = flow/global_route.tcl
+
 # final report
 export PRE_FINAL_REPORT_TCL = flow/final_rc.tcl
