@@ -1,0 +1,175 @@
+source $::env(SCRIPTS_DIR)/util.tcl
+
+set mode $env(ECO_MODE)
+set step $env(ECO_STEP)
+set spef $env(ECO_SPEF)
+
+# a repair round times both corners at once, a report one corner a session as sign-off does
+if {$step eq "report"} {
+    set corners [list $env(ECO_CORNER)]
+} else {
+    set corners {slow fast}
+    define_corners {*}$corners
+}
+foreach corner $corners {
+    foreach library $env([string toupper $corner]_LIB_FILES) {
+        # copies without the clock gates' enable condition on the output arc, so registers behind a gate held open
+        # stay timed
+        set copy [file join $env(ECO_LIBERTY) [file tail $library]]
+        if {[file exists $copy]} { set library $copy }
+        if {$step eq "report"} {
+            read_liberty $library
+        } else {
+            read_liberty -corner $corner $library
+        }
+    }
+}
+
+read_db $env(ECO_INPUT)
+source $env(PLATFORM_DIR)/setRC.tcl
+source flow/final_rc.tcl
+set_dont_use $env(DONT_USE_CELLS)
+
+proc read_parasitics {spef corners} {
+    # each corner gets the file of its own, or the second keeps the estimate
+    if {[llength $corners] > 1} {
+        foreach corner $corners {
+            read_spef -corner $corner $spef
+        }
+    } else {
+        read_spef $spef
+    }
+}
+
+proc extract_and_read {spef corners} {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_spef $spef
+    read_parasitics $spef $corners
+}
+
+proc mode_constraints {mode} {
+    set ::clock_tree_built 1
+    read_sdc constraints/$mode.sdc
+    set_propagated_clock [all_clocks]
+}
+
+proc ps {seconds} { format %.1f [expr {$seconds * 1e12}] }
+
+proc report_mode {label mode corners} {
+    foreach corner $corners {
+        if {[llength $corners] > 1} {
+            set scene [sta::find_scene $corner]
+            set setup [sta::worst_slack_scene $scene max]
+            set hold [sta::worst_slack_scene $scene min]
+        } else {
+            set setup [sta::worst_slack_cmd max]
+            set hold [sta::worst_slack_cmd min]
+        }
+        puts "eco_timing $label $mode $corner setup [ps $setup] hold [ps $hold]"
+    }
+    puts "eco_timing $label $mode tns setup [ps [sta::total_negative_slack_cmd max]] hold [ps [sta::total_negative_slack_cmd min]]"
+    puts "eco_limits $label $mode slew [sta::max_slew_violation_count] capacitance [sta::max_capacitance_violation_count]"
+}
+
+# sign-off reads the parasitics ahead of the constraints, whose port budgets follow the clock arrivals
+if {$step eq "report"} {
+    read_parasitics $spef $corners
+    mode_constraints $mode
+    report_mode final $mode $corners
+    report_checks -path_delay max -group_path_count 1 -format end
+    report_checks -path_delay min -group_path_count 1 -format end
+    report_checks -path_delay max -group_path_count 1 -fields {slew capacitance}
+    report_checks -path_delay min -group_path_count 1 -fields {slew capacitance}
+    report_check_types -max_slew -max_capacitance -violators
+    exit
+}
+
+remove_fillers
+extract_and_read $spef $corners
+mode_constraints $mode
+report_mode before $mode $corners
+
+# cells and connections ahead of the repair
+proc net_pins {net} {
+    lsort [lmap iterm [$net getITerms] { list [[$iterm getInst] getName] [[$iterm getMTerm] getName] }]
+}
+
+set block [ord::get_db_block]
+set before_cells [dict create]
+foreach inst [$block getInsts] {
+    dict set before_cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
+}
+set before_nets [dict create]
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    dict set before_nets [$net getName] [net_pins $net]
+}
+
+global_route -start_incremental
+
+# repairs on extracted wires
+repair_design -slew_margin $env(ECO_SLEW_MARGIN) -cap_margin $env(ECO_CAP_MARGIN)
+repair_timing -setup -setup_margin $env(ECO_SETUP_MARGIN) -skip_pin_swap -skip_buffer_removal
+repair_timing -hold -hold_margin $env(ECO_HOLD_MARGIN)
+
+# legalize only new and resized cells: every other cell is locked in place meanwhile
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before_cells $name]} continue
+    lassign [dict get $before_cells $name] master location status
+    if {[[$inst getMaster] getName] ne $master} continue
+    if {$status ni {PLACED FIRM}} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst $status
+}
+detailed_placement
+foreach {inst status} $locked {
+    $inst setPlacementStatus $status
+}
+
+# old wires of every net whose pins changed or moved go, so the router lays them anew
+set changed_cells 0
+set added_cells 0
+set touched {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before_cells $name]} {
+        lassign [dict get $before_cells $name] master location
+        if {[[$inst getMaster] getName] eq $master && [$inst getLocation] eq $location} continue
+        incr changed_cells
+    } else {
+        incr added_cells
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
+    }
+}
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set name [$net getName]
+    if {[dict exists $touched $name]} continue
+    if {![dict exists $before_nets $name] || [dict get $before_nets $name] ne [net_pins $net]} {
+        dict set touched $name $net
+    }
+}
+set removed_cells [expr {[dict size $before_cells] + $added_cells - [llength [$block getInsts]]}]
+puts "eco_cells $mode added $added_cells changed $changed_cells removed $removed_cells nets [dict size $touched]"
+dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+
+global_route -end_incremental
+detailed_route -output_drc $env(REPORTS_DIR)/5_4_eco_${mode}_drc.rpt -droute_end_iter 64 -verbose 1
+
+filler_placement $env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+extract_and_read $spef $corners
+report_mode after $mode $corners
+
+write_db $env(ECO_OUTPUT)
