@@ -22,10 +22,11 @@ FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQx4* SDFL* DHL* DLL*
 SCAN_EXCLUDE ?= u_tap[./]* u_clk_reset[./]* u_hclk_reset[./]*
 
 ORFS_NETLIST = $(ORFS_RESULTS)/1_2_yosys.v
-ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile -o $(ORFS_NETLIST) -o $(ORFS_RESULTS)/1_2_yosys.sdc \
-	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(ORFS_WORK) FLOW_VARIANT=$(VARIANT) \
+ORFS_SETTINGS = DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(ORFS_WORK) \
 	SYNTH_NETLIST_FILES=$(CURDIR)/$(NETLIST) NUM_CORES=$(THREADS) OPENROAD_EXE=$(LAYOUT_EXE) \
 	DONT_USE_CELLS="$(FLOW_DONT_USE)" SCAN_EXCLUDE="$(SCAN_EXCLUDE)" TAPCELL_TCL=$(CURDIR)/flow/tapcell.tcl CTS_TOOL_ARGS="$(CTS_TOOL_ARGS)"
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile -o $(ORFS_NETLIST) -o $(ORFS_RESULTS)/1_2_yosys.sdc \
+	FLOW_VARIANT=$(VARIANT) $(ORFS_SETTINGS)
 
 CTS_DEF = $(BUILD)/cts/$(TOP).def
 
@@ -76,18 +77,81 @@ grt: cts
 route: grt
 	$(ORFS) route
 
+# post-route ECO: a repair round under each sign-off mode in turn, on the routed database, as a flow variant of its own
+ECO = $(BUILD)/eco
+ECO_VARIANT = $(VARIANT)_eco
+ECO_RESULTS = $(ORFS_WORK)/results/asap7/$(TOP)/$(ECO_VARIANT)
+ECO_LOGS = $(ORFS_WORK)/logs/asap7/$(TOP)/$(ECO_VARIANT)
+ECO_MODES = shift capture func mbist
+ECO_CORNERS = slow fast
+ECO_DATABASE = $(ECO_RESULTS)/5_route.odb
+ECO_SPEF = $(ECO_RESULTS)/5_route.spef
+ECO_LIBERTY = $(ECO)/liberty
+ECO_CLOCK_GATE_LIBS = $(foreach vt,L R SL,$(foreach corner,SS FF,$(ECO_LIBERTY)/asap7sc7p5t_SEQ_$(vt)VT_$(corner)_nldm_220123.lib))
+ORFS_ECO = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_VARIANT=$(ECO_VARIANT) $(ORFS_SETTINGS) \
+	ECO_LIBERTY=$(CURDIR)/$(ECO_LIBERTY)
+
+.PHONY: eco FORCE
+
+eco: route
+	$(MAKE) --no-print-directory $(ECO)/timing.txt
+
+# the sequential libraries without the enable condition on the clock gates' output arc, which leaves the registers
+# behind a gate held open untimed
+$(ECO_LIBERTY)/%.lib: $(PLATFORM_DIR)/lib/NLDM/%.lib
+	mkdir -p $(dir $@)
+	sed '/when : "(ENA) + (!ENA \* SE)";/d' $< > $@
+
+# the stage is made again when its inputs change in content, not in date
+ECO_INPUTS = $(ORFS_RESULTS)/5_route.odb $(ORFS_RESULTS)/5_route.sdc flow/eco.tcl flow/eco_timing.py flow/config.mk \
+	$(wildcard constraints/*.sdc) $(ECO_CLOCK_GATE_LIBS)
+
+$(ECO)/inputs.sha1: FORCE $(ECO_CLOCK_GATE_LIBS)
+	mkdir -p $(ECO)
+	sha1sum $(ECO_INPUTS) | sed 's| .*/| |' > $@.new
+	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# each round starts from the database of the one before, and an interrupted stage goes on from the last saved
+ECO_ROUNDS = $(ORFS_RESULTS)/5_route.odb $(foreach mode,$(ECO_MODES),$(ECO_RESULTS)/5_4_eco_$(mode).odb)
+
+define eco_round
+$(word $(1),$(ECO_ROUNDS)): $(word $(shell expr $(1) - 1),$(ECO_ROUNDS)) $(ECO)/inputs.sha1
+	$$(ORFS_ECO) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_$(2) ECO_STEP=repair ECO_MODE=$(2) \
+		ECO_INPUT=$$< ECO_OUTPUT=$$@.new ECO_SPEF=$(ECO_SPEF) > /dev/null || { tail -30 $(ECO_LOGS)/5_4_eco_$(2).log; exit 1; }
+	mv $$@.new $$@
+endef
+$(foreach index,$(shell seq 2 $(words $(ECO_ROUNDS))),$(eval $(call eco_round,$(index),$(word $(shell expr $(index) - 1),$(ECO_MODES)))))
+
+$(ECO_DATABASE): $(lastword $(ECO_ROUNDS))
+	cp $< $@
+	cp $(ORFS_RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc
+
+# the stage's own timing on the last round's extraction, one mode and corner a session as sign-off times them
+ECO_CASES = $(foreach mode,$(ECO_MODES),$(foreach corner,$(ECO_CORNERS),$(mode)_$(corner)))
+
+$(ECO)/timing.txt: $(ECO_DATABASE) flow/eco_timing.py
+	echo $(ECO_CASES) | tr ' ' '\n' | xargs -P 4 -I CASE sh -c 'mode=$${1%_*}; corner=$${1#*_}; \
+		$(ORFS_ECO) NUM_CORES=1 run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_5_eco_report_$$1 ECO_STEP=report \
+		ECO_MODE=$$mode ECO_CORNER=$$corner ECO_INPUT=$(ECO_DATABASE) ECO_SPEF=$(ECO_SPEF) > /dev/null' - CASE
+	python3 flow/eco_timing.py $(ECO_LOGS) $(ECO_MODES) > $@.new || { cat $@.new; exit 1; }
+	mv $@.new $@
+	cat $@
+
 # the stream reads the flow's own DEF, whose technology file finds the LEFs relative to it, and sign-off gets copies
-final: route
-	$(ORFS) finish
+final: eco
+	$(MAKE) --no-print-directory $(ECO_RESULTS)/6_final.gds
 	mkdir -p $(FINAL)
-	cp $(ORFS_RESULTS)/6_final.def $(FINAL)/$(TOP).def
-	cp $(ORFS_RESULTS)/6_final.gds $(FINAL)/$(TOP).gds
-	cp $(ORFS_RESULTS)/6_final.v $(FINAL)/$(TOP).v
-	cp $(ORFS_RESULTS)/6_final.sdc $(FINAL)/$(TOP).sdc
+	cp $(ECO_RESULTS)/6_final.def $(FINAL)/$(TOP).def
+	cp $(ECO_RESULTS)/6_final.gds $(FINAL)/$(TOP).gds
+	cp $(ECO_RESULTS)/6_final.v $(FINAL)/$(TOP).v
+	cp $(ECO_RESULTS)/6_final.sdc $(FINAL)/$(TOP).sdc
+
+$(ECO_RESULTS)/6_final.gds: $(ECO_DATABASE)
+	$(ORFS_ECO) do-finish do-gds
 
 # the stages do not follow edits of the flow's hooks, so such an edit needs a clean layout
 clean-layout:
-	rm -rf $(ORFS_WORK) $(BUILD)/floorplan $(BUILD)/place $(BUILD)/cts $(BUILD)/grt $(FINAL)
+	rm -rf $(ORFS_WORK) $(BUILD)/floorplan $(BUILD)/place $(BUILD)/cts $(BUILD)/grt $(ECO) $(FINAL)
 
 check-placed:
 	for mode in func shift capture mbist; do \
@@ -122,11 +186,9 @@ ci:
 	if [ -n "$$failed" ]; then echo "ci failed:$$failed"; exit 1; fi; \
 	echo "ci passed"
 
-# the mutant check stands in with normalize kept as written while the whole-design check is open (tb/pending)
 ci-bench:
 	python3 model/gen_cases.py --check
 	signoff run signoff/dnr.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(BUILD)/ci_signoff
-	signoff run signoff/mutants_normalize_kept.toml -j $(THREADS) --only mutants --out $(BUILD)/ci_mutants
 
 # the final layout once there is one
 PICTURE_RESOLUTION ?= 0.3
@@ -173,7 +235,7 @@ check-clocks:
 	done; done; \
 	grep -h "^note" $(CHECKS)/clocks/*.log | sort -u; exit $$status
 
-FINAL_DATABASE ?= $(ORFS_RESULTS)/6_final.odb
+FINAL_DATABASE ?= $(ECO_RESULTS)/6_final.odb
 
 .PHONY: check-vt
 
@@ -196,7 +258,7 @@ ir-loads:
 
 # hand-off views of the final layout; each timing view is written in a session of its own corner
 VIEWS = $(BUILD)/views
-VIEW_DATABASE ?= $(ORFS_RESULTS)/6_final.odb
+VIEW_DATABASE ?= $(ECO_RESULTS)/6_final.odb
 VIEW_CASES = func_slow func_fast mbist_slow mbist_fast shift_slow shift_fast capture_slow capture_fast
 CELL_MODELS = $(PLATFORM_DIR)/verilog/stdcell
 

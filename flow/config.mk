@@ -58,3 +58,9 @@ export PRE_GLOBAL_ROUTE_TCL = flow/global_route.tcl
 
 # final report
 export PRE_FINAL_REPORT_TCL = flow/final_rc.tcl
+
+# post-route ECO
+export ECO_SETUP_MARGIN = 20
+export ECO_HOLD_MARGIN = 5
+export ECO_SLEW_MARGIN = 5
+export ECO_CAP_MARGIN = 5
