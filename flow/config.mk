@@ -55,6 +55,7 @@ export HOLD_SLACK_MARGIN = 15
 
 # global route
 export PRE_GLOBAL_ROUTE_TCL = flow/global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = flow/global_route_segments.tcl
 
 # final report
 export PRE_FINAL_REPORT_TCL = flow/final_rc.tcl
