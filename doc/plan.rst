@@ -367,9 +367,39 @@ Physical plan
 Die and core
 ~~~~~~~~~~~~
 
-The core is a 1.6:1 rectangle sized to 54% utilization (cells, taps and macros over the core less the keep-out) from
-the first synthesis. The 30 x 30 um keep-out at the northeast corner holds a placement blockage and routing
-blockages on M1 to M7. The sizes are derived in runs/ from the synthesized area.
+The outline is fixed in the flow settings (``DIE_AREA``, ``CORE_AREA``). It was derived once from the eight-engine
+netlist, so a later netlist does not move it, and the floorplan step only reports the utilization of the netlist it
+is given. The core is a 1.6:1 rectangle at 54% utilization, counted as cells, taps and macros over the core less the
+30 x 30 um keep-out.
+
+.. list-table:: Derivation of the outline
+   :header-rows: 1
+
+   * - step
+     - value
+   * - standard cells of the synthesized netlist at dbe291f (94,173 cells, LEF area)
+     - 13,954.8 um2
+   * - macros (12 of 16.72 x 84 um)
+     - 16,853.8 um2
+   * - taps and end caps (3,126 of 0.108 x 0.27 um, as placed in this outline in grt10)
+     - 91.2 um2
+   * - sum
+     - 30,899.8 um2
+   * - core at 54%, plus the keep-out
+     - 57,221.8 + 900 = 58,121.8 um2
+   * - 1.6:1
+     - 304.951 x 190.594 um
+   * - rounded up to whole sites (0.054 um) and rows (0.27 um)
+     - 5,648 sites x 706 rows, 304.992 x 190.620 um
+   * - margin of four rows on every side
+     - 1.080 um
+   * - die
+     - 307.152 x 192.780 um, 59,212.8 um2
+
+Rounding up keeps the utilization at 53.99% and the aspect at 1.600, and the die stays within the specification's
+limit of 59,800 um2. The margin holds the pins outside the rows. The keep-out takes the die's northeast corner (x from
+277.152 um, y from 162.780 um) with a placement blockage and routing blockages on M1 to M7, and rows that reach it
+are cut at its edge.
 
 Macro row
 ~~~~~~~~~
@@ -378,6 +408,58 @@ The twelve macros stand in one row along the north edge, from west to east LB0 t
 pairs (left R180, right MX) that share a pin channel, pairs abutting back to back. The logic band below the row
 follows the data from west to east. s_axis pins are on the west edge, m_axis pins on the east edge below the keep-out,
 all others on the south edge. Signals use M2 to M7, and M8 and M9 carry power.
+
+A fakeram_256x128 has its 267 signal pins on one long edge, on M4 at a pitch of 0.288 um (every sixth M4 track), and
+M1 to M4 are obstructed over the whole macro. Both macros of a pair face the channel, so it takes 534 pins, at the
+same heights from either side. A signal enters the channel on M4 and leaves it downwards on M3, M5 or M7, or over
+one of the two macros on M5 or M7 after a step on M6. The channel is made wide enough to carry every pin of its pair
+by itself at the share of the vertical tracks that global routing fills (75%), and the tracks over the macros
+stay in reserve.
+
+.. list-table:: Vertical tracks of an 11.5 um channel
+   :header-rows: 1
+
+   * - layer
+     - pitch (um)
+     - tracks
+     - taken by the grid
+     - free
+   * - M3
+     - 0.036
+     - 319
+     - none
+     - 319
+   * - M5
+     - 0.048
+     - 239
+     - 7.5, one core-grid pair of 0.12 um straps 0.072 um apart, with spacing
+     - 231.5
+   * - M7
+     - 0.064
+     - 179
+     - 19, two 0.544 um straps of the mesh, with spacing
+     - 160
+   * - total
+     -
+     - 737
+     -
+     - 710.5
+
+The 534 pins take 75% of the 710.5 free tracks, so 11.5 um is the narrowest channel that meets the rule. Over each
+macro M5 and M7 keep 524 free tracks beside the macro grid's straps, 393 at the same share. In the global route of
+grt10 (run record Global route at eight engines) the channels carried 167 to 352 nets across the row's lower edge
+and the macros the rest, and no channel edge was over its capacity.
+
+The row is 12 x 16.72 + 6 x 11.5 = 269.64 um long, from the core's west edge (x 1.080 um) to 270.720 um, and ends
+6.432 um short of the keep-out. The east edge of PS7 has no pins, so that gap only has to hold the macros' halo of
+2 um, which the macro placement checks.
+
+The area east of the row, from its end to the core's east edge and from the row's lower edge (y 107.688 um) to the
+core's top, is covered by a placement blockage and its rows are cut. With the area open (grt11), the placer filled it
+with about 1,160 um2 of the output FIFO and normalize and drew the read-data registers of PS7 into it (their median x
+273 um, against 254 um with the area blocked) and those of PS5 14 um east. That read data then ran east over PS4 to
+PS7 on M6, the wire of the global route grew from 1,450,622 to 1,495,644 um, the route ended with 2 tracks of
+overflow against 1, and setup at global route fell from +14.3 to +12.0 ps. The area therefore stays blocked.
 
 Power
 ~~~~~
