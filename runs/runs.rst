@@ -150,3 +150,13 @@ area with macros and taps, as the flow reports it.
      - 0 (router), deck passed
      - 36,778
      - clock_tree_and_routing.rst
+   * - eight engines, fixed 1.6:1 outline (grt14)
+     - dbe291f
+     - global route, routed in detail for DRC
+     - +13.8 (repair at global route) / not run
+     - 0.0
+     - +15.0 (repair aim, fast corner)
+     - 0
+     - 0 (router)
+     - 34,972
+     - global_route.rst
