@@ -1,12 +1,13 @@
 Global route at eight engines
 =============================
 
-The eight-engine netlist (make synth with the normalize recoding of dbe291f, 94,173 cells) was taken to global
-route on 4 threads, each run from synthesis or from the last stage that its change left alone. A run is judged
-by the global router's overflow against its adjusted capacity after the flow's repair at global route, the
-tightest gcell as a share of what detailed routing can fill, the wire of the first route, and setup (slow
-corner) and hold (fast corner) from the flow's global-route report under the flow constraints. The runs continue
-the numbering of the global routes in the run record of the clock tree and routing.
+The eight-engine netlist (make synth with the normalize recoding of dbe291f, 94,173 cells, the same byte for byte
+when made again after the last change of the RTL) was taken to global route on 4 threads, each run from synthesis
+or from the last stage that its change left alone. A run is judged by the global router's overflow against its
+adjusted capacity after the flow's repair at global route, the tightest gcell as a share of what detailed routing
+can fill, the wire of the first route, and setup (slow corner) and hold (fast corner) from the flow's global-route
+report under the flow constraints. The runs continue the numbering of the global routes in the run record of the
+clock tree and routing.
 
 Outline and pocket
 ------------------
