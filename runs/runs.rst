@@ -160,3 +160,13 @@ area with macros and taps, as the flow reports it.
      - 0 (router)
      - 34,972
      - global_route.rst
+   * - post-route ECO on the twelve-engine final layout
+     - that of the twelve-engine final layout
+     - ECO, final
+     - +21.0 flow, +29.2 sign-off (func, SS)
+     - 0.0
+     - +14.0 flow in every mode at FF; +13.5 sign-off (func, FF), shift and capture at FF pending
+     - 80
+     - 0 (router); deck not run
+     - 36,949
+     - eco.rst
