@@ -22,8 +22,10 @@ FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQx4* SDFL* DHL* DLL*
 SCAN_EXCLUDE ?= u_tap[./]* u_clk_reset[./]* u_hclk_reset[./]*
 
 ORFS_NETLIST = $(ORFS_RESULTS)/1_2_yosys.v
+# placement and routing give other results on another thread count, so the layout always runs on four
+LAYOUT_THREADS = 4
 ORFS_SETTINGS = DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(ORFS_WORK) \
-	SYNTH_NETLIST_FILES=$(CURDIR)/$(NETLIST) NUM_CORES=$(THREADS) OPENROAD_EXE=$(LAYOUT_EXE) \
+	SYNTH_NETLIST_FILES=$(CURDIR)/$(NETLIST) NUM_CORES=$(LAYOUT_THREADS) OPENROAD_EXE=$(LAYOUT_EXE) \
 	DONT_USE_CELLS="$(FLOW_DONT_USE)" SCAN_EXCLUDE="$(SCAN_EXCLUDE)" TAPCELL_TCL=$(CURDIR)/flow/tapcell.tcl CTS_TOOL_ARGS="$(CTS_TOOL_ARGS)"
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile -o $(ORFS_NETLIST) -o $(ORFS_RESULTS)/1_2_yosys.sdc \
 	FLOW_VARIANT=$(VARIANT) $(ORFS_SETTINGS)
