@@ -89,21 +89,21 @@ each layout.
    * - shift, capture
      - TT
      - not timed
-     - +1,728.2 / pending
+     - +1,728.2 / +1,728.2
      - not timed
-     - +2.9 / pending
+     - +2.9 / +20.4
    * - shift
      - FF
      - +1,751.5 / +1,755.4
-     - +1,777.9 / pending
+     - +1,777.9 / +1,777.9
      - -0.1 / +14.0
-     - +2.3 / pending
+     - +2.3 / +13.5
    * - capture
      - FF
      - +1,751.5 / +1,755.4
-     - +1,777.9 / pending
+     - +1,777.9 / +1,777.9
      - -1.6 / +14.0
-     - +2.3 / pending
+     - +2.3 / +13.5
    * - func, mbist
      - SS
      - +23.5 / +21.0
@@ -123,10 +123,10 @@ each layout.
      - -1.6 / +14.0
      - +10.3 / +13.5
 
-Before the ECO, shift and capture read alike at sign-off, and so did func and mbist. The sign-off figures after
-the ECO are those of func (all corners) and shift (SS) of ``build/eco/so_1``: the run had not finished the other
-sessions when this record was written, and they are marked pending. The flow's figures before the ECO come from
-the same report sessions on the routed database and its own extraction.
+The sign-off figures are the worst slack of each session's own paths in ``timing/MODE/CORNER``. Sign-off's
+parasitics, electrical (25 of 25), slack (96 of 96) and corners (17 of 17) passed on the ECO's layout. The flow's
+figures before the ECO come from the same report sessions on the routed database and its own extraction. After
+the ECO the worst hold is the same in every mode at sign-off, +13.5 ps at FF, and the flow reads +14.0 ps there.
 
 .. list-table:: Rounds of the run
    :header-rows: 1
@@ -202,15 +202,16 @@ func hold at FF lies on scan inputs instead (``u_core.u_pool.stage[3].entry[3].v
 
 Both causes make the flow the more pessimistic, so a margin met by the flow is met at sign-off. After the ECO
 the flow reads func at +21.0 ps setup (SS) and +14.0 ps hold (FF), against sign-off's +29.2 and +13.5 ps, so the
-fast-corner hold now agrees within a few ps, and setup is 8 ps low in the flow. In shift at SS the flow reads
-+26.4 ps hold against sign-off's +25.7 ps.
+fast-corner hold now agrees within a few ps in every mode (+14.0 against +13.5 ps), and setup is 8 ps low in
+the flow. At SS the flow reads +26.4 ps hold against sign-off's +25.7 ps.
 
 Not run or open
 ---------------
 
 The stage has run on the twelve-engine layout only. The eight-engine layout will be made by ``make final`` in
-``build/dnr``, where the stage runs unchanged. Sign-off ran only its timing group on the result: routing, DRC,
-LVS, antenna, power and drop were not run on the ECO's layout. The router's own antenna cure ran in each
+``build/dnr``, where the stage runs unchanged. Sign-off ran only its timing group on the result, and its sdc,
+constrained, exceptions and clocks checks had not ended when this record was written. Routing, DRC, LVS, antenna,
+power and drop were not run on the ECO's layout. The router's own antenna cure ran in each
 detailed route, and ``check_antennas`` was not called. ``RSZ-0064`` (hold ends left by repair) and ``DRT-1231``
 were not seen in any round. The difference between the two extractions and the negative-delay arcs is not
 resolved.

@@ -165,7 +165,7 @@ area with macros and taps, as the flow reports it.
      - ECO, final
      - +21.0 flow, +29.2 sign-off (func, SS)
      - 0.0
-     - +14.0 flow in every mode at FF; +13.5 sign-off (func, FF), shift and capture at FF pending
+     - +14.0 flow, +13.5 sign-off (every mode, FF)
      - 80
      - 0 (router); deck not run
      - 36,949
