@@ -128,6 +128,7 @@ module dnr_pool #(
                 if (pattern_used(b, p)) begin : used
                     localparam OWN = p % 16;
                     localparam LATE = p / 16;
+                    localparam BANK = pattern_index(b, p);
 
                     wire own_write = (OWN != 0) && hot[OWN] && stage_valid[b];
                     wire late_write = (LATE != 0) && first && stage_valid[b];
@@ -136,7 +137,7 @@ module dnr_pool #(
                         .clk         (clk),
                         .enable      ((MOVES && last && move_enable[b]) || own_write || late_write),
                         .test_enable (scan_en),
-                        .gclk        (gclk[pattern_index(b, p)])
+                        .gclk        (gclk[BANK])
                     );
                 end
             end
