@@ -107,7 +107,8 @@ module dnr_pool #(
     // stage buffers
     generate
         for (b = 1; b < 8; b = b + 1) begin : stage
-            localparam PATTERNS = pattern_count(b);
+            localparam [31:0] USED = used_patterns(b);
+            localparam PATTERNS = bank_index(USED, 32);
             localparam MOVES = !(b == 1 && ROW_FROM_WINDOW);
 
             wire [PATTERNS-1:0] gclk;
@@ -125,10 +126,10 @@ module dnr_pool #(
 
             // one clock gate for each set of entries with the same write cycles
             for (p = 0; p < 32; p = p + 1) begin : bank
-                if (pattern_used(b, p)) begin : used
+                if (USED[p]) begin : used
                     localparam OWN = p % 16;
                     localparam LATE = p / 16;
-                    localparam BANK = pattern_index(b, p);
+                    localparam BANK = bank_index(USED, p);
 
                     wire own_write = (OWN != 0) && hot[OWN] && stage_valid[b];
                     wire late_write = (LATE != 0) && first && stage_valid[b];
@@ -185,7 +186,7 @@ module dnr_pool #(
                     end
                 end
 
-                localparam BANK = pattern_index(b, PATTERN);
+                localparam BANK = bank_index(USED, PATTERN);
 
                 wire entry_clock = gclk[BANK];
 
@@ -454,34 +455,26 @@ module dnr_pool #(
         end
     endfunction
 
-    function pattern_used;
+    // write patterns that the entries of a stage use, one bit each
+    function [31:0] used_patterns;
         input integer buffer;
-        input integer pattern;
         integer entry;
         begin
-            pattern_used = 1'b0;
+            used_patterns = 32'd0;
             for (entry = 0; entry < 64; entry = entry + 1)
-                if (entry_pattern(buffer, entry) == pattern)
-                    pattern_used = 1'b1;
+                used_patterns = used_patterns | (32'd1 << entry_pattern(buffer, entry));
         end
     endfunction
 
-    function integer pattern_index;
-        input integer buffer;
+    // a pattern's clock gate is numbered by the used patterns below it
+    function integer bank_index;
+        input [31:0] used;
         input integer pattern;
         integer other;
         begin
-            pattern_index = 0;
+            bank_index = 0;
             for (other = 0; other < pattern; other = other + 1)
-                if (pattern_used(buffer, other))
-                    pattern_index = pattern_index + 1;
-        end
-    endfunction
-
-    function integer pattern_count;
-        input integer buffer;
-        begin
-            pattern_count = pattern_index(buffer, 32);
+                bank_index = bank_index + ((used >> other) & 1);
         end
     endfunction
 
