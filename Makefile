@@ -283,12 +283,14 @@ views:
 .PHONY: signoff
 
 # from a clean checkout: the layout to GDS, then sign-off and the project's own checks, every one of them run
+# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv
+SIGNOFF_FLAGS ?=
 SIGNOFF_STEPS = scan-shift check-clocks check-vt ir-loads bist-netlist xcheck check-floorplan engines
 
 signoff: final
 	@failed=""; \
 	echo "== sign-off"; \
-	signoff run signoff/dnr.toml -j $(THREADS) || failed="$$failed sign-off"; \
+	signoff run signoff/dnr.toml -j $(THREADS) $(SIGNOFF_FLAGS) || failed="$$failed sign-off"; \
 	for step in $(SIGNOFF_STEPS); do \
 		echo "== $$step"; \
 		start=$$(date +%s); \

@@ -1,6 +1,6 @@
 include = ["signoff/dnr.limits.toml", "flow/power_sources.toml"]
 design = "design.json"
-patience = 4
+patience = 12
 
 [files]
 synth = "build/dnr/synth/dnr.v"
