@@ -186,11 +186,17 @@ synthesis in another folder and wrote the same routes, and grt17, a second place
 also ended global route with no overflow. The floorplan and placement checks of the project (make check-floorplan,
 make check-placed) passed on grt16.
 
+The same settings on 8 threads gave the same global route: 10,284 tracks on the first routes, the router's own
+iterations ending on a line of 1 track, and the final congestion report with none, 1,440,307 um of wire. The
+flow now runs placement and routing on four threads whatever THREADS is given, so that every layout repeats the
+run it was judged on. The commit that pinned the count read the router's last iteration line as the final
+overflow and says wrongly that eight threads left a track over.
+
 Not run or not working
 ----------------------
 
 A second placement draw of grt10's settings (placer seed 2) stopped in the hook after the clock tree, where the
 delay buffers of rst_n are inserted: after repair the two reset pins of the clk synchronizer were on different
-nets, and the buffer insertion refused them. That hook is outside this work and was not changed, so
-no second draw of those settings exists. Timing at global route is the flow's report under the flow
+nets, and the buffer insertion refused them. The hook now inserts the buffers ahead of each net of those pins,
+which was checked on a placement with the two pins split, but no second draw of those settings was run again. Timing at global route is the flow's report under the flow
 constraints alone. grt17 was not routed in detail, and no sign-off was run on these layouts.
