@@ -81,7 +81,7 @@
       "+test=workload",
       "+test=resets +verilator+rand+reset+2",
       "+test=mbist",
-      "+test=mbist +sram_fault=u_lb0:255:127:0,u_lb1:37:9:1,u_lb2:128:64:1,u_lb3:90:31:0,u_ps0:1:1:1,u_ps1:170:85:0,u_ps2:85:42:1,u_ps3:17:5:1,u_ps4:240:120:0,u_ps5:66:77:1,u_ps6:201:100:0,u_ps7:254:126:1",
+      "+test=mbist +sram_fault=u_lb0:255:127:0,u_lb0:64:10:b,u_lb1:37:9:1,u_lb1:12:0:b,u_lb2:128:64:b,u_lb3:91:30:b,u_ps0:1:1:1,u_ps0:0:60:b,u_ps1:170:85:0,u_ps1:3:7:b,u_ps2:85:42:1,u_ps2:84:43:b,u_ps3:17:5:1,u_ps3:2:99:b,u_ps4:240:120:0,u_ps4:100:20:b,u_ps5:66:77:1,u_ps5:50:77:b,u_ps6:201:100:0,u_ps6:200:101:b,u_ps7:254:126:1,u_ps7:253:126:b",
       "+test=ahb"
     ]
   },
