@@ -222,6 +222,12 @@ scan-shift:
 
 CLOCK_DATABASE ?= $(if $(wildcard $(FINAL_DATABASE)),$(FINAL_DATABASE),$(ORFS_RESULTS)/4_cts.odb)
 
+# no wire, via or cell of the routed layout in the keep-out
+KEEPOUT_SIZE = $(shell sed -n 's/^export KEEPOUT_SIZE = //p' flow/config.mk)
+.PHONY: check-keepout
+check-keepout:
+	python3 scripts/check_keepout.py $(FINAL)/$(TOP).def $(KEEPOUT_SIZE)
+
 .PHONY: check-clocks
 
 check-clocks:
@@ -285,7 +291,7 @@ views:
 # from a clean checkout: the layout to GDS, then sign-off and the project's own checks, every one of them run
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv
 SIGNOFF_FLAGS ?=
-SIGNOFF_STEPS = scan-shift check-clocks check-vt ir-loads bist-netlist xcheck check-floorplan engines
+SIGNOFF_STEPS = scan-shift check-keepout check-clocks check-vt ir-loads bist-netlist xcheck check-floorplan engines
 
 signoff: final
 	@failed=""; \
