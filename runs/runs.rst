@@ -170,3 +170,13 @@ area with macros and taps, as the flow reports it.
      - 0 (router); deck not run
      - 36,949
      - eco.rst
+   * - eight-engine layout with the post-route ECO
+     - 823b4de (netlist of dbe291f, the same byte for byte)
+     - ECO, final
+     - +20.4 flow, +25.1 sign-off (func, SS)
+     - 0.0
+     - +14.2 flow, +14.0 sign-off (every mode, FF)
+     - 0
+     - 0 (router), deck passed
+     - 35,195
+     - final_layout.rst
