@@ -165,6 +165,11 @@ check-placed:
 equiv:
 	$(EQUIV_RUN) $(PLACE_NETLIST) $(BUILD)/synth/stages $(BUILD)/equiv $(RTL_FILES)
 
+# the final netlist against the RTL, a full proof where sign-off's rtl check leaves points to random cycles
+.PHONY: equiv-final
+equiv-final:
+	$(EQUIV_RUN) $(FINAL)/$(TOP).v $(BUILD)/synth/stages $(BUILD)/equiv_final $(RTL_FILES)
+
 early:
 	signoff run signoff/dnr.toml -j $(THREADS) --early $(PLACE_DEF) --out $(BUILD)/early
 
@@ -291,7 +296,7 @@ views:
 # from a clean checkout: the layout to GDS, then sign-off and the project's own checks, every one of them run
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv
 SIGNOFF_FLAGS ?=
-SIGNOFF_STEPS = scan-shift check-keepout check-clocks check-vt ir-loads bist-netlist xcheck check-floorplan engines
+SIGNOFF_STEPS = equiv-final scan-shift check-keepout check-clocks check-vt ir-loads bist-netlist xcheck check-floorplan engines
 
 signoff: final
 	@failed=""; \
