@@ -94,10 +94,10 @@ and rtl, which ran apart). Excerpts of its report::
    * - DRC, router markers
      - 0, 0 (92,129 stock markers in 17 rules are not judged)
 
-The rtl check passed on the same netlist in 19 minutes at the time-outs of the committed configuration: 65,184 of
+The rtl check passed on the same netlist in 19 minutes at a patience of 4 (the configuration now gives 12): 65,184 of
 66,800 compare points were proved, and 1,616 (sums of the front end) rest on 20,000 random cycles, as its note
 says. The project's own equivalence run of the final netlist against the RTL (``make equiv`` with
-``PLACE_NETLIST`` set to the final netlist) gave EQUIVALENT in 40 s with registers free. Gate simulation,
+``PLACE_NETLIST`` set to the final netlist, now ``make equiv-final``) gave EQUIVALENT in 40 s with registers free. Gate simulation,
 coverage and mutants passed on the same layout with the bench of that time (gate simulation after its pending row
 was taken out).
 
