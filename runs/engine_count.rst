@@ -41,5 +41,6 @@ selection is only about 2,200 cells. The count that comes nearest the plan's siz
 12 engines for a goal of 151 Mpixel/s that the limits no longer hold.
 
 The whole design synthesized at 8 engines gives 94,173 cells, of which 21,676 are registers, and 30,466 um2 with
-the macros, 13,612 um2 without them (``make synth`` at the commit that sets the default, synthesis report). That is the size from which the outline is derived
-(doc/plan.rst, Die and core), about 1.9 times the plan's 50,000 cells.
+the macros in the synthesis report (``make synth`` at the commit that sets the default). By the cells' LEF outlines
+the standard cells take 13,954.8 um2, the figure from which the outline is derived (doc/plan.rst, Die and core).
+The design is about 1.9 times the plan's 50,000 cells.
