@@ -107,6 +107,30 @@ check-clocks``, ``make bist-netlist``, ``make xcheck``, ``make ir-loads`` (MBIST
 ``make check-floorplan`` (placed utilization 58.6%) and ``make check-keepout`` all passed. Utilization on the
 routed layout is 61.4% by the specification's measure and 61% by the flow's final report (35,195 um2).
 
+Whole sign-off
+--------------
+
+``make signoff THREADS=6 SIGNOFF_FLAGS=--record`` ran from a clean clone of commit 4a9ee4b: synthesis and the
+layout to GDS, the whole sign-off in one run (58 minutes, the clocks, sdc, constrained and exceptions checks last),
+then the project's own checks. The layout is the one above, byte for byte. The run's figures are in
+runs/signoff.csv. Excerpt of its report::
+
+    PASS  bench        17 of 17 items passed
+            figures: bench_mpixels_per_s=96.4
+    PASS  mutants      2 of 2 items passed
+    PASS  gatesim      24 of 24 items passed
+    PASS  rtl          7 of 7 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  slack        96 of 96 items passed
+    PASS  goals        2 of 2 items passed
+    N/A   record       14 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS dnr: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The project's own checks of the same run passed: equivalence of the final netlist was not yet among them at that
+commit, and was run apart (above); scan shift, keep-out, clocks, threshold and hold-buffer shares, the drop under
+the MBIST and shift loads, BIST with injected faults, the four-state reset check, the floorplan check and the bench
+at 8, 12 and 16 engines.
+
 Not checked
 -----------
 
