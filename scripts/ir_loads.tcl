@@ -153,6 +153,7 @@ proc read_sources {path net} {
 }
 
 set results {}
+set worst_pins {}
 set failures 0
 foreach {net volts} [list VDD $supply VSS 0.0] {
     set points [read_sources $sources_file $net]
@@ -169,15 +170,15 @@ foreach {net volts} [list VDD $supply VSS 0.0] {
     set channel [open $voltage_file]
     set pins 0
     set worst $volts
+    set worst_fields {}
     foreach line [split [read $channel] \n] {
         set fields [split $line ,]
         set value [string trim [lindex $fields end]]
         if {![string is double -strict $value]} continue
         incr pins
-        if {$net eq "VDD"} {
-            set worst [expr {min($worst, $value)}]
-        } else {
-            set worst [expr {max($worst, $value)}]
+        if {($net eq "VDD" && $value < $worst) || ($net eq "VSS" && $value > $worst)} {
+            set worst $value
+            set worst_fields $fields
         }
     }
     close $channel
@@ -189,6 +190,14 @@ foreach {net volts} [list VDD $supply VSS 0.0] {
     set drop_mv [expr {abs($volts - $worst) * 1000.0}]
     set drop_pct [expr {$drop_mv / ($supply * 1000.0) * 100.0}]
     lappend results [list $net [llength $points] $pins $drop_mv $drop_pct]
+    if {[llength $worst_fields] >= 6} {
+        lassign $worst_fields name terminal layer x y
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} { set inst [$block findInst [string map {[ \\[ ] \\]} $name]] }
+        set master [expr {$inst eq "NULL" ? "?" : [[$inst getMaster] getName]}]
+        lappend worst_pins [format "worst %-4s %-5s %s/%s (%s) on %s at (%.1f, %.1f) um, %.4f V" \
+            $load $net $name $terminal $master $layer $x $y $worst]
+    }
     if {$drop_pct > $limit_pct} {
         puts "FAIL $net drops [format %.2f $drop_pct]% under the $load load, over $limit_pct%"
         incr failures
@@ -201,5 +210,6 @@ foreach result $results {
     lassign $result net count pins drop_mv drop_pct
     puts [format "%-5s %-5s %7d %8d %9.2f %7.2f%% %6.1f%%" $load $net $count $pins $drop_mv $drop_pct $limit_pct]
 }
+foreach line $worst_pins { puts $line }
 if {$failures || [llength $results] != 2} { exit 1 }
 puts "PASS drop under the $load load"
