@@ -335,7 +335,8 @@ phase is extended with hreadyout low until the bank leaves reset, then carried o
 TAP
 ---
 
-The TAP follows IEEE 1149.1 with a 4-bit instruction register, which captures 0001. trst_n resets it asynchronously.
+The TAP follows IEEE 1149.1 with a 4-bit instruction register, which captures 0001. trst_n resets it asynchronously. The
+test floor's sequences, the entry into scan and the result bits of each macro are given in doc/test.rst.
 
 .. list-table:: Instructions
    :header-rows: 1
@@ -394,4 +395,4 @@ returns the macros to the core, and the core starts again at the next start of f
      - LB0, LB1, LB2, LB3, PS0 to PS7
 
 Polling is possible: MBIST_RESULT reads done = 0 while the run is in progress, and done = 1 with a valid result once
-it has ended. A run takes about 2 x 10 x 256 clk cycles after the output has emptied.
+it has ended. The run time in clk cycles is given in doc/test.rst, section Run time.
