@@ -1,8 +1,9 @@
 Integration notes
 =================
 
-Dyersburgite-DNR is delivered as one hard block, ``dnr``, for the ASAP7 kit. The chip sees it through the views that
-``make views`` writes into ``build/dnr/views/``.
+Dyersburgite-DNR is delivered as one hard block, ``dnr``, for the ASAP7 kit. The final layout has eight transform
+engines, about 94,000 synthesized cells and twelve fakeram_256x128 macros, and runs clk at 1.06 GHz. The chip sees
+it through the views that ``make views`` writes into ``build/dnr/views/``.
 
 .. list-table:: Hand-off views
    :header-rows: 1
@@ -26,34 +27,321 @@ Dyersburgite-DNR is delivered as one hard block, ``dnr``, for the ASAP7 kit. The
    * - test access
      - doc/interface.rst, sections TAP and MBIST
 
-Clocks and resets
------------------
+Clocks
+------
 
-clk, hclk and tck are asynchronous to each other in the functional and MBIST modes. In scan shift and capture, clk
-and hclk must come from one tester source at 10 ns and are timed as synchronous. The block's clock trees start at the
-clock pins, and the chip's clock tree must deliver each clock with the insertion delay and skew that the timing
-models assume (the models are written with propagated clocks inside the block).
+.. list-table::
+   :header-rows: 1
 
-Each reset is asserted asynchronously and released through a synchronizer inside the block, so rst_n and hresetn need
-no synchronous release at the chip level, except that AHB-Lite requires hresetn to be released synchronously to hclk.
-The minimum reset lengths are given in doc/interface.rst, section Reset behaviour.
+   * - clock
+     - func and mbist
+     - shift and capture
+     - drives
+   * - clk
+     - 0.943 ns (1.06 GHz)
+     - 10 ns
+     - core, MBIST controller, macros
+   * - hclk
+     - 2.5 ns
+     - 10 ns, same source as clk
+     - AHB-Lite register bank
+   * - tck
+     - 20 ns
+     - 20 ns
+     - TAP
 
-Test
+clk, hclk and tck are asynchronous to each other in the functional and MBIST modes. Every crossing between them is a
+four-phase handshake or a static level behind a synchronizer, and is bounded inside the block by a maximum delay of
+one period of the faster clock, with no hold check. In scan shift and capture, clk and hclk must come from one tester
+source at 10 ns and are timed as synchronous. The constraints carry 28 ps of setup and 8 ps of hold uncertainty on
+every clock.
+
+The block's clock trees start at the clock pins, and the chip's clock tree must deliver each clock with the
+insertion delay and skew that the timing models assume (the models are written with propagated clocks inside the
+block). Sign-off of the final layout read these clock arrivals inside the block, with 33.1 ps of clock skew:
+
+.. list-table:: Clock arrival inside the block (ps), the same in every mode
+   :header-rows: 1
+
+   * - clock
+     - SS
+     - TT
+     - FF
+   * - clk
+     - 279
+     - 206
+     - 165
+   * - hclk
+     - 287
+     - 206
+     - 160
+   * - tck
+     - 101
+     - 72
+     - 56
+
+Resets
+------
+
+Each reset is asserted asynchronously and released through a synchronizer inside the block, so rst_n and hresetn
+need no synchronous release at the chip level, except that AHB-Lite requires hresetn to be released synchronously to
+hclk. trst_n resets the TAP asynchronously. In scan shift and capture, test_mode bypasses the synchronizers and
+rst_n and hresetn act directly.
+
+.. list-table:: Minimum reset lengths
+   :header-rows: 1
+
+   * - reset
+     - minimum length
+   * - rst_n
+     - 8 clk cycles and 4 hclk cycles
+   * - hresetn
+     - 4 hclk cycles and 8 clk cycles
+   * - trst_n
+     - 2 tck cycles and 8 clk cycles
+   * - all together
+     - the longest of the above
+
+What each reset clears and leaves is given in doc/interface.rst, section Reset behaviour.
+
+Port budgets
+------------
+
+Each port's budget is the delay outside the block, as a share of the period of its clock, counted from the clock's
+mean arrival inside the block. The rest of the period belongs to the block. Inputs are timed with a BUFx4_ASAP7_75t_R
+driver and outputs with a 5 fF load. Minimum delays outside the block are 0 on every port.
+
+.. list-table:: Delay allowed outside the block
+   :header-rows: 1
+
+   * - interface
+     - ports
+     - clock
+     - func and mbist
+     - shift and capture
+   * - pixel input
+     - s_axis_tvalid, s_axis_tdata, s_axis_tuser, s_axis_tlast in, s_axis_tready out
+     - clk
+     - 0.47 ns
+     - 4 ns
+   * - pixel output
+     - m_axis_tready in, m_axis_tvalid, m_axis_tdata, m_axis_tuser, m_axis_tlast out
+     - clk
+     - 0.38 ns
+     - 4 ns
+   * - AHB-Lite
+     - hresetn, hsel, haddr, htrans, hwrite, hsize, hwdata, hready in, hrdata, hreadyout, hresp, irq out
+     - hclk
+     - 1.1 ns
+     - 4 ns
+   * - TAP
+     - tms, tdi, trst_n in, tdo out
+     - tck
+     - 8 ns
+     - 8 ns
+   * - scan
+     - scan_en, scan_in in, scan_out out
+     - clk
+     - not timed
+     - 4 ns
+   * - core reset
+     - rst_n
+     - clk
+     - see below
+     - 4 ns
+
+In func and mbist the scan ports are false paths, since scan_en is held low there. In the same modes rst_n is
+bounded to 0.943 ns from the port to the flops of its synchronizer, with no hold check, because the synchronizer
+samples it.
+
+Outline
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - die
+     - 307.152 x 192.780 um (59,212.8 um2), origin at the lower left corner
+   * - core
+     - (1.080, 1.080) to (306.072, 191.700) um, 304.992 x 190.620 um, aspect 1.6:1
+   * - margin between die and core
+     - 1.080 um (four rows) on every side
+   * - macro row
+     - twelve fakeram_256x128 along the north edge, x 1.080 to 270.720 um, y 107.688 to 191.688 um
+   * - logic band
+     - the core below the macro row
+   * - keep-out
+     - x 277.152 to 307.152 um, y 162.780 to 192.780 um
+
+The macros stand from west to east as LB0 to LB3 and PS0 to PS7, in face-to-face pairs that share an 11.5 um pin
+channel. The area east of the row, from its end to the core's east edge, is blocked for placement.
+
+Pins
 ----
 
-Scan is entered by loading SCAN_MODE into the TAP and keeping it in Run-Test/Idle. test_mode then bypasses the reset
-synchronizers, so rst_n and hresetn act directly. scan_en selects shift. The 32 chains run from scan_in[n] to
-scan_out[n]. Their order and lengths are in dnr_chains.txt. The TAP flops and the reset synchronizers are not on the
-chains.
+.. list-table::
+   :header-rows: 1
 
-MBIST is run through the TAP (MBIST_RUN, then MBIST_RESULT), at the functional clk frequency. It takes the memories
-only after the pixel output has emptied through normal handshakes, so m_axis_tready must be high for the run to
-start.
+   * - side
+     - ports
+     - layer
+     - span (um)
+   * - west
+     - s_axis_* (52 pins)
+     - M4
+     - y 3.1 to 16.7
+   * - east
+     - m_axis_* (68 pins), below the keep-out
+     - M4
+     - y 55.0 to 98.1
+   * - south
+     - clk, hclk, tck, rst_n, the AHB-Lite, TAP and scan ports, irq
+     - M5
+     - x 0.8 to 303.5
+   * - every side
+     - VDD and VSS, the ends of the M9 straps on the north and south edges and of the M8 straps on the west and
+       east edges
+     - M8, M9
+     - whole edge
+
+The block routes its signals on M2 to M7, and M8 and M9 carry only its supply.
+
+Keep-out
+--------
+
+The 30 x 30 um square at the northeast corner is left to the chip, for example for its process and thermal monitor.
+The block has a placement blockage there and routing blockages on M1 to M7, and the rows that reached it are cut
+at its edge, so it holds no cell, rail, tap, wire or via of the block on M1 to M7. ``make check-keepout`` reads the
+routed DEF for this and passed on the final layout. Only the M8 and M9 supply straps of the block cross the
+keep-out, and the VDD bump at (275, 175) um stands partly over it.
+
+Power grid
+----------
+
+The block has one supply pair, VDD and VSS, at 0.63 V at the slow corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - shapes
+     - width (um)
+     - pitch (um)
+   * - M1, M2
+     - follow-pins on every row
+     - 0.018
+     - row
+   * - M5
+     - strap pairs over the logic band
+     - 0.12
+     - 5.4
+   * - M5
+     - straps over each macro, tied to its M4 supply pins
+     - 0.12
+     - 2.16
+   * - M6
+     - straps
+     - 0.288
+     - 5.4
+   * - M7
+     - mesh
+     - 0.544
+     - 10.8
+   * - M8
+     - straps over the whole die
+     - 1.6
+     - 10.8
+   * - M9
+     - straps over the whole die, VDD and VSS alternating 4 um apart
+     - 1.6
+     - 8.0
+
+The grid expects bumps on a 50 um checkerboard starting at (25, 25) um from the block's lower left, VDD at (25, 25)
+um and the nets alternating along rows and columns. Six columns (x 25 to 275 um) and four rows (y 25 to 175 um)
+give 12 bumps a rail. The rows at y 25 and 75 um stand over the logic band and those at y 125 and 175 um over the
+macro row. Each bump lands on two M9 straps of its own net under its 16 um pad.
+
+The static drop limit is 3% at 1.25 times the load, so 2.4% of 0.63 V at the load. Each figure below is an
+estimate, since the macros have a typical view only and their power is estimated.
+
+.. list-table:: Static drop on the final layout (slow corner)
+   :header-rows: 1
+
+   * - load
+     - VDD
+     - VSS
+     - worst region
+     - run
+   * - functional at full rate, with the workload
+     - 1.48% (9.30 mV)
+     - 1.27% (8.01 mV)
+     - LB0 for VDD, LB2 for VSS, the western part of the macro row
+     - sign-off's ir check
+   * - MBIST on all twelve macros, 5 mW each
+     - 1.93% (12.15 mV)
+     - 1.77% (11.15 mV)
+     - LB0 for VDD, the top of the logic band below PS6 and PS7 for VSS
+     - make ir-loads
+   * - scan shift, every net in half of the cycles
+     - 0.32% (1.99 mV)
+     - 0.36% (2.28 mV)
+     - the south corners of the logic band
+     - make ir-loads
+
+The run record Power integrity of the final layout gives the worst pins and the assumptions of each load.
 
 Power
 -----
 
-The block has one supply pair, VDD and VSS, at 0.63 V (slow corner). Its M8 and M9 straps cover the whole die,
-including the northeast keep-out, and expect bumps on a 50 um pitch starting at (25, 25) um from the block's lower
-left, alternating VDD and VSS. The chip's process and thermal monitor may use the 30 x 30 um keep-out at the northeast
-corner, which holds no cells and no M1 to M7 shapes of the block.
+.. list-table:: Power at the slow corner
+   :header-rows: 1
+
+   * - mode
+     - power
+     - source
+   * - func, full rate with the workload
+     - 88.5 mW, of which 59.8 mW macros
+     - sign-off's power check
+   * - mbist
+     - 102 mW, of which 60 mW macros (estimate, 5 mW a macro)
+     - the MBIST load of make ir-loads
+   * - shift
+     - 18.8 mW, of which 5.7 mW macros (estimate)
+     - the shift load of make ir-loads
+   * - capture
+     - not run
+     -
+
+The functional figure takes its activity from the workload run of the bench without cell delays, so glitch power is
+left out, and the macros' power is that of their typical view plus 2 mW each, which sign-off notes as an estimate.
+The MBIST and shift figures are the power that the drop analysis of each load sets on the grid, and rest on its
+assumptions.
+
+Test access
+-----------
+
+Scan is entered by loading SCAN_MODE into the TAP and keeping it in Run-Test/Idle. test_mode then bypasses the reset
+synchronizers, and scan_en selects shift. The 32 chains run from scan_in[n] to scan_out[n], with 669 or 670 flops
+each and 9 lockup latches where a chain passes between clk and hclk. Their order and lengths are in
+dnr_chains.txt. The TAP flops and the reset synchronizers are not on the chains.
+
+MBIST is run through the TAP (MBIST_RUN, then MBIST_RESULT), at the functional clk frequency, on all twelve macros at
+once. It takes the memories only after the pixel output has emptied through normal handshakes, so m_axis_tready
+must be high for the run to start. The instructions, the result register and the sequence are given in
+doc/interface.rst, sections TAP and MBIST.
+
+Known limits and open items
+---------------------------
+
+- The fakeram_256x128 macros have a typical Liberty view only. Their timing is derated by 10% both ways at every
+  corner, and their power, the power figures and the drop figures are estimates.
+- The DRC deck of sign-off runs on sampled windows of the die (124 of 620 in the run on the final layout), not on
+  the whole die.
+- Sign-off's rtl check proves 65,184 of 66,800 compare points and leaves 1,616 (sums of the front end) to 20,000
+  random cycles. ``make equiv-final`` proves the final netlist against the RTL in full (EQUIVALENT in 40 s).
+- Four mutants survive the bench, for the reasons given in tb/README.rst, section Mutants of the whole design.
+- Clock skew by the project's own clock check reads 66.3 ps at the slow corner against 33.1 ps by sign-off, since the
+  project's check takes the spread of late latency over all sinks of clk.
+- Dynamic drop and current density were not analyzed, and the power of the capture mode was not run.
