@@ -32,7 +32,8 @@ First review
        five to seven cycles for four taps, so tap 3 was late at 12 engines and more so at 16.
      - serious
      - The front end has two slots of its own, and the line-buffer reads are delayed to match.
-     - bench runs at ENGINES = 8, 12 and 16 (make engines); placed timing of the front end at the slow corner
+     - bench runs at ENGINES = 8, 12 and 16 (make engines); sign-off's slack check of the final layout at the slow
+       corner (runs/final_layout.rst)
    * - 3
      - Two small frames with a long gap: the flush was tied to the next frame's row positions, so pixel (0, 0) was
        taken as (3, 3) or the slot count at frame ends was wrong. The same held for one bubble in two at the sensor
@@ -81,7 +82,8 @@ First review
      - serious
      - 2 mW added to each macro's Liberty power, so a macro counts about 5 mW; a grid pitch over the macro row sized
        from its own density; the MBIST and shift loads checked by the project's own drop script.
-     - sign-off drop on the functional workload; the project's drop script for the MBIST and shift loads
+     - sign-off's ir check on the functional workload; make ir-loads for the MBIST and shift loads
+       (runs/power_integrity.rst)
    * - 10
      - Scan ports held to 4 ns in the functional mode missed by about 3 ns on a 943 ps clock.
      - serious
@@ -92,13 +94,14 @@ First review
        uncertainty only about 760 ps remain before derate.
      - serious
      - About 760 ps of logic per stage at the slow corner before derate.
-     - placed timing at the slow corner within 5% of the period
+     - placed timing at the slow corner (runs/first_placement.rst); sign-off's slack check of the final layout,
+       +25.1 ps at the slow corner (runs/final_layout.rst)
    * - 12
      - The cell estimate summed to 53,000, not 50,000, so sizing to 50,000 would remove engines and the 151 Mpixel/s
        goal would not hold.
      - minor
      - ENGINES is set at the first synthesis, and the throughput goal follows 1060 / ceil(84 / ENGINES).
-     - first synthesis cell count per unit (runs/)
+     - first synthesis cell count per unit (runs/first_synthesis.rst, Cells per unit); runs/engine_count.rst
    * - 13
      - A 24-bit tap sum of sixteen weighted 16-bit values overflows at full range unless the stabilized format leaves
        room.
@@ -152,3 +155,87 @@ Second review
      - The snapshot is data with no reset, and the core keeps a captured set only if the request is still high four
        clk cycles after the capture.
      - bench run resets (hresetn in each cycle of a copy)
+
+Closure review
+--------------
+
+These findings came up while the eight-engine layout was closed. Each names the run record or testbench notes that
+give the evidence.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - No engine count from 8 to 16 came near the planned 50,000 cells, because the pool's stage buffers and column
+       window do not scale with the count. Eight engines gave about 94,000 cells and twelve about 103,000.
+     - minor
+     - ENGINES is 8, the count nearest the planned size, and the throughput goal follows it at 96.0 Mpixel/s
+       (1060 / 11).
+     - runs/engine_count.rst; bench run workload (96.4 Mpixel/s) and sign-off's goals check (runs/final_layout.rst)
+   * - 2
+     - An outline computed from each netlist moved with every change of the RTL, and the last one had to be
+       widened to 1.64:1 to take the macro row.
+     - minor
+     - The outline is fixed in the flow settings at 1.6:1 and 54% from the eight-engine netlist, and the macro row
+       of 269.64 um ends 6.432 um short of the keep-out, which the macro placement checks against the halo.
+     - runs/global_route.rst, Outline and pocket (grt9, grt10); make check-floorplan; sign-off's goals check (die
+       59,212.8 um2)
+   * - 3
+     - In the flattened netlist of the gate simulation the macro instance is named ``u_u_lb0.u_macro``, so the macro
+       model matched none of the listed stuck bits and the MBIST run with stuck bits failed from every start.
+     - serious
+     - The model finds a listed name anywhere in its hierarchical name where no letter or digit is next to it,
+       counts each fault it takes, and the bench fails a run for a fault that reached no macro or more than one.
+     - tb/README.rst, Stuck bits and bridges; gate simulation of the eight-engine layout with 12 of 12 stuck bits
+       injected (runs/final_layout.rst)
+   * - 4
+     - The indexed write of the output taps in normalize came out of the mutant flow's synthesis as a select with a
+       negative base, which its simulator read as a base of zero, so every run failed with no mutant on.
+     - serious
+     - normalize writes its output taps through a case over the tap index (commit dbe291f).
+     - tb/README.rst, Mutants of the whole design; sign-off's mutants check on the whole design
+   * - 5
+     - Sign-off's rtl check reads the whole RTL and the final netlist into one miter of about 190,000 gates, which
+       had not ended after 73 minutes on the twelve-engine layout.
+     - serious
+     - The patience of sign-off's tools is 12 in the sign-off configuration, and ``make equiv-final`` proves the
+       final netlist against the RTL in full, which the rtl check leaves to random cycles for 1,616 points.
+     - runs/clock_tree_and_routing.rst, First whole sign-off; runs/final_layout.rst (rtl check passed in 19
+       minutes, make equiv-final EQUIVALENT in 40 s)
+   * - 6
+     - The bench check of sign-off measured 165 s for the twelve runs against its budget of 40 s.
+     - minor
+     - Phases that repeated a covered case were shortened (310 to 260 us simulated), and the pool's clock-gate index,
+       which the sign-off build of the bench evaluated in every cycle, is a constant.
+     - tb/README.rst, Results and Run length (4.9 s for the twelve runs of commit 823b4de)
+   * - 7
+     - Global route at eight engines overflowed in the middle of the logic band, horizontally on M2, M4 and M6, in
+       gcell columns where the grid's via stacks put M4 pads on the rails.
+     - serious
+     - Port cells stand on their drivers before the pins are placed, and the global route keeps a reserve of 15% on
+       M4 and M6 (grt14).
+     - runs/global_route.rst; runs/final_layout.rst (no overflow in the router's final report, detailed route with
+       no violation)
+   * - 8
+     - The flow repairs timing up to global route against the func constraints alone, so hold in shift and capture
+       and at the fast corner was left to chance on the routed layout.
+     - serious
+     - A post-route ECO stage repairs the routed database under each mode in turn, on extracted wires at both
+       corners.
+     - runs/eco.rst; runs/final_layout.rst (hold +14.0 ps at the fast corner by sign-off)
+   * - 9
+     - Two mutants of the MBIST checkerboard background (PS6, LB2) and the mutant of bit 7 of the COMMIT count
+       compare survived, since the same wrong background is written and expected and no run took 128 sets without
+       a core reset.
+     - minor
+     - The macro model takes bridged bit pairs, which only the checkerboard finds, and the MBIST run with faults
+       adds a bridge to every macro. The ahb run takes the COMMIT count from 11 to 129 and checks that IRQ_STATUS
+       stays clear.
+     - bench runs mbist with stuck bits and ahb; tb/README.rst, Mutants of the whole design (28 of 30 and 18 of 20
+       caught, four survivors with their reasons)
