@@ -107,8 +107,8 @@ What each reset clears and leaves is given in doc/interface.rst, section Reset b
 Port budgets
 ------------
 
-Each port's budget is the delay outside the block, as a share of the period of its clock, counted from the clock's
-mean arrival inside the block. The rest of the period belongs to the block. Inputs are timed with a BUFx4_ASAP7_75t_R
+Each port's budget is the delay allowed outside the block within the period of its clock, counted from the
+clock's mean arrival inside the block. The rest of the period belongs to the block. Inputs are timed with a BUFx4_ASAP7_75t_R
 driver and outputs with a 5 fF load. Minimum delays outside the block are 0 on every port.
 
 .. list-table:: Delay allowed outside the block
