@@ -1,14 +1,27 @@
 #!/usr/bin/env python3
-# usage: scripts/scan_chains.py NETLIST CELL_MODEL_FILE... > CHAIN_FILE
+# usage: scripts/scan_chains.py [--exclude "PATTERN..."] NETLIST CELL_MODEL_FILE... > CHAIN_FILE
+import fnmatch
 import re
 import sys
 
 CHAIN_COUNT = 32
 BALANCE = 10
 
-netlist_path = sys.argv[1]
-model_paths = sys.argv[2:]
+arguments = sys.argv[1:]
+excluded = []
+if arguments[:1] == ["--exclude"]:
+    excluded = arguments[1].split()
+    arguments = arguments[2:]
+netlist_path = arguments[0]
+model_paths = arguments[1:]
 errors = []
+
+# why a unit keeps its flops off the chains
+EXCLUSION_REASONS = {
+    "u_tap": "TAP: holds the SCAN_MODE instruction and test_mode on tck while the chains shift",
+    "u_clk_reset": "reset synchronizer of clk: bypassed by test_mode, so rst_n acts directly in scan",
+    "u_hclk_reset": "reset synchronizer of hclk: bypassed by test_mode, so hresetn acts directly in scan",
+}
 
 # output pins of every cell
 outputs = {}
@@ -153,8 +166,23 @@ for chain, elements, _ in chains:
             errors.append(f"chain {chain}: lockup latch {name} is not on the clock of the flop before it")
         previous = (kind, name, cell, clock)
 
+# flops left off the chains, each with its reason
+off_chain = []
+for name, (cell, _) in sorted(instances.items()):
+    if not re.match(r"(DFF|SDF)", cell) or name in seen:
+        continue
+    pattern = next((pattern for pattern in excluded if fnmatch.fnmatchcase(name, pattern)), None)
+    unit = re.split(r"[./]", name)[0]
+    if pattern is None or unit not in EXCLUSION_REASONS:
+        errors.append(f"{name} ({cell}) is on no chain and not excluded by design")
+        continue
+    off_chain.append((name, cell, clock_source(instances[name][1].get("CLK", ""))[0], EXCLUSION_REASONS[unit]))
+if excluded and not off_chain:
+    errors.append("no flop is left off the chains, though the TAP and the reset synchronizers should be")
+
 print(f"# scan chains of {netlist_path}, written by scripts/scan_chains.py")
 print("# chain NUMBER scan_in scan_out FLOPS LOCKUPS inverting|plain; then one line per cell from scan_in on")
+print("# (flop or lockup, instance, cell, clock port); the flops left off the chains follow as: excluded INSTANCE CELL CLOCK REASON")
 for chain, elements, inversions in chains:
     flops = sum(kind == "flop" for kind, *_ in elements)
     lockups = len(elements) - flops
@@ -163,7 +191,10 @@ for chain, elements, inversions in chains:
     for kind, name, cell, clock, _ in elements:
         print(f"  {kind} {name} {cell} {clock}")
 
-print(f"{len(chains)} chains, {len(seen)} of {len(scan_flops)} scan flops, lengths {min(lengths)} to {max(lengths)}, "
+for name, cell, clock, reason in off_chain:
+    print(f"excluded {name} {cell} {clock} {reason}")
+
+print(f"{len(chains)} chains, {len(seen)} of {len(scan_flops)} scan flops, {len(off_chain)} flops excluded, lengths {min(lengths)} to {max(lengths)}, "
       f"{sum(len(e) for _, e, _ in chains) - sum(lengths)} lockup latches", file=sys.stderr)
 for error in errors[:40]:
     print(f"FAIL {error}", file=sys.stderr)
