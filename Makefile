@@ -269,27 +269,51 @@ ir-loads:
 	cp $(IR_DATABASE) $(CHECKS)/ir/dnr$(suffix $(IR_DATABASE))
 	LAYOUT="$(LAYOUT)" NETLIST_SIM=$(CURDIR)/$(NETLIST_SIM) scripts/ir_loads $(CHECKS)/ir/dnr$(suffix $(IR_DATABASE)) $(IR_NETLIST) $(CHECKS)/ir
 
-# hand-off views of the final layout; each timing view is written in a session of its own corner
+# hand-off views of the final layout; each mode's constraints and each timing view in a session of its own
 VIEWS = $(BUILD)/views
 VIEW_DATABASE ?= $(ECO_RESULTS)/6_final.odb
-VIEW_CASES = func_slow func_fast mbist_slow mbist_fast shift_slow shift_fast capture_slow capture_fast
+VIEW_MODES = func mbist shift capture
+VIEW_CASES = $(foreach mode,$(VIEW_MODES),$(mode)_slow $(mode)_fast)
+VIEW_SESSIONS = $(foreach case,$(VIEW_CASES),constraints_$(case) timing_$(case))
+VIEW_JOBS = 4
+VIEW_SETTINGS = VIEW_DATABASE=$(VIEW_DATABASE) VIEW_OUT=$(VIEWS) VIEW_LIBERTY=$(ECO_LIBERTY)
 CELL_MODELS = $(PLATFORM_DIR)/verilog/stdcell
+PYTHON_EXE ?= python3
 
-.PHONY: views
+.PHONY: views views-check
 
-views:
+views: $(ECO_CLOCK_GATE_LIBS)
 	rm -rf $(VIEWS) && mkdir -p $(VIEWS)
-	VIEW_DATABASE=$(VIEW_DATABASE) VIEW_OUT=$(VIEWS) VIEW_STEP=physical $(LAYOUT) flow/views.tcl > $(VIEWS)/physical.log 2>&1 \
+	$(VIEW_SETTINGS) VIEW_STEP=physical $(LAYOUT) flow/views.tcl > $(VIEWS)/physical.log 2>&1 \
 		|| { tail -20 $(VIEWS)/physical.log; exit 1; }
-	echo $(VIEW_CASES) | tr ' ' '\n' | xargs -P 4 -I CASE sh -c 'mode=$${1%_*}; corner=$${1#*_}; \
-		VIEW_DATABASE=$(VIEW_DATABASE) VIEW_OUT=$(VIEWS) VIEW_MODE=$$mode VIEW_CORNER=$$corner \
-		$(LAYOUT_EXE) -threads 2 -exit flow/views.tcl > $(VIEWS)/$$1.log 2>&1 || { tail -20 $(VIEWS)/$$1.log; exit 1; }' - CASE
+	echo $(VIEW_SESSIONS) | tr ' ' '\n' | xargs -P $(VIEW_JOBS) -I CASE sh -c 'log=$(VIEWS)/$$1.log; IFS=_; set -- $$1; \
+		VIEW_STEP=$$1 VIEW_MODE=$$2 VIEW_CORNER=$$3 $(VIEW_SETTINGS) \
+		$(LAYOUT_EXE) -threads 1 -exit flow/views.tcl > "$$log" 2>&1 || { tail -20 "$$log"; exit 1; }' - CASE
 	cp $(FINAL)/$(TOP).v $(FINAL)/$(TOP).gds $(VIEWS)/
 	python3 scripts/netlist_cells.py $(CELL_MODELS) $(VIEWS)/cells.v > $(VIEWS)/chains.log 2>&1
-	python3 scripts/scan_chains.py $(VIEWS)/$(TOP).v $(VIEWS)/cells.v tb/fakeram_256x128.v > $(VIEWS)/$(TOP).chains 2>> $(VIEWS)/chains.log \
-		|| { cat $(VIEWS)/chains.log; exit 1; }
+	python3 scripts/scan_chains.py --exclude "$(SCAN_EXCLUDE)" $(VIEWS)/$(TOP).v $(VIEWS)/cells.v tb/fakeram_256x128.v \
+		> $(VIEWS)/$(TOP).chains 2>> $(VIEWS)/chains.log || { cat $(VIEWS)/chains.log; exit 1; }
 	rm $(VIEWS)/cells.v
+	$(MAKE) --no-print-directory views-check
 	ls -l $(VIEWS)
+
+# each view read back by the tool that takes it, then judged against the final DEF and GDS, the ECO stage's timing
+# and the sign-off record
+VIEWS_CHECK = $(VIEWS)/check
+CHECK_SETTINGS = VIEW_OUT=$(VIEWS) CHECK_OUT=$(VIEWS_CHECK) VIEW_LIBERTY=$(ECO_LIBERTY)
+
+views-check: $(ECO_CLOCK_GATE_LIBS)
+	rm -rf $(VIEWS_CHECK) && mkdir -p $(VIEWS_CHECK)
+	echo abstract gds $(VIEW_CASES) | tr ' ' '\n' | xargs -P $(VIEW_JOBS) -I CASE sh -c 'case $$1 in \
+		gds) $(PYTHON_EXE) scripts/views_gds.py $(VIEWS)/$(TOP).gds $(FINAL)/$(TOP).gds $(FINAL)/$(TOP).def \
+			> $(VIEWS_CHECK)/gds.txt 2> $(VIEWS_CHECK)/gds.log ;; \
+		abstract) $(CHECK_SETTINGS) CHECK_STEP=abstract \
+			$(LAYOUT_EXE) -threads 1 -exit flow/views_check.tcl > $(VIEWS_CHECK)/abstract.log 2>&1 ;; \
+		*) $(CHECK_SETTINGS) CHECK_STEP=timing CHECK_MODE=$${1%_*} CHECK_CORNER=$${1#*_} \
+			$(LAYOUT_EXE) -threads 1 -exit flow/views_check.tcl > $(VIEWS_CHECK)/$$1.log 2>&1 ;; \
+		esac || { echo "read-back $$1 failed:"; tail -5 $(VIEWS_CHECK)/$$1.log; exit 1; }' - CASE
+	python3 scripts/views_check.py $(VIEWS) $(VIEWS_CHECK) $(FINAL)/$(TOP).def $(ECO)/timing.txt runs/signoff.csv \
+		$(KEEPOUT_SIZE) > $(VIEWS_CHECK)/summary.txt; status=$$?; cat $(VIEWS_CHECK)/summary.txt; exit $$status
 
 .PHONY: signoff
 

@@ -1,45 +1,118 @@
-# usage (env): VIEW_DATABASE final database, VIEW_OUT folder, VIEW_MODE and VIEW_CORNER for a timing view, or
-# VIEW_STEP physical for the abstract, parasitics and constraints; run from the project root
+# usage (env): VIEW_DATABASE final database, VIEW_OUT folder, VIEW_LIBERTY folder of the sequential libraries as
+# the ECO stage and sign-off time them; VIEW_STEP physical, or constraints or timing with VIEW_MODE and VIEW_CORNER;
+# run from the project root
 set platform /opt/orfs/flow/platforms/asap7
 set out $env(VIEW_OUT)
-set step [expr {[info exists env(VIEW_STEP)] ? $env(VIEW_STEP) : "timing"}]
+set step $env(VIEW_STEP)
 
 proc read_corner {corner} {
     global platform
     set corner_name [dict get {slow SS fast FF} $corner]
     foreach vt {L R SL} {
-        foreach group {SEQ INVBUF SIMPLE AO OA} {
+        read_liberty [file join $::env(VIEW_LIBERTY) asap7sc7p5t_SEQ_${vt}VT_${corner_name}_nldm_220123.lib]
+        foreach group {INVBUF SIMPLE AO OA} {
             read_liberty [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_${corner_name}_nldm_*.lib*]] 0]
         }
     }
     read_liberty $platform/lib/NLDM/fakeram_256x128.lib
 }
 
-# abstract, parasitics and the constraints of each mode as the built tree resolves them
+proc microns {value} {
+    format %.3f [expr {$value / 1000.0}]
+}
+
+# the top straps as supply pins of the abstract
+proc supply_pins {block layer_name} {
+    set text ""
+    set straps {}
+    foreach name {VDD VSS} {
+        set net [$block findNet $name]
+        append text "  PIN $name\n    DIRECTION INOUT ;\n    USE [$net getSigType] ;\n    PORT\n      LAYER $layer_name ;\n"
+        foreach swire [$net getSWires] {
+            foreach box [$swire getWires] {
+                if {[$box isVia] || [[$box getTechLayer] getName] ne $layer_name} continue
+                lappend straps [list [$box xMin] [$box xMax] [$box yMin] [$box yMax]]
+                append text "        RECT  [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]] ;\n"
+            }
+        }
+        append text "    END\n  END $name\n"
+    }
+    return [list $text [lsort -integer -index 0 $straps]]
+}
+
+# the obstruction of the strap layer between the straps, so that it does not lie over the supply pins
+proc strap_gaps {straps die layer_name} {
+    set text "    LAYER $layer_name ;\n"
+    set x [$die xMin]
+    foreach strap $straps {
+        lassign $strap left right bottom top
+        if {$bottom != [$die yMin] || $top != [$die yMax]} {
+            error "strap at x [microns $left] on $layer_name does not run over the whole die"
+        }
+        if {$left > $x} {
+            append text "     RECT  [microns $x] [microns [$die yMin]] [microns $left] [microns [$die yMax]] ;\n"
+        }
+        set x [expr {max($x, $right)}]
+    }
+    if {$x < [$die xMax]} {
+        append text "     RECT  [microns $x] [microns [$die yMin]] [microns [$die xMax]] [microns [$die yMax]] ;\n"
+    }
+    return $text
+}
+
+# abstract and parasitics
 if {$step eq "physical"} {
     read_corner slow
     read_db $env(VIEW_DATABASE)
-    write_abstract_lef -bloat_occupied_layers $out/dnr.lef
+    set block [ord::get_db_block]
+    set die [$block getDieArea]
+    set strap_layer M9
+
+    write_abstract_lef -bloat_occupied_layers $out/dnr.lef.raw
+    lassign [supply_pins $block $strap_layer] pins straps
+    set file [open $out/dnr.lef.raw]
+    set lef [read $file]
+    close $file
+    set rect {([0-9.]+) ([0-9.]+) ([0-9.]+) ([0-9.]+)}
+    if {![regexp "\n  OBS\n.*(\n    LAYER $strap_layer ;\n     RECT  $rect ;\n)" $lef -> whole x0 y0 x1 y1]
+        || [microns [$die xMax]] != [format %.3f $x1] || [microns [$die yMax]] != [format %.3f $y1] || $x0 != 0 || $y0 != 0} {
+        error "abstract has no obstruction of the whole die on $strap_layer to replace"
+    }
+    # the supply pins as written hold only the ends of the straps at the die's edge
+    foreach name {VDD VSS} {
+        if {![regsub "  PIN $name\n.*?  END $name\n" $lef "" lef]} {
+            error "abstract has no supply pin $name"
+        }
+    }
+    set lef [string map [list "  OBS\n" "$pins  OBS\n" $whole "\n[strap_gaps $straps $die $strap_layer]"] $lef]
+    set file [open $out/dnr.lef w]
+    puts -nonewline $file $lef
+    close $file
+    file delete $out/dnr.lef.raw
+
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules
     write_spef $out/dnr.spef
-    set ::clock_tree_built 1
-    foreach mode {func mbist shift capture} {
-        read_sdc constraints/$mode.sdc
-        write_sdc $out/dnr_$mode.sdc
-    }
     exit
 }
 
-# one corner a session, since a view written with several loaded takes the slow clock to output at every corner
+# one mode and corner a session: a second read_sdc keeps what the first set, and a view written with several
+# corners loaded takes the slow clock to output at every corner
 set mode $env(VIEW_MODE)
 set corner $env(VIEW_CORNER)
 read_corner $corner
 read_db $env(VIEW_DATABASE)
 read_spef $out/dnr.spef
+set ::clock_tree_built 1
+
+# the port delays count from the register at the mean clock arrival, which is another one at each corner
+if {$step eq "constraints"} {
+    read_sdc constraints/$mode.sdc
+    write_sdc $out/dnr_${mode}_$corner.sdc
+    exit
+}
 
 # the driving cell of the ports would be counted into every arc of the view
 set ::sdc_timing_view 1
-set ::clock_tree_built 1
 read_sdc constraints/$mode.sdc
 set_propagated_clock [all_clocks]
 write_timing_model -library_name dnr_${mode}_$corner -cell_name dnr $out/dnr_${mode}_$corner.lib

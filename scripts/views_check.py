@@ -1,0 +1,430 @@
+#!/usr/bin/env python3
+# usage: scripts/views_check.py VIEWS CHECK_REPORTS FINAL_DEF ECO_TIMING SIGNOFF_FIGURES KEEPOUT_UM
+import re
+import sys
+from pathlib import Path
+
+views = Path(sys.argv[1])
+reports = Path(sys.argv[2])
+def_path, eco_path, signoff_path = sys.argv[3:6]
+keepout = float(sys.argv[6])
+
+MODES = ["func", "mbist", "shift", "capture"]
+CORNERS = ["slow", "fast"]
+CASES = [(mode, corner) for mode in MODES for corner in CORNERS]
+CHAINS = 32
+MACROS = 12
+# the router's extraction reads setup a few picoseconds more pessimistic than sign-off's, hold alike
+SIGNOFF_SETUP_MARGIN = 6.0
+SIGNOFF_HOLD_MARGIN = 1.0
+
+results = []
+
+
+def record(view, check, failures, detail):
+    results.append((view, check, failures, detail))
+
+
+def read(path):
+    path = Path(path)
+    if not path.is_file():
+        raise FileNotFoundError(f"{path} is missing")
+    return path.read_text()
+
+
+def run(view, check, function):
+    try:
+        failures, detail = function()
+    except Exception as error:
+        failures, detail = [f"{type(error).__name__}: {error}"], ""
+    record(view, check, failures, detail)
+
+
+# final DEF: die and pins
+def read_def():
+    text = read(def_path)
+    units = int(re.search(r"^UNITS DISTANCE MICRONS (\d+)", text, re.M).group(1))
+    die = [int(value) / units for value in re.search(r"^DIEAREA \( (\S+) (\S+) \) \( (\S+) (\S+) \)", text, re.M).groups()]
+    section = re.search(r"^PINS \d+ ;\n(.*?)^END PINS", text, re.M | re.S).group(1)
+    pins = {}
+    for block in section.split("\n    - ")[1:]:
+        name = block.split()[0]
+        direction = re.search(r"\+ DIRECTION (\w+)", block).group(1)
+        shapes = []
+        for origin in re.finditer(r"\+ LAYER (\w+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \).*?\+ PLACED \( (-?\d+) (-?\d+) \) (\w+)", block, re.S):
+            layer, x0, y0, x1, y1, x, y, orientation = origin.groups()
+            if orientation != "N":
+                raise ValueError(f"pin {name} is placed {orientation}, which this check does not turn")
+            x, y = int(x), int(y)
+            shapes.append((layer, (x + int(x0)) / units, (y + int(y0)) / units, (x + int(x1)) / units, (y + int(y1)) / units))
+        pins[name] = (direction, shapes)
+    return die, pins
+
+
+def side(shape, die):
+    _, x0, y0, x1, y1 = shape
+    sides = []
+    if abs(x0 - die[0]) < 0.001:
+        sides.append("W")
+    if abs(x1 - die[2]) < 0.001:
+        sides.append("E")
+    if abs(y0 - die[1]) < 0.001:
+        sides.append("S")
+    if abs(y1 - die[3]) < 0.001:
+        sides.append("N")
+    return "".join(sides) or "inside"
+
+
+def covers(boxes, area):
+    # whether the union of the boxes covers the area, by the grid of their edges
+    xs = sorted({area[0], area[2]} | {value for box in boxes for value in (box[0], box[2]) if area[0] < value < area[2]})
+    ys = sorted({area[1], area[3]} | {value for box in boxes for value in (box[1], box[3]) if area[1] < value < area[3]})
+    for left, right in zip(xs, xs[1:]):
+        for bottom, top in zip(ys, ys[1:]):
+            x, y = (left + right) / 2, (bottom + top) / 2
+            if not any(box[0] <= x <= box[2] and box[1] <= y <= box[3] for box in boxes):
+                return False
+    return True
+
+
+die, def_pins = read_def()
+
+
+# abstract, as the layout tool read it
+def abstract_report():
+    text = read(reports / "abstract.txt")
+    macro = re.search(r"^macro (\S+) (\S+) (\S+) (\S+)$", text, re.M)
+    pins = {}
+    for match in re.finditer(r"^pin (\S+) (\S+) (\S+)$", text, re.M):
+        pins[match.group(1)] = (match.group(2), match.group(3), [])
+    for match in re.finditer(r"^shape (\S+) (\S+) (\S+) (\S+) (\S+) (\S+)$", text, re.M):
+        pins[match.group(1)][2].append((match.group(2), *map(float, match.groups()[2:])))
+    obstructions = [(match.group(1), *map(float, match.groups()[1:]))
+                    for match in re.finditer(r"^obstruction - (\S+) (\S+) (\S+) (\S+) (\S+)$", text, re.M)]
+    instance_pins = dict(re.findall(r"^instance_pin (\S+) (\S+)$", text, re.M))
+    return macro, pins, obstructions, instance_pins
+
+
+def check_outline():
+    macro, _, _, _ = abstract_report()
+    if not macro:
+        return ["the abstract holds no macro"], ""
+    name, kind, width, height = macro.groups()
+    failures = []
+    if name != "dnr" or kind != "BLOCK":
+        failures.append(f"macro {name} of class {kind}, not the block dnr")
+    if abs(float(width) - (die[2] - die[0])) > 0.0005 or abs(float(height) - (die[3] - die[1])) > 0.0005:
+        failures.append(f"size {width} x {height} um against the die {die[2] - die[0]:.3f} x {die[3] - die[1]:.3f}")
+    return failures, f"{name} {kind} {width} x {height} um"
+
+
+def check_pins():
+    _, pins, _, _ = abstract_report()
+    failures = []
+    signals = {name: value for name, value in pins.items() if value[1] not in ("POWER", "GROUND")}
+    expected = {name: value for name, value in def_pins.items() if name not in ("VDD", "VSS")}
+    if set(signals) != set(expected):
+        failures.append(f"pins differ from the final DEF: {sorted(set(signals) ^ set(expected))[:5]}")
+    sides = {}
+    for name in sorted(set(signals) & set(expected)):
+        direction, _, shapes = signals[name]
+        def_direction, def_shapes = expected[name]
+        if direction != def_direction:
+            failures.append(f"pin {name} is {direction} in the abstract and {def_direction} in the DEF")
+        rounded = lambda boxes: sorted((layer, *(round(value, 3) for value in box)) for layer, *box in boxes)
+        if rounded(shapes) != rounded(def_shapes):
+            failures.append(f"pin {name} has shapes {rounded(shapes)} against {rounded(def_shapes)} in the DEF")
+        for shape in shapes:
+            key = (shape[0], side(shape, die))
+            sides[key] = sides.get(key, 0) + 1
+    if any(where == "inside" for _, where in sides):
+        failures.append("a signal pin does not touch the die's edge")
+    detail = ", ".join(f"{count} on {layer} {where}" for (layer, where), count in sorted(sides.items()))
+    return failures, f"{len(signals)} signal pins as in the final DEF: {detail}"
+
+
+def check_supply():
+    _, pins, obstructions, _ = abstract_report()
+    failures = []
+    detail = []
+    for name, use in (("VDD", "POWER"), ("VSS", "GROUND")):
+        if name not in pins:
+            failures.append(f"no supply pin {name}")
+            continue
+        _, sig_type, shapes = pins[name]
+        layers = {shape[0] for shape in shapes}
+        full = [shape for shape in shapes if abs(shape[2] - die[1]) < 0.001 and abs(shape[4] - die[3]) < 0.001]
+        if sig_type != use or layers != {"M9"} or not shapes or len(full) != len(shapes):
+            failures.append(f"{name} is {sig_type} with {len(shapes)} shapes on {sorted(layers)}, "
+                            f"{len(full)} of them straps over the whole height")
+        detail.append(f"{name} {use} {len(shapes)} straps on M9")
+    # the obstruction on the strap layer must leave the straps free and cover the rest
+    straps = [shape[1:] for name in ("VDD", "VSS") if name in pins for shape in pins[name][2]]
+    gaps = [box[1:] for box in obstructions if box[0] == "M9"]
+    for gap in gaps:
+        if any(gap[0] < strap[2] and strap[0] < gap[2] for strap in straps):
+            failures.append(f"the M9 obstruction {gap} lies over a strap")
+    if not covers(gaps + straps, die):
+        failures.append("straps and obstruction leave part of M9 undescribed")
+    return failures, ", ".join(detail)
+
+
+def check_obstructions():
+    _, _, obstructions, _ = abstract_report()
+    failures = []
+    corner = (die[2] - keepout, die[3] - keepout, die[2], die[3])
+    for layer in [f"M{index}" for index in range(1, 9)]:
+        boxes = [box[1:] for box in obstructions if box[0] == layer]
+        if not covers(boxes, corner):
+            failures.append(f"obstructions on {layer} leave the keep-out open")
+        elif not covers(boxes, die):
+            failures.append(f"obstructions on {layer} do not cover the die")
+    return failures, f"M1 to M8 blocked over the whole die, keep-out {keepout:g} x {keepout:g} um at the northeast corner included"
+
+
+# timing models, as the layout tool reported them
+def read_model(mode, corner):
+    text = read(reports / f"model_{mode}_{corner}.txt")
+    library = re.search(r"^Library (\S+)", text, re.M)
+    pins = dict(re.findall(r"^ (\S+) (input|output|power|ground)\b", text, re.M))
+    arcs = re.findall(r"^ (\S+) -> (\S+)\n  (.+)$", text, re.M)
+    clocks = read(reports / f"clocks_{mode}_{corner}.txt").split()
+    return library.group(1) if library else None, pins, arcs, clocks
+
+
+def read_timing(mode, corner):
+    text = read(reports / f"timing_{mode}_{corner}.txt")
+    values = {}
+    for key in ("setup", "hold", "macros", "cells"):
+        match = re.search(rf"^{key} (\S+)$", text, re.M)
+        if not match:
+            raise ValueError(f"timing_{mode}_{corner}.txt has no {key}")
+        values[key] = float(match.group(1))
+    values["clocks"] = re.search(r"^clocks (.*)$", text, re.M).group(1).split()
+    values["ports"] = {name: (direction, int(loads), drivers)
+                       for name, direction, loads, drivers in re.findall(r"^port (\S+) (\S+) (\d+) ?(\S*)$", text, re.M)}
+    values["unannotated"] = re.findall(r"^unannotated (\S+) (\S+) (\d+)$", text, re.M)
+    values["annotation"] = dict((kind, int(count)) for kind, count in re.findall(r"^annotation (\S+) (\d+)$", text, re.M))
+    return values
+
+
+def sdc_statements(mode, corner):
+    text = read(views / f"dnr_{mode}_{corner}.sdc")
+    return [line for line in text.replace("\\\n", " ").splitlines() if line and not line.startswith("#")]
+
+
+def untimed_checks(mode, corner):
+    # the checks that the mode's constraints take off each port: false paths and constants
+    inputs, outputs = {}, {}
+    for statement in sdc_statements(mode, corner):
+        if statement.startswith("set_case_analysis"):
+            for name in re.findall(r"get_ports \{([^}]+)\}", statement):
+                inputs.setdefault(name, set()).update(("setup", "hold"))
+        if statement.startswith("set_false_path"):
+            checks = {"setup"} if " -setup" in statement else {"hold"} if " -hold" in statement else {"setup", "hold"}
+            start = re.search(r"-from (.*?)(-to|$)", statement)
+            end = re.search(r"-to (.*)$", statement)
+            if start:
+                for name in re.findall(r"get_ports \{([^}]+)\}", start.group(1)):
+                    inputs.setdefault(name, set()).update(checks)
+            if end:
+                for name in re.findall(r"get_ports \{([^}]+)\}", end.group(1)):
+                    outputs.setdefault(name, set()).update(checks)
+    return inputs, outputs
+
+
+def check_model(mode, corner):
+    def check():
+        library, pins, arcs, lib_clocks = read_model(mode, corner)
+        timing = read_timing(mode, corner)
+        _, lef_pins, _, instance_pins = abstract_report()
+        failures = []
+        if library != f"dnr_{mode}_{corner}":
+            failures.append(f"library {library}, not dnr_{mode}_{corner}")
+        signals = {name: direction for name, direction in pins.items() if direction in ("input", "output")}
+        ports = {name: direction for name, (direction, _, _) in timing["ports"].items()}
+        if signals != ports:
+            failures.append(f"pins differ from the netlist's ports: {sorted(set(signals.items()) ^ set(ports.items()))[:5]}")
+        lef_signals = {name for name, value in lef_pins.items() if value[1] not in ("POWER", "GROUND")}
+        if set(signals) != lef_signals:
+            failures.append(f"pins differ from the abstract's: {sorted(set(signals) ^ lef_signals)[:5]}")
+        if pins.get("VDD") != "power" or pins.get("VSS") != "ground":
+            failures.append("no VDD power and VSS ground pins")
+        if mode == "func" and corner == "slow" and set(instance_pins) != set(signals):
+            failures.append("the tiny top's instance does not show the model's pins")
+
+        # clock pins with their insertion delay
+        clocks = timing["clocks"]
+        if sorted(lib_clocks) != sorted(clocks):
+            failures.append(f"clock pins {sorted(lib_clocks)}, while the mode's constraints clock {sorted(clocks)}")
+        for clock in clocks:
+            roles = {role for start, end, role in arcs if start == clock and end == clock}
+            if not {"min clock tree path", "max clock tree path", "period", "width"} <= roles:
+                failures.append(f"clock pin {clock} has {sorted(roles)}, without its insertion delay or pulse checks")
+
+        # port budgets: every input that drives logic and every output that logic drives, unless the mode leaves it out
+        untimed_inputs, untimed_outputs = untimed_checks(mode, corner)
+        free_inputs = {name for name, checks in untimed_inputs.items() if checks == {"setup", "hold"}}
+        free_outputs = {name for name, checks in untimed_outputs.items() if checks == {"setup", "hold"}}
+        checked = 0
+        for name, (direction, loads, drivers) in timing["ports"].items():
+            if name in clocks:
+                continue
+            wanted = {"setup", "hold"} - untimed_inputs.get(name, set())
+            if direction == "input" and loads and wanted:
+                roles = {role for start, end, role in arcs if end == name and start in clocks}
+                if not wanted <= roles:
+                    failures.append(f"input {name} has {sorted(roles & wanted)} of the arcs {sorted(wanted)}")
+                checked += 1
+            if direction == "output" and not drivers.startswith("TIE") and name not in free_outputs:
+                if not any(end == name and role in ("Reg Clk to Q", "combinational") for start, end, role in arcs):
+                    failures.append(f"output {name} has no arc from a clock")
+                checked += 1
+        detail = (f"{len(signals)} pins, clocks {' '.join(lib_clocks)}, {checked} ports with budgets, "
+                  f"{len(free_inputs)} inputs and {len(free_outputs)} outputs that the mode leaves untimed")
+        return failures[:10], detail
+    return check
+
+
+# netlist, parasitics and constraints, as the timer read them
+def check_netlist():
+    timing = read_timing("func", "slow")
+    failures = []
+    if timing["macros"] != MACROS:
+        failures.append(f"{timing['macros']:.0f} macros linked, not {MACROS}")
+    if read(views / "dnr.v") != read(Path(def_path).with_suffix(".v")):
+        failures.append("the netlist is not the final one")
+    return failures, f"{timing['cells']:.0f} cells linked, {timing['macros']:.0f} of them fakeram_256x128 instances"
+
+
+def check_parasitics():
+    failures = []
+    unannotated = set()
+    for mode, corner in CASES:
+        timing = read_timing(mode, corner)
+        if "unannotated" not in timing["annotation"]:
+            failures.append(f"{mode} {corner}: no annotation count")
+        for pin, cell, loads in timing["unannotated"]:
+            unannotated.add(pin)
+            if int(loads) and not cell.startswith("TIE"):
+                failures.append(f"{mode} {corner}: {pin} of {cell} drives {loads} pins with no parasitics")
+        if timing["annotation"].get("partially_unannotated"):
+            failures.append(f"{mode} {corner}: {timing['annotation']['partially_unannotated']} drivers partly annotated")
+    return failures[:10], (f"every driven net annotated at both corners from one file; {len(unannotated)} drivers "
+                           "without parasitics drive nothing or are tie cells")
+
+
+def read_eco_table():
+    table = {}
+    for line in read(eco_path).splitlines()[1:]:
+        mode, corner, setup, hold, *_ = line.split()
+        table[(mode, corner)] = (float(setup), float(hold))
+    return table
+
+
+def read_signoff():
+    figures = dict(line.split(",")[1:3] for line in read(signoff_path).splitlines()[1:])
+    return float(figures["setup_slack_ns"]) * 1000, float(figures["hold_slack_ns"]) * 1000
+
+
+def check_constraints():
+    failures = []
+    eco = read_eco_table()
+    rows = []
+    for mode, corner in CASES:
+        timing = read_timing(mode, corner)
+        setup, hold = eco[(mode, corner)]
+        rows.append(f"{mode} {corner} {timing['setup']:+.1f}/{timing['hold']:+.1f}")
+        if abs(timing["setup"] - setup) > 0.1 or abs(timing["hold"] - hold) > 0.1:
+            failures.append(f"{mode} {corner}: setup {timing['setup']:+.2f} ps and hold {timing['hold']:+.2f} ps, "
+                            f"where the ECO stage timed {setup:+.1f} and {hold:+.1f}")
+    signoff_setup, signoff_hold = read_signoff()
+    worst_setup = min(read_timing(mode, "slow")["setup"] for mode in MODES)
+    worst_hold = min(read_timing(mode, corner)["hold"] for mode, corner in CASES)
+    if abs(worst_setup - signoff_setup) > SIGNOFF_SETUP_MARGIN or abs(worst_hold - signoff_hold) > SIGNOFF_HOLD_MARGIN:
+        failures.append(f"worst setup {worst_setup:+.1f} ps and hold {worst_hold:+.1f} ps, where sign-off read "
+                        f"{signoff_setup:+.1f} and {signoff_hold:+.1f}")
+    func = read_timing("func", "slow")
+    detail = (f"func at SS setup {func['setup']:+.1f} ps, hold {func['hold']:+.1f} ps; worst hold {worst_hold:+.1f} ps; "
+              f"sign-off {signoff_setup:+.1f} and {signoff_hold:+.1f} ps; per case (setup/hold ps): {', '.join(rows)}")
+    return failures, detail
+
+
+# scan chain definition
+def check_chains():
+    text = read(views / "dnr.chains")
+    netlist = read(views / "dnr.v")
+    cells = dict((name, cell) for cell, name in re.findall(r"^\s*(\w+)\s+\\?(\S+)\s*\(", netlist, re.M))
+    failures = []
+    chains = []
+    excluded = []
+    for number, line in enumerate(text.splitlines(), 1):
+        if not line or line.startswith("#"):
+            continue
+        fields = line.split()
+        if fields[0] == "chain" and len(fields) == 7:
+            chains.append((fields, []))
+        elif fields[0] in ("flop", "lockup") and len(fields) == 4 and chains:
+            chains[-1][1].append(fields)
+        elif fields[0] == "excluded" and len(fields) >= 5:
+            excluded.append(fields)
+        else:
+            failures.append(f"line {number} is not understood: {line[:60]}")
+    if len(chains) != CHAINS:
+        failures.append(f"{len(chains)} chains, not {CHAINS}")
+    on_chain = set()
+    lengths = []
+    for index, (header, elements) in enumerate(chains):
+        _, chain, scan_in, scan_out, flops, lockups, _ = header
+        if [chain, scan_in, scan_out] != [str(index), f"scan_in[{index}]", f"scan_out[{index}]"]:
+            failures.append(f"chain {index} is headed {' '.join(header[:4])}")
+        counted = [sum(kind == "flop" for kind, *_ in elements), sum(kind == "lockup" for kind, *_ in elements)]
+        if counted != [int(flops), int(lockups)]:
+            failures.append(f"chain {index} lists {counted} flops and lockups against its header {flops} {lockups}")
+        lengths.append(counted[0])
+        for kind, name, cell, _ in elements:
+            if cells.get(name) != cell:
+                failures.append(f"chain {index}: {name} is no {cell} of the netlist")
+            on_chain.add(name)
+    for _, name, cell, _, *reason in excluded:
+        if cells.get(name) != cell or not reason:
+            failures.append(f"excluded {name} is no {cell} of the netlist or has no reason")
+    flops = {name for name, cell in cells.items() if re.match(r"(DFF|SDF)", cell)}
+    left = flops - on_chain - {fields[1] for fields in excluded}
+    if left:
+        failures.append(f"{len(left)} flops neither on a chain nor excluded, e.g. {sorted(left)[:3]}")
+    units = sorted({re.split(r"[./]", fields[1])[0] for fields in excluded})
+    detail = (f"{len(chains)} chains of {min(lengths, default=0)} to {max(lengths, default=0)} flops, "
+              f"{len(on_chain) - sum(lengths)} lockup latches, {len(excluded)} flops excluded ({', '.join(units)})")
+    return failures[:10], detail
+
+
+def check_gds():
+    text = read(reports / "gds.txt")
+    failures = [line[5:] for line in text.splitlines() if line.startswith("FAIL")]
+    if "gds read-back passed" not in text and not failures:
+        failures.append("the GDS read-back gave no verdict")
+    box = re.search(r"^bounding box (.*)$", text, re.M)
+    return failures, f"top cell dnr, bounding box {box.group(1) if box else 'not read'}, the file that sign-off judged"
+
+
+run("GDS", "KLayout", check_gds)
+run("LEF", "outline", check_outline)
+run("LEF", "pins", check_pins)
+run("LEF", "supply", check_supply)
+run("LEF", "obstructions", check_obstructions)
+for mode, corner in CASES:
+    run("Liberty", f"{mode} {corner}", check_model(mode, corner))
+run("netlist", "timer link", check_netlist)
+run("SPEF", "timer", check_parasitics)
+run("SDC", "timer", check_constraints)
+run("chains", "netlist", check_chains)
+
+failed = 0
+for view, check, failures, detail in results:
+    print(f"{'FAIL' if failures else 'PASS'}  {view:8} {check:14} {detail}")
+    for failure in failures:
+        print(f"      {failure}")
+    failed += bool(failures)
+print(f"views check {'failed' if failed else 'passed'}: {len(results) - failed} of {len(results)} read-backs passed")
+sys.exit(1 if failed else 0)
