@@ -5,27 +5,104 @@ Dyersburgite-DNR is delivered as one hard block, ``dnr``, for the ASAP7 kit. The
 engines, about 94,000 synthesized cells and twelve fakeram_256x128 macros, and runs clk at 1.06 GHz. The chip sees
 it through the views that ``make views`` writes into ``build/dnr/views/``.
 
+Views
+-----
+
+``make views`` writes the hand-off views of the final layout into ``views/`` of the build folder and then runs
+``make views-check``, which reads each view back with the tool that takes it and fails when a view does not read or
+does not match the layout. Every view is written from the final database of the post-route ECO stage
+(``orfs/results/asap7/dnr/base_eco/6_final.odb``) or is a copy of the final GDS or netlist that sign-off judged.
+
 .. list-table:: Hand-off views
    :header-rows: 1
 
    * - view
      - file
-   * - layout
+     - how it is built
+     - read back by
+   * - layout, merged and filled
      - dnr.gds
+     - copy of ``final/dnr.gds``
+     - KLayout: top cell dnr, bounding box equal to the die (307.152 x 192.780 um), shapes on M1 to M9 and V1 to V8,
+       and the same bytes as the GDS of sign-off
    * - abstract
      - dnr.lef
-   * - timing models, one per mode and corner
-     - dnr_MODE_CORNER.lib (MODE func, shift, capture, mbist; CORNER SS, FF)
+     - ``write_abstract_lef -bloat_occupied_layers``, with the M9 straps written as the VDD and VSS pins
+     - layout tool: read_lef and the block placed in a small top; signal pins equal to the final DEF in name,
+       direction, layer and shape, obstructions over the whole die on M1 to M8 (the keep-out included), 38 VDD and 38
+       VSS straps on M9 with the M9 obstruction between them
+   * - timing models
+     - dnr_MODE_CORNER.lib (MODE func, mbist, shift, capture; CORNER slow for SS, fast for FF)
+     - ``write_timing_model``, one session per mode and corner, with propagated clocks and no port driver
+     - layout tool: read_liberty and report_lib_cell; pins equal to the netlist's ports and the abstract's, clk, hclk
+       and tck as clock pins with their insertion delay, setup and hold arcs on every input that the mode times
    * - netlist
      - dnr.v
+     - copy of ``final/dnr.v``
+     - timer: read_verilog and link_design, with the twelve macros as fakeram_256x128 instances
    * - parasitics
      - dnr.spef
+     - ``extract_parasitics`` with the kit's rules (``rcx_patterns.rules``)
+     - timer: read_spef at both corners, with every driven net annotated
    * - constraints
-     - constraints/MODE.sdc
+     - dnr_MODE_CORNER.sdc
+     - ``constraints/MODE.sdc`` read after the parasitics and written back by ``write_sdc``, one session per mode and
+       corner
+     - timer: with the netlist and parasitics, the worst setup and hold of each mode and corner equal to the ECO
+       stage's timing within 0.1 ps
    * - scan chains
-     - dnr.scandef and dnr_chains.txt
-   * - test access
-     - doc/interface.rst, sections TAP and MBIST
+     - dnr.chains
+     - ``scripts/scan_chains.py``, which traces the chains from scan_out back to scan_in in the final netlist
+     - ``scripts/views_check.py``: 32 chains, counts equal to their headers, every element a cell of the netlist,
+       every flop either on a chain or excluded with a reason
+
+The kit's extraction rules hold one model, so one SPEF serves both corners. Sign-off likewise extracts the same
+parasitics at every corner.
+
+The constraints are those of each mode as sign-off reads them, resolved into plain SDC: clocks propagated, port
+delays with a ``-reference_pin`` on the register at the clock's mean arrival, case analysis, crossing bounds, false
+paths, derates, the port driver and load. The flow's own settings (``constraints/flow.sdc``, which leaves the macro
+select and scan_en free for repair) are not in them. The register at the mean arrival is another one at each corner,
+so each mode has one file per corner. Read at FF, the file written at SS gave 0.9 ps less hold on hwdata.
+
+The timing models leave out exceptions with ``-through`` or ``-to``, so they can be tighter than the block. Inputs
+that drive no logic (haddr[1:0], htrans[0], hsize, hwdata[31:20]) and the constant hresp have no arcs. In func and
+mbist scan_in has none, and rst_n has a setup arc without a hold arc.
+
+The chain file gives each chain as ``chain N scan_in[N] scan_out[N] FLOPS LOCKUPS POLARITY``, followed by one line
+per flop or lockup latch from scan_in on (instance, cell, clock port). The 243 flops left off the chains follow as
+``excluded INSTANCE CELL CLOCK REASON``. These are the 239 flops of the TAP and the four of the clk and hclk reset
+synchronizers.
+
+``make views BUILD=build/int_dnr`` on the signed-off layout took 2.5 minutes on four threads, of which 18 s were
+the read-back, and passed all 17 read-backs. The timer gave this slack with the views:
+
+.. list-table:: Worst slack read back from the views (ps)
+   :header-rows: 1
+
+   * - mode
+     - setup SS
+     - hold SS
+     - setup FF
+     - hold FF
+   * - func, mbist
+     - +20.4
+     - +29.0
+     - +183.7
+     - +14.2
+   * - shift, capture
+     - +1551.6
+     - +29.0
+     - +1730.2
+     - +14.2
+
+Sign-off read +25.1 ps of setup (func at SS) and +14.0 ps of hold (FF) on the same layout. The layout tool's
+extraction reads setup 4.7 ps more pessimistic than sign-off's, as the run record Eight-engine layout and its
+sign-off gives. The check therefore holds the views to within 6 ps of sign-off's setup and 1 ps of its hold.
+
+Each read-back was seen to fail on a copy of the views with one file cut to half its length (abstract, a timing
+model, parasitics, constraints, GDS, netlist and chain file), and on an abstract whose M5 obstruction left the
+keep-out open.
 
 Clocks
 ------
