@@ -277,11 +277,10 @@ Pins
      - clk, hclk, tck, rst_n, the AHB-Lite, TAP and scan ports, irq
      - M5
      - x 0.8 to 303.5
-   * - every side
-     - VDD and VSS, the ends of the M9 straps on the north and south edges and of the M8 straps on the west and
-       east edges
-     - M8, M9
-     - whole edge
+   * - top
+     - VDD and VSS, the 38 and 38 M9 straps over the whole die, which the abstract gives as the supply pins
+     - M9
+     - whole die
 
 The block routes its signals on M2 to M7, and M8 and M9 carry only its supply.
 
@@ -292,7 +291,8 @@ The 30 x 30 um square at the northeast corner is left to the chip, for example f
 The block has a placement blockage there and routing blockages on M1 to M7, and the rows that reached it are cut
 at its edge, so it holds no cell, rail, tap, wire or via of the block on M1 to M7. ``make check-keepout`` reads the
 routed DEF for this and passed on the final layout. Only the M8 and M9 supply straps of the block cross the
-keep-out, and the VDD bump at (275, 175) um stands partly over it.
+keep-out, and the VDD bump at (275, 175) um stands partly over it. Note that the abstract obstructs M1 to M8 over the
+whole die, the keep-out included, so a chip that places its monitor in the corner must cut that obstruction there.
 
 Power grid
 ----------
@@ -401,8 +401,8 @@ Test access
 
 Scan is entered by loading SCAN_MODE into the TAP and keeping it in Run-Test/Idle. test_mode then bypasses the reset
 synchronizers, and scan_en selects shift. The 32 chains run from scan_in[n] to scan_out[n], with 669 or 670 flops
-each and 9 lockup latches where a chain passes between clk and hclk. Their order and lengths are in
-dnr_chains.txt. The TAP flops and the reset synchronizers are not on the chains.
+each and 9 lockup latches where a chain passes between clk and hclk. Their order and lengths are in the view
+dnr.chains, which also lists the 243 flops left off the chains (the TAP's 239 and the reset synchronizers' 4).
 
 MBIST is run through the TAP (MBIST_RUN, then MBIST_RESULT), at the functional clk frequency, on all twelve macros at
 once. It takes the memories only after the pixel output has emptied through normal handshakes, so m_axis_tready
