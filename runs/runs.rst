@@ -180,3 +180,13 @@ area with macros and taps, as the flow reports it.
      - 0 (router), deck passed
      - 35,195
      - final_layout.rst
+   * - release 1.0 (make signoff --record, then --release)
+     - 9655e67 (RTL of 823b4de)
+     - final, sign-off
+     - +25.1 sign-off (func, SS)
+     - 0.0
+     - +14.0 sign-off (every mode, FF)
+     - 0
+     - 0 (router), deck passed
+     - 35,195
+     - release.rst

@@ -10,8 +10,15 @@ twelve SRAM macros, an AHB-Lite register bank, full scan, clock gating, memory B
 
 ## Status
 
-The design is signed off: one whole run of `make signoff` from a clean clone of commit 4a9ee4b ended with SIGNOFF
-PASS and every check of the project passing (Sign-off run, below).
+The design is signed off. Release 1.0 is commit 9655e67. `make signoff THREADS=8 SIGNOFF_FLAGS=--record` from a
+clean clone of it built the layout and ran the whole sign-off in 59 minutes, with the verdict `SIGNOFF PASS dnr: 28
+passed; not applicable: frozen, antenna, rebuilt, levels, faults, record`, and then every check of the project
+(`signoff passed`). `signoff run signoff/dnr.toml --release` on the same build applied the release bars and
+compared the recorded figures: `SIGNOFF PASS dnr: 29 passed; not applicable: frozen, antenna, rebuilt, levels,
+faults`. runs/release.rst holds both verdicts and excerpts, and runs/signoff.csv the recorded figures. The commits
+after 9655e67 add the hand-off views' read-back, the netlist MBIST check with more faults, the test and integration
+documents and the run records. They change neither the RTL, the bench, the constraints nor the layout, and their
+views and MBIST checks were run on the release build (runs/release.rst).
 
 The RTL is frozen at commit 823b4de, with eight engines (ENGINES = 8 since commit 0afea63). The two commits after
 that count (the normalize tap write as a case, dbe291f, and the pool's constant clock-gate numbers, d9f2ef5 and
@@ -20,9 +27,8 @@ um (59,212.8 um2) and a core of 304.992 x 190.620 um, 1.6:1, derived in doc/plan
 by the specification's measure (cells, taps and macros over the core less the keep-out) is 53.99% at the floorplan
 and 61.4% on the routed layout.
 
-The figures below come from the eight-engine layout, made by `make final` and judged by the sign-off command
-(runs/final_layout.rst). `make signoff` from a clean clone of commit 4a9ee4b rebuilt the same layout byte for byte
-and ran the whole sign-off on it (Sign-off run, below).
+The figures below are those of the release run and of its own checks. The layout is the same byte for byte as in every earlier run of
+the eight-engine layout (runs/final_layout.rst).
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -41,27 +47,16 @@ and ran the whole sign-off on it (Sign-off run, below).
 | static drop, functional | at most 2.4% | 1.48% (9.3 mV) | sign-off, ir check |
 | static drop, MBIST and shift loads | at most 2.4% | 1.93% and 0.36% (worst rail) | make ir-loads |
 | DRC, LVS, routing | clean | 0 violations, 0 router markers, LVS pass | sign-off, drc, lvs and routing checks |
-| final netlist against the RTL | equal | rtl check pass (1,616 of 66,800 points by 20,000 random cycles); full proof by the equivalence tool | sign-off, rtl check; make equiv-final |
-| gate simulation | every run on both netlists | 24 of 24, the MBIST run with 12 stuck bits and 12 bridges from every start | sign-off, gatesim check |
+| final netlist against the RTL | equal | rtl check pass (1,473 of 66,800 points by 20,000 random cycles); full proof by the equivalence tool | sign-off, rtl check; make equiv-final |
+| gate simulation | every run on both netlists | 24 of 24, the MBIST run with stuck bits and bridged bit pairs in every macro, from every start | sign-off, gatesim check |
 | coverage | 90% lines and branches | 99.52% and 99.53% | sign-off, coverage check |
-| mutants | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 (whole design) | sign-off, mutants check |
-
-### Sign-off run
-
-`make signoff THREADS=6 SIGNOFF_FLAGS=--record` from a clean clone of commit 4a9ee4b took
-75 minutes: synthesis and the layout to GDS, then one whole run of the sign-off command with every check, whose
-verdict was `SIGNOFF PASS dnr: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record`, then
-the project's own checks, all passing (`signoff passed`). The run's figures are in runs/signoff.csv and an excerpt
-of its report in runs/final_layout.rst. The commits after 4a9ee4b change documents, the run record and the make
-targets of the project's own checks (`make equiv-final` joined `make signoff` later and was run apart), not the
-RTL, the bench or the layout.
+| mutants | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 (whole design) | sign-off, mutants check |
 
 ### Open items and notes
 
-- Five mutants survive. Four cannot be seen through the specification's interfaces (tb/README.rst gives the
-  argument for each). The fifth, a compare of the COMMIT count in the register bank, can be seen but needs about
-  128 sets taken without a core reset, and no test for it exists yet.
-- The rtl check proves all but 1,616 of its 66,800 compare points and covers those by random cycles, as its note
+- Four mutants survive, none of which can be seen through the specification's interfaces (tb/README.rst gives the
+  argument for each).
+- The rtl check proves all but 1,473 of its 66,800 compare points and covers those by random cycles, as its note
   says. The equivalence tool proves the whole final netlist against the RTL.
 - The design is about 94,000 synthesized cells, about twice the estimate of 50,000, and no engine count in 8 to 16
   comes near it (runs/engine_count.rst).
@@ -76,9 +71,29 @@ RTL, the bench or the layout.
 - doc/plan.rst: the specification (arithmetic, slot pipeline, memories, clocking, test, physical plan)
 - doc/interface.rst: ports, registers, resets, TAP and MBIST, as seen from outside
 - doc/design_review.rst: the review of the plan and the tests that cover each finding
+- doc/test.rst: the TAP, scan entry and MBIST from the tester's side, with the result format and diagnosis
 - doc/integration.rst: hand-off views and what the chip must provide
 - runs/: the table of runs and a record of each run that decided something
 - tools/README.rst: the tools of the flow, their versions and which one runs each step
+
+## Hand-off views
+
+`make views` writes the hand-off views into `views/` of the build folder (`build/dnr/views/`) and ends with `make
+views-check`, which reads each one back with the tool that uses it (about 2.5 minutes on four threads). They come
+from the final database of the post-route ECO stage (`orfs/results/asap7/dnr/base_eco/6_final.odb`), except the GDS
+and the netlist, which are copies of `final/`. No view is committed.
+
+| view | file | read back by |
+|---|---|---|
+| GDS, merged and filled, the one sign-off judged | `dnr.gds` | KLayout |
+| abstract: outline, pins, obstructions on M1 to M8 (keep-out included), M9 straps as supply pins | `dnr.lef` | the layout tool |
+| timing models for func, mbist, shift and capture at SS and FF | `dnr_MODE_CORNER.lib` | the layout tool |
+| final netlist with the macros as instances | `dnr.v` | the timer, linked |
+| parasitics, one extraction for both corners (the kit's rules hold one model) | `dnr.spef` | the timer |
+| constraints of each mode as the chip applies them | `dnr_MODE_CORNER.sdc` | the timer, with the netlist and parasitics |
+| scan chains: ports, length, ordered flops, lockup latches, flops left off with the reason | `dnr.chains` | checked against the netlist |
+
+doc/integration.rst (Views) gives the details and the timing that the read-back gives.
 
 ## Building and testing
 
@@ -91,6 +106,8 @@ project's own checks (scan shift through every chain, the keep-out on the routed
 on the final netlist, the four-state reset check, clock skew and slew, threshold-voltage and hold-buffer shares, and
 the drop under the MBIST and shift loads). Placement and routing always run on four threads, so a layout repeats
 exactly. `make signoff SIGNOFF_FLAGS=--record` also writes the run's figures to runs/signoff.csv.
+
+`make views` and `make views-check` build and read back the hand-off views (Hand-off views, above).
 
 Other targets: `make synth`, `floorplan`, `place`, `cts`, `route`, `eco` (the post-route repair in every mode), `final`,
 `views`, `picture`, `engines` (the bench at 8, 12 and 16 engines), `model-cases` and `range` (reference model vectors
