@@ -64,7 +64,8 @@ Later commits
 -------------
 
 The commits after 9655e67 change the hand-off views (``make views`` with ``make views-check``), the netlist MBIST
-check (eleven faults in nine macros), the documents and the run records, and none of the RTL, the bench, the
-constraints or the layout's settings. ``make views`` and ``make bist-netlist`` of the last commit ran on the
-release build and passed: all seventeen read-backs of the views (the timer on the views gives setup +20.4 ps and
-hold +14.2 ps, as the ECO stage's table), and the MBIST check's clean run, fault run and three controls.
+check (eleven faults in nine macros), the drop script's report of the worst pins, the documents and the run records, and none of the RTL, the bench, the
+constraints or the layout's settings. ``make views``, ``make bist-netlist`` and ``make ir-loads`` of the last commit ran
+on the release build and passed: all seventeen read-backs of the views (the timer on the views gives setup +20.4 ps
+and hold +14.2 ps, as the ECO stage's table), the MBIST check's clean run, fault run and three controls, and the
+drop under the MBIST and shift loads with each rail's worst pin (the same figures as the release run's).
