@@ -19,7 +19,8 @@ PLACE_NETLIST = $(BUILD)/place/$(TOP).v
 
 # the platform sets its own list, so it is given on the command line
 FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQx4* SDFL* DHL* DLL*
-SCAN_EXCLUDE ?= u_tap[./]* u_clk_reset[./]* u_hclk_reset[./]*
+# the one list of flops kept off the chains, read by the scan insertion, the chain view and the scan shift check
+SCAN_EXCLUDE := $(shell awk '!/^#/ && NF { print $$1 }' flow/scan_exclude.txt)
 
 ORFS_NETLIST = $(ORFS_RESULTS)/1_2_yosys.v
 # placement and routing give other results on another thread count, so the layout always runs on four
@@ -180,7 +181,7 @@ bumps:
 	python3 scripts/bumps.py $(FINAL)/$(TOP).def > flow/power_sources.toml
 
 # every step runs, so that one failure does not hide the others
-CI_STEPS = ci-bench place check-placed equiv early check-floorplan
+CI_STEPS = ci-bench place check-placed scan-shift equiv early check-floorplan
 
 ci:
 	@failed=""; \
@@ -291,7 +292,7 @@ views: $(ECO_CLOCK_GATE_LIBS)
 		$(LAYOUT_EXE) -threads 1 -exit flow/views.tcl > "$$log" 2>&1 || { tail -20 "$$log"; exit 1; }' - CASE
 	cp $(FINAL)/$(TOP).v $(FINAL)/$(TOP).gds $(VIEWS)/
 	python3 scripts/netlist_cells.py $(CELL_MODELS) $(VIEWS)/cells.v > $(VIEWS)/chains.log 2>&1
-	python3 scripts/scan_chains.py --exclude "$(SCAN_EXCLUDE)" $(VIEWS)/$(TOP).v $(VIEWS)/cells.v tb/fakeram_256x128.v \
+	python3 scripts/scan_chains.py $(VIEWS)/$(TOP).v $(VIEWS)/cells.v tb/fakeram_256x128.v \
 		> $(VIEWS)/$(TOP).chains 2>> $(VIEWS)/chains.log || { cat $(VIEWS)/chains.log; exit 1; }
 	rm $(VIEWS)/cells.v
 	$(MAKE) --no-print-directory views-check

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
-# usage: scripts/scan_chains.py [--exclude "PATTERN..."] NETLIST CELL_MODEL_FILE... > CHAIN_FILE
+# usage: scripts/scan_chains.py [--exclude LIST] NETLIST CELL_MODEL_FILE... > CHAIN_FILE
 import fnmatch
+import os
 import re
 import sys
 
@@ -8,20 +9,20 @@ CHAIN_COUNT = 32
 BALANCE = 10
 
 arguments = sys.argv[1:]
-excluded = []
+exclude_path = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "flow", "scan_exclude.txt")
 if arguments[:1] == ["--exclude"]:
-    excluded = arguments[1].split()
+    exclude_path = arguments[1]
     arguments = arguments[2:]
 netlist_path = arguments[0]
 model_paths = arguments[1:]
 errors = []
 
-# why a unit keeps its flops off the chains
-EXCLUSION_REASONS = {
-    "u_tap": "TAP: holds the SCAN_MODE instruction and test_mode on tck while the chains shift",
-    "u_clk_reset": "reset synchronizer of clk: bypassed by test_mode, so rst_n acts directly in scan",
-    "u_hclk_reset": "reset synchronizer of hclk: bypassed by test_mode, so hresetn acts directly in scan",
-}
+# the flops that the scan insertion left out, with the reason for each group
+excluded = {}
+for line in open(exclude_path):
+    if line.strip() and not line.startswith("#"):
+        pattern, reason = line.split(None, 1)
+        excluded[pattern] = reason.strip()
 
 # output pins of every cell
 outputs = {}
@@ -172,13 +173,13 @@ for name, (cell, _) in sorted(instances.items()):
     if not re.match(r"(DFF|SDF)", cell) or name in seen:
         continue
     pattern = next((pattern for pattern in excluded if fnmatch.fnmatchcase(name, pattern)), None)
-    unit = re.split(r"[./]", name)[0]
-    if pattern is None or unit not in EXCLUSION_REASONS:
+    if pattern is None:
         errors.append(f"{name} ({cell}) is on no chain and not excluded by design")
         continue
-    off_chain.append((name, cell, clock_source(instances[name][1].get("CLK", ""))[0], EXCLUSION_REASONS[unit]))
-if excluded and not off_chain:
-    errors.append("no flop is left off the chains, though the TAP and the reset synchronizers should be")
+    off_chain.append((name, cell, clock_source(instances[name][1].get("CLK", ""))[0], excluded[pattern], pattern))
+for pattern in excluded:
+    if not any(entry[4] == pattern for entry in off_chain):
+        errors.append(f"{pattern} of {exclude_path} matches no flop off the chains")
 
 print(f"# scan chains of {netlist_path}, written by scripts/scan_chains.py")
 print("# chain NUMBER scan_in scan_out FLOPS LOCKUPS inverting|plain; then one line per cell from scan_in on")
@@ -191,7 +192,7 @@ for chain, elements, inversions in chains:
     for kind, name, cell, clock, _ in elements:
         print(f"  {kind} {name} {cell} {clock}")
 
-for name, cell, clock, reason in off_chain:
+for name, cell, clock, reason, _ in off_chain:
     print(f"excluded {name} {cell} {clock} {reason}")
 
 print(f"{len(chains)} chains, {len(seen)} of {len(scan_flops)} scan flops, {len(off_chain)} flops excluded, lengths {min(lengths)} to {max(lengths)}, "
