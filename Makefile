@@ -198,12 +198,16 @@ ci-bench:
 	python3 model/gen_cases.py --check
 	signoff run signoff/dnr.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(BUILD)/ci_signoff
 
-# the final layout once there is one
-PICTURE_RESOLUTION ?= 0.3
+# the final layout once there is one, with the cells coloured by unit
 PICTURE_DEF ?= $(if $(wildcard $(BUILD)/final/$(TOP).def),$(BUILD)/final/$(TOP).def,$(PLACE_DEF))
+PICTURE_DIR ?= $(BUILD)/picture
+PICTURE_LEFS = $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(PLATFORM_DIR)/lef/fakeram_256x128.lef
 
 picture:
-	PICTURE_DEF=$(PICTURE_DEF) PICTURE_PNG=$(dir $(PICTURE_DEF))$(TOP).png PICTURE_RESOLUTION=$(PICTURE_RESOLUTION) $(VIEWER) scripts/picture.tcl
+	mkdir -p $(PICTURE_DIR)
+	$(PYTHON_EXE) scripts/layout_picture.py $(PICTURE_DEF) $(PICTURE_DIR)/$(TOP).png $(PICTURE_LEFS) \
+		--keepout $(KEEPOUT_SIZE) --small $(PICTURE_DIR)/$(TOP)_small.png > $(PICTURE_DIR)/units.txt
+	cat $(PICTURE_DIR)/units.txt
 
 # gate-level runs of a netlist of the flow
 GATE_NETLIST ?= $(BUILD)/final/$(TOP).v
