@@ -60,6 +60,40 @@ proc strap_gaps {straps die layer_name} {
     return $text
 }
 
+# the part of the die outside the keep-out at its northeast corner
+proc around_keepout {die keepout} {
+    lassign $keepout left bottom
+    set text "     RECT  [microns [$die xMin]] [microns [$die yMin]] [microns [$die xMax]] [microns $bottom] ;\n"
+    append text "     RECT  [microns [$die xMin]] [microns $bottom] [microns $left] [microns [$die yMax]] ;"
+    return $text
+}
+
+# the block's own straps on a layer, cut to the keep-out
+proc keepout_straps {block keepout layer_name} {
+    lassign $keepout left bottom right top
+    set boxes {}
+    foreach name {VDD VSS} {
+        foreach swire [[$block findNet $name] getSWires] {
+            foreach box [$swire getWires] {
+                if {[$box isVia] || [[$box getTechLayer] getName] ne $layer_name} continue
+                set x0 [expr {max([$box xMin], $left)}]
+                set y0 [expr {max([$box yMin], $bottom)}]
+                set x1 [expr {min([$box xMax], $right)}]
+                set y1 [expr {min([$box yMax], $top)}]
+                if {$x0 < $x1 && $y0 < $y1} {
+                    lappend boxes [list $x0 $y0 $x1 $y1]
+                }
+            }
+        }
+    }
+    set text ""
+    foreach box [lsort -integer -index 1 $boxes] {
+        lassign $box x0 y0 x1 y1
+        append text "\n     RECT  [microns $x0] [microns $y0] [microns $x1] [microns $y1] ;"
+    }
+    return $text
+}
+
 # abstract and parasitics
 if {$step eq "physical"} {
     read_corner slow
@@ -85,6 +119,39 @@ if {$step eq "physical"} {
         }
     }
     set lef [string map [list "  OBS\n" "$pins  OBS\n" $whole "\n[strap_gaps $straps $die $strap_layer]"] $lef]
+
+    # the chip places its monitor in the keep-out and wires it on M1 to M7 under the straps that cross it, so every
+    # layer below M9 is cut around it, M8 keeping its straps there. The keep-out is the routing obstruction that the
+    # layout holds at the die's northeast corner.
+    set keepout {}
+    foreach obstruction [$block getObstructions] {
+        set box [$obstruction getBBox]
+        if {[$box xMax] == [$die xMax] && [$box yMax] == [$die yMax]} {
+            lappend keepout [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+    set keepout [lsort -unique $keepout]
+    if {[llength $keepout] != 1} {
+        error "the layout has [llength $keepout] different obstructions at the northeast corner, not one keep-out"
+    }
+    set keepout [lindex $keepout 0]
+    set cut {}
+    foreach {whole layer_name x1 y1} [regexp -all -inline "\n    LAYER (\\w+) ;\n     RECT  0 0 (\\S+) (\\S+) ;" $lef] {
+        if {[format %.3f $x1] != [microns [$die xMax]] || [format %.3f $y1] != [microns [$die yMax]]} {
+            error "obstruction on $layer_name is not the whole die"
+        }
+        set text "\n    LAYER $layer_name ;\n[around_keepout $die $keepout]"
+        if {$layer_name eq "M8"} {
+            append text [keepout_straps $block $keepout $layer_name]
+        }
+        lappend cut $layer_name
+        set lef [string map [list $whole $text] $lef]
+    }
+    foreach layer_name {M1 M2 M3 M4 M5 M6 M7 M8} {
+        if {$layer_name ni $cut} {
+            error "abstract has no obstruction of the whole die on $layer_name to cut around the keep-out"
+        }
+    }
     set file [open $out/dnr.lef w]
     puts -nonewline $file $lef
     close $file
