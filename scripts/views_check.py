@@ -17,6 +17,8 @@ MACROS = 12
 # the router's extraction reads setup a few picoseconds more pessimistic than sign-off's, hold alike
 SIGNOFF_SETUP_MARGIN = 6.0
 SIGNOFF_HOLD_MARGIN = 1.0
+# an obstruction over an M8 strap in the keep-out may stand this far past the strap
+STRAP_BLOAT = 0.05
 
 results = []
 
@@ -58,7 +60,20 @@ def read_def():
             x, y = int(x), int(y)
             shapes.append((layer, (x + int(x0)) / units, (y + int(y0)) / units, (x + int(x1)) / units, (y + int(y1)) / units))
         pins[name] = (direction, shapes)
-    return die, pins
+    supply = re.search(r"^SPECIALNETS \d+ ;\n(.*?)^END SPECIALNETS", text, re.M | re.S).group(1)
+    straps = []
+    for match in re.finditer(r"(?:ROUTED|NEW) M8 (\d+) \+ SHAPE STRIPE \( (\S+) (\S+) \) \( (\S+) (\S+) \)", supply):
+        width, x0, y0, x1, y1 = match.groups()
+        x1, y1 = x0 if x1 == "*" else x1, y0 if y1 == "*" else y1
+        x0, y0, x1, y1, half = int(x0), int(y0), int(x1), int(y1), int(width) / 2
+        if y0 == y1:
+            box = (min(x0, x1), y0 - half, max(x0, x1), y0 + half)
+        elif x0 == x1:
+            box = (x0 - half, min(y0, y1), x0 + half, max(y0, y1))
+        else:
+            raise ValueError(f"M8 supply wire {match.group(0)} is neither horizontal nor vertical")
+        straps.append(tuple(round(value / units, 4) for value in box))
+    return die, pins, straps
 
 
 def side(shape, die):
@@ -87,7 +102,14 @@ def covers(boxes, area):
     return True
 
 
-die, def_pins = read_def()
+def clip(box, area):
+    # the part of the box inside the area, or None where they share no area
+    left, bottom = max(box[0], area[0]), max(box[1], area[1])
+    right, top = min(box[2], area[2]), min(box[3], area[3])
+    return (left, bottom, right, top) if left < right and bottom < top else None
+
+
+die, def_pins, def_straps = read_def()
 
 
 # abstract, as the layout tool read it
@@ -173,13 +195,40 @@ def check_obstructions():
     _, _, obstructions, _ = abstract_report()
     failures = []
     corner = (die[2] - keepout, die[3] - keepout, die[2], die[3])
+    rest = [(die[0], die[1], die[2], corner[1]), (die[0], corner[1], corner[0], die[3])]
+    layers = sorted({box[0] for box in obstructions}, key=lambda name: (name[0] != "M", name))
+    covered = []
     for layer in [f"M{index}" for index in range(1, 9)]:
         boxes = [box[1:] for box in obstructions if box[0] == layer]
-        if not covers(boxes, corner):
-            failures.append(f"obstructions on {layer} leave the keep-out open")
-        elif not covers(boxes, die):
-            failures.append(f"obstructions on {layer} do not cover the die")
-    return failures, f"M1 to M8 blocked over the whole die, keep-out {keepout:g} x {keepout:g} um at the northeast corner included"
+        if all(covers(boxes, area) for area in rest):
+            covered.append(layer)
+        else:
+            failures.append(f"obstructions on {layer} do not cover the die outside the keep-out")
+    inside = {layer: [clip(box[1:], corner) for box in obstructions if box[0] == layer and clip(box[1:], corner)]
+              for layer in layers}
+    closed = [layer for layer in layers if layer not in ("M8", "M9") and inside[layer]]
+    opened = [layer for layer in layers if layer not in ("M8", "M9") and not inside[layer]]
+    if closed:
+        first = inside[closed[0]][0]
+        failures.append(f"obstructions reach into the keep-out on {' '.join(closed)} (on {closed[0]} over "
+                        f"{' '.join(f'{value:.3f}' for value in first)})")
+
+    # the block's own M8 straps across the keep-out, and nothing else on M8 there
+    straps = [clip(strap, corner) for strap in def_straps if clip(strap, corner)]
+    for strap in straps:
+        if not covers(inside.get("M8", []), strap):
+            failures.append(f"the M8 strap at y {strap[1]:.3f} to {strap[3]:.3f} is not obstructed in the keep-out")
+    bloated = [(left - STRAP_BLOAT, bottom - STRAP_BLOAT, right + STRAP_BLOAT, top + STRAP_BLOAT)
+               for left, bottom, right, top in straps]
+    for box in inside.get("M8", []):
+        if not any(clip(box, area) == box for area in bloated):
+            failures.append(f"the M8 obstruction over {' '.join(f'{value:.3f}' for value in box)} in the keep-out "
+                            "is no strap of the final DEF")
+    widths = sorted({round(strap[3] - strap[1], 3) for strap in straps})
+    detail = (f"die outside the keep-out covered on {' '.join(covered) or 'no layer'}; keep-out ({keepout:g} x "
+              f"{keepout:g} um, northeast) open on {' '.join(opened) or 'no layer'}, M8 there {len(inside.get('M8', []))} "
+              f"shapes over the {len(straps)} straps of the final DEF ({'/'.join(f'{width:g}' for width in widths)} um wide)")
+    return failures[:10], detail
 
 
 # timing models, as the layout tool reported them
