@@ -27,10 +27,12 @@ does not match the layout. Every view is written from the final database of the 
        and the same bytes as the GDS of sign-off
    * - abstract
      - dnr.lef
-     - ``write_abstract_lef -bloat_occupied_layers``, with the M9 straps written as the VDD and VSS pins
+     - ``write_abstract_lef -bloat_occupied_layers``, with the M9 straps written as the VDD and VSS pins and the
+       obstructions below M9 cut around the keep-out
      - layout tool: read_lef and the block placed in a small top; signal pins equal to the final DEF in name,
-       direction, layer and shape, obstructions over the whole die on M1 to M8 (the keep-out included), 38 VDD and 38
-       VSS straps on M9 with the M9 obstruction between them
+       direction, layer and shape, obstructions over the die outside the keep-out on M1 to M8, none in the keep-out
+       on M1 to M7, M8 there only over the straps of the final DEF, 38 VDD and 38 VSS straps on M9 with the M9
+       obstruction between them
    * - timing models
      - dnr_MODE_CORNER.lib (MODE func, mbist, shift, capture; CORNER slow for SS, fast for FF)
      - ``write_timing_model``, one session per mode and corner, with propagated clocks and no port driver
@@ -101,8 +103,10 @@ extraction reads setup 4.7 ps more pessimistic than sign-off's, as the run recor
 sign-off gives. The check therefore holds the views to within 6 ps of sign-off's setup and 1 ps of its hold.
 
 Each read-back was seen to fail on a copy of the views with one file cut to half its length (abstract, a timing
-model, parasitics, constraints, GDS, netlist and chain file), and on an abstract whose M5 obstruction left the
-keep-out open.
+model, parasitics, constraints, GDS, netlist and chain file). The obstruction read-back was seen to fail on the
+abstract of release 1.0, which obstructs the keep-out on M1 to M8, and on three edited copies of the new abstract
+(M8 obstructed over the whole keep-out, one M8 strap left out there, and a band 12.78 um high below the keep-out
+left open on M5).
 
 Clocks
 ------
@@ -287,12 +291,40 @@ The block routes its signals on M2 to M7, and M8 and M9 carry only its supply.
 Keep-out
 --------
 
-The 30 x 30 um square at the northeast corner is left to the chip, for example for its process and thermal monitor.
-The block has a placement blockage there and routing blockages on M1 to M7, and the rows that reached it are cut
-at its edge, so it holds no cell, rail, tap, wire or via of the block on M1 to M7. ``make check-keepout`` reads the
-routed DEF for this and passed on the final layout. Only the M8 and M9 supply straps of the block cross the
-keep-out, and the VDD bump at (275, 175) um stands partly over it. Note that the abstract obstructs M1 to M8 over the
-whole die, the keep-out included, so a chip that places its monitor in the corner must cut that obstruction there.
+The 30 x 30 um square at the northeast corner (x 277.152 to 307.152 um, y 162.780 to 192.780 um) is left to the
+chip, for its process and thermal monitor. The chip may place cells there and route them on M1 to M7. The block has
+a placement blockage there and routing blockages on M1 to M7, and the rows that reached the square are cut at its
+edge, so it holds no cell, rail, tap, wire or via of the block on M1 to M7. ``make check-keepout`` reads the routed
+DEF for this and passed on the final layout.
+
+Only the block's top supply straps cross the keep-out, and no via joins them to M7 there. V8 vias join them where
+straps of the same net cross (17 in the square, as the final database holds them).
+
+.. list-table:: Straps across the keep-out
+   :header-rows: 1
+
+   * - layer
+     - direction
+     - width (um)
+     - pitch (um)
+     - straps in the keep-out
+   * - M8
+     - horizontal
+     - 1.6
+     - 10.8 a net, VDD and VSS 5.4 apart
+     - 5, their lower edges at y 164.28 (VSS), 169.68 (VDD), 175.08 (VSS), 180.48 (VDD) and 185.88 um (VSS)
+   * - M9
+     - vertical
+     - 1.6
+     - 8.0 a net, VDD and VSS 4.0 apart
+     - 7, their west edges at x 277.28 (VDD), 281.28 (VSS), 285.28 (VDD), 289.28 (VSS), 293.28 (VDD),
+       297.28 (VSS) and 301.28 um (VDD)
+
+The abstract leaves the corner open. Its obstructions on M1 to M7 and on the threshold-voltage implant layers cover
+the die outside the keep-out and nothing inside it. On M8 it obstructs the rest of the die in full and, inside the
+keep-out, only the five straps at their drawn width. The M9 straps are the VDD and VSS pins there as elsewhere,
+with the M9 obstruction between them. The M8 straps are obstructions and not pins, so the chip's router does not
+connect to them. The VDD bump at (275, 175) um stands partly over the square.
 
 Power grid
 ----------
