@@ -320,6 +320,11 @@ views-check: $(ECO_CLOCK_GATE_LIBS)
 	python3 scripts/views_check.py $(VIEWS) $(VIEWS_CHECK) $(FINAL)/$(TOP).def $(ECO)/timing.txt runs/signoff.csv \
 		$(KEEPOUT_SIZE) > $(VIEWS_CHECK)/summary.txt; status=$$?; cat $(VIEWS_CHECK)/summary.txt; exit $$status
 
+# after a release run only its record lands; RELEASE defaults to the newest commit named in runs/release.rst
+.PHONY: release-check
+release-check:
+	scripts/release_check $(RELEASE)
+
 .PHONY: signoff
 
 # from a clean checkout: the layout to GDS, then sign-off and the project's own checks, every one of them run
