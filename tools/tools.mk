@@ -13,3 +13,4 @@ VIEWER = QT_QPA_PLATFORM=offscreen openroad -threads $(THREADS) -exit
 SYNTH_SCRIPT_FILE = tools/synth.tcl
 EQUIV_RUN = tools/equiv.sh
 NETLIST_SIM = tools/netlist_sim.sh
+BENCH_SIM = tools/bench_sim.sh
