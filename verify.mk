@@ -15,10 +15,10 @@ range:
 	python3 model/range.py
 
 engines:
-	sh scripts/engines.sh
+	BENCH_SIM=$(CURDIR)/$(BENCH_SIM) sh scripts/engines.sh
 
 unit:
-	sh tests/unit/run_ctl.sh
-	sh tests/unit/run_stream.sh
-	sh tests/unit/run_tap_mbist.sh
-	sh tests/unit/run_pool.sh
+	BENCH_SIM=$(CURDIR)/$(BENCH_SIM) sh tests/unit/run_ctl.sh
+	BENCH_SIM=$(CURDIR)/$(BENCH_SIM) sh tests/unit/run_stream.sh
+	BENCH_SIM=$(CURDIR)/$(BENCH_SIM) sh tests/unit/run_tap_mbist.sh
+	BENCH_SIM=$(CURDIR)/$(BENCH_SIM) sh tests/unit/run_pool.sh
