@@ -74,7 +74,9 @@ mbist scan_in has none, and rst_n has a setup arc without a hold arc.
 The chain file gives each chain as ``chain N scan_in[N] scan_out[N] FLOPS LOCKUPS POLARITY``, followed by one line
 per flop or lockup latch from scan_in on (instance, cell, clock port). The 243 flops left off the chains follow as
 ``excluded INSTANCE CELL CLOCK REASON``. These are the 239 flops of the TAP and the four of the clk and hclk reset
-synchronizers.
+synchronizers. flow/scan_exclude.txt lists them by instance pattern with the reason for each group. The scan
+insertion, the chain view and the scan shift check all read that one list, and a flop that is neither on a chain nor
+in the list fails both the view and the check.
 
 ``make views BUILD=build/int_dnr`` on the signed-off layout took 2.5 minutes on four threads, of which 18 s were
 the read-back, and passed all 17 read-backs. The timer gave this slack with the views:
