@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
-# usage: drc_cover.py run OUT [ROOT]   draw seeds of the drc check until every window is covered
-#        drc_cover.py report OUT       seeds, windows, union and markers of the runs in OUT
+# usage: runs/drc_cover.py run OUT [ROOT]   draw seeds of the drc check until every window is covered
+#        runs/drc_cover.py report OUT       seeds, windows, union and markers of the runs in OUT
 # Run with a Python that has the klayout module. ROOT is a checkout whose build/ holds the final GDS.
 # The drc check draws a fifth of the die's windows for each seed and writes each one it runs as drc/windowN.gds.
 # A seed is screened by starting its run and stopping it once the windows are written; the seeds that add the

@@ -6,7 +6,9 @@ transform, denoises every overlapping 4x4 block of the four taps in a separable 
 weighted overlap-add, and returns the taps on a 64-bit AXI4-Stream. It is one flat ASAP7 block at 1.06 GHz with
 twelve SRAM macros, an AHB-Lite register bank, full scan, clock gating, memory BIST and an IEEE 1149.1 TAP.
 
-![Final layout: the twelve memories along the north edge in face-to-face pairs, the signal wires of M7 over the logic band and the macros, the keep-out at the northeast corner](doc/layout.png)
+[![Final layout with the standard cells coloured by unit: the twelve memories along the north edge, the pixel input on the west edge, the input and front end at the east end of the band beside the register bank and the TAP, the line buffers and the transform pool in the west and middle, overlap-add under the partial-sum memories, normalize and the output FIFO at the east edge by the pixel output, the keep-out at the northeast corner and the pin groups of each edge](doc/layout_small.png)](doc/layout.png)
+
+The picture is drawn from the final DEF by `make picture` (scripts/layout_picture.py).
 
 ## Status
 
@@ -65,6 +67,13 @@ the eight-engine layout (runs/final_layout.rst).
 - The sign-off figure utilisation_pct (108%) counts the macros against the rows alone.
 - The DRC deck runs on the windows that sign-off draws (124 of 620), not on the whole die.
 - The macros' timing and power views are typical only, so paths through them and the drop are estimates.
+- The input and front end are placed at the east end of the band, beside the register bank, so the pixel input
+  crosses the die from the west edge along the south edge through repair buffers (about 236 um) and the data then
+  runs back west to the line buffers (doc/layout.png). Timing is met, but the band does not follow the data from
+  west to east as doc/plan.rst (Physical plan) intends.
+- The worst func path (+25.1 ps) carries two hold buffers that guard no failing check, one of them downsized by the
+  capture ECO round at a cost of 32.6 ps to that path (runs/final_layout.rst, Worst path). The layout is unchanged
+  in this release, so that margin is left.
 
 ## Documents
 
@@ -86,7 +95,7 @@ and the netlist, which are copies of `final/`. No view is committed.
 | view | file | read back by |
 |---|---|---|
 | GDS, merged and filled, the one sign-off judged | `dnr.gds` | KLayout |
-| abstract: outline, pins, obstructions on M1 to M8 (keep-out included), M9 straps as supply pins | `dnr.lef` | the layout tool |
+| abstract: outline, pins, M9 straps as supply pins, obstructions on M1 to M8 except the keep-out, which is open on M1 to M7 and obstructed on M8 only over the five M8 straps | `dnr.lef` | the layout tool |
 | timing models for func, mbist, shift and capture at SS and FF | `dnr_MODE_CORNER.lib` | the layout tool |
 | final netlist with the macros as instances | `dnr.v` | the timer, linked |
 | parasitics, one extraction for both corners (the kit's rules hold one model) | `dnr.spef` | the timer |
@@ -98,7 +107,8 @@ doc/integration.rst (Views) gives the details and the timing that the read-back 
 ## Building and testing
 
 The test command is `make ci` (called by `.ci/run`). It runs the sign-off command's lock, design, bench, coverage and
-mutant checks, the flow through placement with its checks, the equivalence of the placed netlist with the RTL, the
+mutant checks, the flow through placement with its checks, the scan shift through every chain of the placed netlist
+(so that a change to the chain scripts fails at once), the equivalence of the placed netlist with the RTL, the
 early sign-off of the placed layout and the floorplan check.
 
 `make signoff` rebuilds everything from a clean checkout to GDS and runs the sign-off command together with the
@@ -109,9 +119,18 @@ exactly. `make signoff SIGNOFF_FLAGS=--record` also writes the run's figures to 
 
 `make views` and `make views-check` build and read back the hand-off views (Hand-off views, above).
 
+A release is the head commit on which `make signoff` ran from a clean checkout, followed by `signoff run
+signoff/dnr.toml --release` and `make views` on the same build. After it only the run record (runs/) and the README
+lines that quote the run may land, and `make release-check` names any other file changed since the release commit.
+A change to anything that `make signoff` runs needs a new release run.
+
+The flops left off the scan chains are listed once, with the reason for each group, in flow/scan_exclude.txt. The
+scan insertion, the chain view and the scan shift check all read it.
+
 Other targets: `make synth`, `floorplan`, `place`, `cts`, `route`, `eco` (the post-route repair in every mode), `final`,
-`views`, `picture`, `engines` (the bench at 8, 12 and 16 engines), `model-cases` and `range` (reference model vectors
-and range analysis).
+`views`, `picture` (the layout coloured by unit), `engines` (the bench at 8, 12 and 16 engines in the simulator),
+`unit` (the unit benches), `model-cases` and `range` (reference model vectors and range analysis), `release-check`.
+runs/drc_cover.py runs the sign-off command's drc check on further seeds to cover the die's windows (runs/drc_windows.rst).
 
 The project needs the installed sign-off command `signoff` (only its SIGNOFF PASS counts as signed off), the
 OpenROAD flow scripts with the ASAP7 platform, and the tools named in tools/README.rst. `build/` may be a link to a
