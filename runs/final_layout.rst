@@ -108,11 +108,11 @@ check-clocks``, ``make bist-netlist``, ``make xcheck``, ``make ir-loads`` (MBIST
 routed layout is 61.4% by the specification's measure and 61% by the flow's final report (35,195 um2).
 
 The flow's final report also ran its own drop analysis up to commit ce0c56d. It feeds the grid from every top
-strap at the default activity and printed ``Percentage drop : 29.20 %`` on VDD (28.27% on VSS) at 689 mW, which
+strap at the default activity and reported a drop of 29.20% on VDD (28.27% on VSS) at 689 mW, which
 contradicts sign-off's 1.48% at 88.5 mW from the bumps and the workload's activity. It was left out of the flow
 rather than given the bumps and the activity, because sign-off's ir check and ``make ir-loads`` already judge the
 drop with both. The final report rerun without it on the release 1.0 database wrote the same DEF, netlist and
-database byte for byte, and its log now reads ``IR drop analysis for power nets is skipped``.
+database byte for byte, and its log now says that the drop analysis is skipped.
 
 Whole sign-off
 --------------
