@@ -12,6 +12,7 @@ import signal
 import subprocess
 import sys
 import time
+from concurrent.futures import ProcessPoolExecutor
 
 import klayout.db as db
 import numpy
@@ -46,7 +47,8 @@ def window_of(path):
 
 def windows_in(folder):
     paths = glob.glob(os.path.join(folder, "drc", "window*.gds"))
-    found = [window_of(path) for path in paths]
+    with ProcessPoolExecutor(4) as pool:
+        found = list(pool.map(window_of, paths))
     if None in found or len(set(found)) != len(paths):
         raise SystemExit(f"{folder}: {len(paths)} window files give {len(set(found) - {None})} distinct windows")
     return sorted(found)
@@ -142,6 +144,8 @@ def report(out):
             check = json.load(open(path))["checks"]["drc"]
             markers = check["figures"]["drc_violations"]["value"]
             windows = set(windows_in(os.path.join(out, f"full{seed}")))
+            entry.setdefault("seconds", check["seconds"])
+            entry.setdefault("verdict", f"drc {check['status']}")
         new = len(windows - union)
         union |= windows
         minutes = f"{entry['seconds'] / 60:.0f}" if "seconds" in entry else "-"
