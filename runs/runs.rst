@@ -190,3 +190,23 @@ area with macros and taps, as the flow reports it.
      - 0 (router), deck passed
      - 35,195
      - release.rst
+   * - release 1.0.1 (make signoff --record, then --release and make views)
+     - 4b7c213 (RTL of 823b4de)
+     - final, sign-off
+     - +25.1 sign-off (func, SS)
+     - 0.0
+     - +14.0 sign-off (every mode, FF)
+     - 0
+     - 0 (router), deck passed
+     - 35,195
+     - release.rst
+   * - DRC on further seeds of the release layout
+     - 9655e67 (layout of 1.0 and 1.0.1)
+     - final, drc check only
+     - not timed
+     - not timed
+     - not timed
+     - not routed again
+     - 0 markers in every run
+     - 35,195
+     - drc_windows.rst
