@@ -128,9 +128,9 @@ The same read-back fails on the release 1.0 abstract, which obstructs the keep-o
 The timer on the views gives func at SS setup +20.4 ps and a worst hold of +14.2 ps, as the ECO stage's table, against
 sign-off's +25.1 and +14.0 ps.
 
-CI (``.ci/run``, ``make ci`` from a clean clone with an empty HOME) passed at commit 6731a28, whose files equal
-4b7c213's but for the README and the DRC script in runs/, in 19 min 30 s on a machine busy with the layout and
-DRC runs. The new scan shift step of CI took 12 s on the placed netlist.
+CI (``.ci/run``, ``make ci`` from a clean clone with an empty HOME) passed at commit 5cd5821, which differs from
+4b7c213 only in runs/, in 14 min 11 s beside two DRC runs, and the new scan shift step took 5 s on the placed
+netlist. It had also passed at commit 6731a28 in 19 min 30 s, beside the layout and three DRC runs.
 
 The DRC deck ran on the windows that this run's draw gives. Further seeds of the drc check, run on the same layout
 to cover the rest of the die, are recorded in runs/drc_windows.rst.

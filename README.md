@@ -12,15 +12,17 @@ The picture is drawn from the final DEF by `make picture` (scripts/layout_pictur
 
 ## Status
 
-The design is signed off. Release 1.0 is commit 9655e67. `make signoff THREADS=8 SIGNOFF_FLAGS=--record` from a
-clean clone of it built the layout and ran the whole sign-off in 59 minutes, with the verdict `SIGNOFF PASS dnr: 28
-passed; not applicable: frozen, antenna, rebuilt, levels, faults, record`, and then every check of the project
-(`signoff passed`). `signoff run signoff/dnr.toml --release` on the same build applied the release bars and
-compared the recorded figures: `SIGNOFF PASS dnr: 29 passed; not applicable: frozen, antenna, rebuilt, levels,
-faults`. runs/release.rst holds both verdicts and excerpts, and runs/signoff.csv the recorded figures. The commits
-after 9655e67 add the hand-off views' read-back, the netlist MBIST check with more faults, the test and integration
-documents and the run records. They change neither the RTL, the bench, the constraints nor the layout, and their
-views and MBIST checks were run on the release build (runs/release.rst).
+The design is signed off. Release 1.0.1 is commit 4b7c213. `make signoff THREADS=8 SIGNOFF_FLAGS=--record` from a
+clean clone of it built the layout and ran the whole sign-off in 57 minutes, with the verdict `SIGNOFF PASS dnr: 27
+passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record` (the locked files were not in reach
+of that clone), and then every check of the project (`signoff passed`). `signoff run signoff/dnr.toml --release` on
+the same build, with the locked files in reach, gave `SIGNOFF PASS dnr: 29 passed; not applicable: frozen, antenna,
+rebuilt, levels, faults`, and `make views` passed all 17 read-backs. The final DEF and netlist are those of release
+1.0 (commit 9655e67) byte for byte. runs/release.rst holds the verdicts, the time of each step and excerpts, and
+runs/signoff.csv the recorded figures. Release 1.0.1 mends the project's scan shift check, which failed at the last
+commit of 1.0 (one list of the flops off the chains now serves the scan insertion, the chain view and the check),
+opens the keep-out in the abstract, and adds the layout picture by unit and the records below. Only the run
+record and this file have changed since 4b7c213 (`make release-check`).
 
 The RTL is frozen at commit 823b4de, with eight engines (ENGINES = 8 since commit 0afea63). The two commits after
 that count (the normalize tap write as a case, dbe291f, and the pool's constant clock-gate numbers, d9f2ef5 and
@@ -29,8 +31,8 @@ um (59,212.8 um2) and a core of 304.992 x 190.620 um, 1.6:1, derived in doc/plan
 by the specification's measure (cells, taps and macros over the core less the keep-out) is 53.99% at the floorplan
 and 61.4% on the routed layout.
 
-The figures below are those of the release run and of its own checks. The layout is the same byte for byte as in every earlier run of
-the eight-engine layout (runs/final_layout.rst).
+The figures below are those of the release 1.0.1 runs and of the project's own checks in them. The layout is the same
+byte for byte as in every earlier run of the eight-engine layout (runs/final_layout.rst).
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -43,12 +45,12 @@ the eight-engine layout (runs/final_layout.rst).
 | global route | no overflow | none in the final congestion report (tightest gcell 91%) | runs/global_route.rst |
 | SLVT share | at most 35% of cells | 23.39% | make check-vt |
 | hold buffers | under 10% of cell area | 6.71% | make check-vt |
-| scan chains | 32, balanced within 10 flops | 32 chains of 669 to 670 flops, 9 lockup latches, all shift clean | make scan-shift |
-| keep-out | no cells, no M1 to M7 | empty | make check-keepout, make check-floorplan |
+| scan chains | 32, balanced within 10 flops | 32 chains of 669 to 670 flops, 9 lockup latches, all shift clean; 243 flops off the chains, each in flow/scan_exclude.txt | make scan-shift (also in CI) |
+| keep-out | no cells, no M1 to M7 | empty, and open on M1 to M7 in the abstract | make check-keepout, make check-floorplan, make views-check |
 | clock tree | skew and slew at every clock pin | skew 33.1 ps, slew 41.5 ps, 44 of 44 items | sign-off, clocks check; make check-clocks |
 | static drop, functional | at most 2.4% | 1.48% (9.3 mV) | sign-off, ir check |
 | static drop, MBIST and shift loads | at most 2.4% | 1.93% and 0.36% (worst rail) | make ir-loads |
-| DRC, LVS, routing | clean | 0 violations, 0 router markers, LVS pass | sign-off, drc, lvs and routing checks |
+| DRC, LVS, routing | clean | 0 violations, 0 router markers, LVS pass; the deck on 124 of 620 windows in the release run, DRC_UNION | sign-off, drc, lvs and routing checks; runs/drc_windows.rst |
 | final netlist against the RTL | equal | rtl check pass (1,473 of 66,800 points by 20,000 random cycles); full proof by the equivalence tool | sign-off, rtl check; make equiv-final |
 | gate simulation | every run on both netlists | 24 of 24, the MBIST run with stuck bits and bridged bit pairs in every macro, from every start | sign-off, gatesim check |
 | coverage | 90% lines and branches | 99.52% and 99.53% | sign-off, coverage check |
