@@ -120,7 +120,8 @@ def run(out, root):
                 save()
                 log(f"full {best} adds {gains[best]} windows to {len(union)}")
                 start(best, "full")
-        drawn = union | {tuple(window) for windows in state["screened"].values() for window in windows}
+        drawn = union | {tuple(window) for seed, windows in state["screened"].items() if seed not in state["full"]
+                     for window in windows}
         if sum(kind == "screen" for kind, _ in running) < setting(out, "screen_max", 2) and len(drawn) < WINDOW_COUNT:
             seed = str(state["next"])
             state["next"] += 1
@@ -144,16 +145,18 @@ def report(out):
             check = json.load(open(path))["checks"]["drc"]
             markers = check["figures"]["drc_violations"]["value"]
             windows = set(windows_in(os.path.join(out, f"full{seed}")))
-            entry.setdefault("seconds", check["seconds"])
-            entry.setdefault("verdict", f"drc {check['status']}")
+            entry["seconds"] = check["seconds"]
+            entry["verdict"] = f"drc {check['status']}"
         new = len(windows - union)
         union |= windows
         minutes = f"{entry['seconds'] / 60:.0f}" if "seconds" in entry else "-"
         print(f"{seed:>8} {len(windows):>8} {new:>5} {len(union):>6} {markers!s:>8} {minutes:>8}  {entry.get('verdict', 'running')}")
-    missing = sorted(set((c, r) for c in range(COLS) for r in range(ROWS)) - union, key=lambda w: (w[1], w[0]))
-    print(f"union {len(union)} of {WINDOW_COUNT} windows; {len(state['screened'])} seeds screened")
-    if missing:
-        print("not covered (column, row): " + " ".join(f"{c},{r}" for c, r in missing))
+    drawn = union | {tuple(window) for seed, windows in state["screened"].items() if seed not in state["full"]
+                     for window in windows}
+    print(f"union {len(union)} of {WINDOW_COUNT} windows; {len(state['screened'])} seeds screened, which drew {len(drawn)}")
+    for row in range(ROWS - 1, -1, -1):
+        missing = [column for column in range(COLS) if (column, row) not in union]
+        print(f"row {row:2d}: {COLS - len(missing):2d} of {COLS} covered" + (f"; not: {' '.join(map(str, missing))}" if missing else ""))
 
 
 if __name__ == "__main__":

@@ -50,7 +50,7 @@ byte for byte as in every earlier run of the eight-engine layout (runs/final_lay
 | clock tree | skew and slew at every clock pin | skew 33.1 ps, slew 41.5 ps, 44 of 44 items | sign-off, clocks check; make check-clocks |
 | static drop, functional | at most 2.4% | 1.48% (9.3 mV) | sign-off, ir check |
 | static drop, MBIST and shift loads | at most 2.4% | 1.93% and 0.36% (worst rail) | make ir-loads |
-| DRC, LVS, routing | clean | 0 violations, 0 router markers, LVS pass; the deck on 124 of 620 windows in the release run, DRC_UNION | sign-off, drc, lvs and routing checks; runs/drc_windows.rst |
+| DRC, LVS, routing | clean | 0 violations, 0 router markers, LVS pass; the deck on 124 of 620 windows in the release run, 432 of 620 windows over 24 runs of the drc check (every window of the logic band) | sign-off, drc, lvs and routing checks; runs/drc_windows.rst |
 | final netlist against the RTL | equal | rtl check pass (1,473 of 66,800 points by 20,000 random cycles); full proof by the equivalence tool | sign-off, rtl check; make equiv-final |
 | gate simulation | every run on both netlists | 24 of 24, the MBIST run with stuck bits and bridged bit pairs in every macro, from every start | sign-off, gatesim check |
 | coverage | 90% lines and branches | 99.52% and 99.53% | sign-off, coverage check |
@@ -67,7 +67,10 @@ byte for byte as in every earlier run of the eight-engine layout (runs/final_lay
 - The global route reaches no overflow with a reserve of 15% on M4 and M6 in place of the platform's 25%; part of
   the gain is the smaller reserve itself (runs/global_route.rst).
 - The sign-off figure utilisation_pct (108%) counts the macros against the rows alone.
-- The DRC deck runs on the windows that sign-off draws (124 of 620), not on the whole die.
+- Not every window of the die has been checked by the DRC deck. The drc check runs it on a fifth of the die's 620
+  windows, drawn by a seed. 24 runs with different seeds covered 432 windows with no marker: all 341 of the logic
+  band and 91 of the 279 over the macro row. The check draws the macro row's windows about once in 80 draws each
+  and gives no way to choose them, so the other 188 (all over the macro row) stay unchecked (runs/drc_windows.rst).
 - The macros' timing and power views are typical only, so paths through them and the drop are estimates.
 - The input and front end are placed at the east end of the band, beside the register bank, so the pixel input
   crosses the die from the west edge along the south edge through repair buffers (about 236 um) and the data then
