@@ -13,7 +13,9 @@ scan shift check, and CI runs the scan shift on the netlist that it places. The 
 opening over the keep-out, the layout picture by unit, the unit benches and the engine-count runs in the simulator,
 the flow's final report without its own drop analysis, and the records.
 
-Three steps ran on one build from a clean clone of commit 4b7c213, with ``build`` linked to an empty folder.
+Three steps ran on one build from a clean clone of commit 4b7c213, with ``build`` linked to an empty folder. A first
+run of ``make signoff`` at commit 6731a28 was stopped in its sign-off phase, with every check so far passed, when a
+script moved after it, so that the release would be the head commit on which the runs were made.
 
 .. list-table:: Steps of release 1.0.1
    :header-rows: 1
