@@ -10,3 +10,5 @@ create_clock -name tck -period 20000 [get_ports tck]
 
 set_clock_uncertainty -setup 28 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
+
+set_max_transition -clock_path 60 [all_clocks]

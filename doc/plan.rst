@@ -324,6 +324,55 @@ Clocks, resets and crossings
 
 The three clocks are asynchronous in func and mbist.
 
+Every clock path has a slew limit of 60 ps in every mode (set_max_transition -clock_path on all clocks), and the
+clock tree is built to meet it at SS. The table gives the cost of clock slew from the SS library tables. Each stage
+(BUFx12f, BUFx6f or BUFx4f at LVT, or the ICGx1 clock gate at RVT) is loaded so that its output slew equals its input
+slew. The 5% early and late derates cost a tenth of a stage's delay for every stage that launch and capture do not
+share. Launch and capture of a local path are taken to part above the clock gate, which leaves the gate and a leaf
+buffer unshared on each side, and the timing budget allows 10 ps of clock OCV for them. At the limit these stages
+cost 10.1 ps, and at 80 ps they would cost 12.4 ps. The flop adds little, because its setup falls as its
+clock-to-output rises. The limit is 39 to 41 ps at TT, well inside what register clock pins may have at the typical
+corner.
+
+.. list-table:: Cost of clock-path slew at SS
+   :header-rows: 1
+
+   * - slew (ps)
+     - buffer stage (ps)
+     - gate stage (ps)
+     - derate on gate and leaf (ps)
+     - derate on eight stages (ps)
+     - SDFHx1 (RVT) clock to output and setup (ps)
+   * - 40
+     - 38.0 to 39.3
+     - 39.2
+     - 7.8
+     - 30.9
+     - 127.5
+   * - 60
+     - 49.2 to 50.9
+     - 51.0
+     - 10.1
+     - 40.1
+     - 129.8
+   * - 80
+     - 60.3 to 62.5
+     - 63.0
+     - 12.4
+     - 49.3
+     - 132.2
+   * - 120
+     - 80.3 to 83.4
+     - 85.0
+     - 16.7
+     - 65.8
+     - 137.3
+
+Release 1.0.1's tree breaks the limit at 354 pins at SS and 66 at FF (make check-clocks on its final database). At SS
+238 of them are leaf buffer inputs on the long nets from the first buffer behind a clock gate, up to 116.9 ps. The
+others are 30 buffer outputs, 40 register and 12 macro clock pins (up to 63.8 ps), 32 pins of the hclk tree, and the
+tck port and its root buffer. At FF only the 66 leaf buffer inputs behind gates are over.
+
 .. list-table:: Crossings
    :header-rows: 1
 
