@@ -86,7 +86,7 @@ foreach clock $clocks {
         fail "clock $clock has no port in the layout"
         continue
     }
-    set tree_pins($clock) {}
+    set tree_pins($clock) [list [get_full_name $port]]
     set sinks($clock) {}
     set queue [list [list [$bterm getNet] 0]]
     set visited {}
@@ -139,7 +139,13 @@ if {[llength $unreached]} {
 }
 
 proc number {pin property} {
-    set value [get_property [get_pins $pin] $property]
+    set object [get_pins -quiet $pin]
+    if {![llength $object]} { set object [get_ports -quiet $pin] }
+    if {![llength $object]} {
+        fail "$pin is not in the timing graph"
+        return 0.0
+    }
+    set value [get_property $object $property]
     if {![string is double -strict $value] || abs($value) > 1e9} {
         fail "$pin has no $property ('$value')"
         return 0.0
@@ -171,29 +177,45 @@ foreach clock $clocks {
 
     set worst_slew 0.0
     set worst_pin ""
+    set slews {}
     foreach pin [concat $tree_pins($clock) [lmap sink $sinks($clock) { lindex $sink 0 }]] {
         set slew [number $pin slew_max]
+        lappend slews [list $pin $slew]
         if {$slew > $worst_slew} {
             set worst_slew $slew
             set worst_pin $pin
         }
     }
+    set limit none
+    set over($clock) {}
     if {[dict exists $slew_limits $clock]} {
         set limit [dict get $slew_limits $clock]
-        set over 0
-        foreach pin [concat $tree_pins($clock) [lmap sink $sinks($clock) { lindex $sink 0 }]] {
-            if {[number $pin slew_max] > $limit} { incr over }
+        foreach item $slews {
+            if {[lindex $item 1] > $limit} { lappend over($clock) $item }
         }
-        if {$over} { fail "clock $clock in $mode at $corner: $over pins over the clock-path slew limit of $limit ps" }
-    } else {
-        set limit none
     }
+    set pin_count($clock) [llength $slews]
     puts [format "%-7s %-5s %-6s %6d %9.1f %9.1f %9.1f %9.1f %9s  %s" $mode $corner $clock [llength $sinks($clock)] \
         $insertion_min $insertion_max $skew $worst_slew $limit $worst_pin]
-    puts "tree of $clock: [llength $tree_pins($clock)] pins of buffers, inverters and gates"
+    puts "tree of $clock: [llength $tree_pins($clock)] pins of its port, buffers, inverters and gates"
 }
 puts "parasitics: $parasitics; times in ps; skew is the spread of late latency over the sinks"
-if {![dict size $slew_limits]} { puts "note: $sdc sets no clock-path slew limit" }
+
+# slew at every pin of each tree against its clock's limit
+foreach clock $clocks {
+    if {![dict exists $slew_limits $clock]} {
+        fail "clock $clock has no clock-path slew limit (set_max_transition -clock_path) in $sdc"
+        continue
+    }
+    if {![info exists over($clock)] || ![llength $over($clock)]} continue
+    set limit [dict get $slew_limits $clock]
+    puts "FAIL clock $clock in $mode at $corner: [llength $over($clock)] of $pin_count($clock) pins over the\
+        clock-path slew limit of $limit ps"
+    foreach item [lsort -real -decreasing -index 1 $over($clock)] {
+        lassign $item pin slew
+        fail [format "clock %s pin %s slew %.1f ps over the limit of %s ps" $clock $pin $slew $limit]
+    }
+}
 report_clock_skew -digits 1
 
 if {$failures} {
