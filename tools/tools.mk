@@ -6,7 +6,9 @@ LAYOUT = $(LAYOUT_EXE) -threads $(THREADS) -exit
 EQUIV = eqcheck
 SIM = poppy
 # the layout tool's own bounds on the skew of a clock tree and the slew at its registers
-CTS_TOOL_ARGS = -max_skew 40 -max_slew 60
+CTS_TOOL_ARGS = -max_skew 70 -max_slew 60 -distance_between_buffers 60 -useful_skew 40
+# the post-route hold repair pads only the ends under its margin
+ECO_HOLD_TOOL_ARGS = -hold_missed_only
 
 VIEWER = QT_QPA_PLATFORM=offscreen openroad -threads $(THREADS) -exit
 
