@@ -455,7 +455,7 @@ Macro row
 
 The twelve macros stand in one row along the north edge, from west to east LB0 to LB3 and PS0 to PS7, in face-to-face
 pairs (left R180, right MX) that share a pin channel, pairs abutting back to back. The logic band below the row
-follows the data from west to east. s_axis pins are on the west edge, m_axis pins on the east edge below the keep-out,
+follows the data from west to east (Placement bounds). s_axis pins are on the west edge, m_axis pins on the east edge below the keep-out,
 all others on the south edge. Signals use M2 to M7, and M8 and M9 carry power.
 
 A fakeram_256x128 has its 267 signal pins on one long edge, on M4 at a pitch of 0.288 um (every sixth M4 track), and
@@ -509,6 +509,59 @@ with about 1,160 um2 of the output FIFO and normalize and drew the read-data reg
 273 um, against 254 um with the area blocked) and those of PS5 14 um east. That read data then ran east over PS4 to
 PS7 on M6, the wire of the global route grew from 1,450,622 to 1,495,644 um, the route ended with 2 tracks of
 overflow against 1, and setup at global route fell from +14.3 to +12.0 ps. The area therefore stays blocked.
+
+Placement bounds
+~~~~~~~~~~~~~~~~
+
+The units of the band are placed in the order of the data by placement bounds. Each bound is an inclusive region: the
+unit's cells must stay inside it, and other cells may also be placed there. A unit's cells are found by their
+hierarchical names, and each box is derived from the macro row and the core when the macros are placed, with its
+size chosen so that the unit's synthesized cell area fills 60% of it (``REGION_FILL``). Repair and clock cells
+belong to no unit and are placed freely.
+
+.. list-table:: Placement bounds (boxes as placed in the eight-engine outline, um)
+   :header-rows: 1
+
+   * - bound
+     - cells by hierarchy
+     - area (um2)
+     - box
+     - reason
+   * - front
+     - u_core.u_input, u_core.u_frontend
+     - 534.9
+     - x 1.1 to 10.9, y 1.1 to 92.0
+     - west edge beside the s_axis pins, from the core's south edge up to the line buffers' bound
+   * - lines
+     - u_core.u_linebuf, u_lb0 to u_lb3
+     - 740.4
+     - x 1.1 to 91.0, y 92.0 to 105.7
+     - under LB0 to LB3, whose read data and BIST wrappers it holds
+   * - ola
+     - u_core.u_ola, u_ps0 to u_ps7
+     - 2,445.1
+     - x 91.0 to 270.7, y 83.0 to 105.7
+     - under PS0 to PS7, whose read-modify-write paths it holds
+   * - output
+     - u_core.u_normalize, u_core.u_outfifo
+     - 1,318.5
+     - x 285.1 to 306.1, y 1.1 to 105.7
+     - east edge beside the m_axis pins, the full height of the band
+   * - control
+     - u_regs, u_tap, u_mbist
+     - 672.2
+     - x 86.6 to 220.5, y 1.1 to 9.4
+     - centred on the south edge, where the pin placer puts their pins, and an eighth of the band tall (8%)
+
+The transform pool has no bound and takes the middle of the band, between the line buffers and the overlap-add. Its
+operations run on engine k mod ENGINES, so each engine writes entries of every stage, and those entries are read by
+other engines' operand selects in the next stage. No box can therefore keep an engine beside all the entries it
+writes, and the timing-driven placement places engines and entries. The configuration copy (u_core.u_cfg) and the
+status unit have no bound either, since they reach every unit.
+
+The control bound is flat because it lies under the pool's centre. At a fifth of the band's height it left 63 to 124
+tracks of global-route overflow at the pool's edge, and at 8% 11 to 46 (runs of the layout rework), while an east
+corner placement made it worse. A bound at 5% left too little height for global placement.
 
 Power
 ~~~~~

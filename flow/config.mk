@@ -27,6 +27,10 @@ export MACRO_CHANNEL = 11.5
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
 export PRE_IO_PLACEMENT_TCL = flow/pins.tcl
+# placement bounds of the units: each holds its unit at this fill, and the control bound is this share of the band tall
+export REGION_TYPE = INCLUSIVE
+export REGION_FILL = 0.6
+export REGION_CONTROL_SHARE = 0.08
 export PDN_TCL = flow/pdn.tcl
 
 # routing layers

@@ -88,3 +88,5 @@ foreach gap $gaps {
 puts "macros: row of [llength $order] from x [format %.3f [expr {double([$core xMin]) / $dbu}]] to\
  [format %.3f [expr {double($row_end) / $dbu}]] um, [format %.3f $clearance] um short of the keep-out,\
  [llength $gaps] blocked gaps"
+
+source flow/regions.tcl
