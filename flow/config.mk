@@ -52,6 +52,11 @@ export POST_RESIZE_TCL = flow/place_repair.tcl
 export CTS_ARGS = -buf_list {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L} \
 	-root_buf BUFx12f_ASAP7_75t_L -apply_ndr half $(CTS_TOOL_ARGS)
 export SKIP_CTS_REPAIR_TIMING = 1
+# drivers of the tree are sized to keep the clock-path slew limit of 60 ps with room for routing, and checked again on
+# extracted wires after routing
+export CLOCK_SLEW_AIM_PLACED = 56
+export CLOCK_GATE_CELL = ICGx3_ASAP7_75t_R
+export CLOCK_SLEW_AIM_ROUTED = 59
 export FLOW_SDC = constraints/flow.sdc
 export PRE_CTS_TCL = flow/pre_cts.tcl
 export POST_CTS_TCL = flow/cts.tcl

@@ -8,5 +8,9 @@ estimate_parasitics -placement
 source flow/balance_clocks.tcl
 source flow/reset_delay.tcl
 
+# the tree's drivers are sized for the clock-path slew limit with a margin for routing
+source flow/clock_slew.tcl
+clock_slew_upsize $::env(CLOCK_SLEW_AIM_PLACED) {estimate_parasitics -placement}
+
 repair_timing_helper
 detailed_placement

@@ -10,3 +10,12 @@ foreach inst [[ord::get_db_block] getInsts] {
     $pin disconnect
 }
 puts "pre_cts: [llength $::macro_clock_pins] macro clock pins taken off the tree"
+
+# a gate drives its whole subtree's root, often tens of microns away, so the gates are sized up before the tree is
+# built and balanced
+set gates 0
+foreach inst [get_cells -hierarchical -filter "ref_name == ICGx1_ASAP7_75t_R"] {
+    replace_cell $inst $::env(CLOCK_GATE_CELL)
+    incr gates
+}
+puts "pre_cts: $gates clock gates sized to $::env(CLOCK_GATE_CELL)"
