@@ -92,7 +92,7 @@ ECO_SPEF = $(ECO_RESULTS)/5_route.spef
 ECO_LIBERTY = $(ECO)/liberty
 ECO_CLOCK_GATE_LIBS = $(foreach vt,L R SL,$(foreach corner,SS FF,$(ECO_LIBERTY)/asap7sc7p5t_SEQ_$(vt)VT_$(corner)_nldm_220123.lib))
 ORFS_ECO = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_VARIANT=$(ECO_VARIANT) $(ORFS_SETTINGS) \
-	ECO_LIBERTY=$(CURDIR)/$(ECO_LIBERTY)
+	ECO_LIBERTY=$(CURDIR)/$(ECO_LIBERTY) ECO_HOLD_TOOL_ARGS="$(ECO_HOLD_TOOL_ARGS)"
 
 .PHONY: eco FORCE
 
@@ -114,16 +114,19 @@ $(ECO)/inputs.sha1: FORCE $(ECO_CLOCK_GATE_LIBS)
 	sha1sum $(ECO_INPUTS) | sed 's| .*/| |' > $@.new
 	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-# each round starts from the database of the one before, and an interrupted stage goes on from the last saved
-ECO_ROUNDS = $(ORFS_RESULTS)/5_route.odb $(foreach mode,$(ECO_MODES),$(ECO_RESULTS)/5_4_eco_$(mode).odb)
+# each round times every mode at once and starts from the database of the one before, and an interrupted stage goes
+# on from the last saved
+ECO_PASSES = 1 2
+ECO_ROUNDS = $(ORFS_RESULTS)/5_route.odb $(foreach pass,$(ECO_PASSES),$(ECO_RESULTS)/5_4_eco_$(pass).odb)
 
 define eco_round
 $(word $(1),$(ECO_ROUNDS)): $(word $(shell expr $(1) - 1),$(ECO_ROUNDS)) $(ECO)/inputs.sha1
-	$$(ORFS_ECO) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_$(2) ECO_STEP=repair ECO_MODE=$(2) \
-		ECO_INPUT=$$< ECO_OUTPUT=$$@.new ECO_SPEF=$(ECO_SPEF) > /dev/null || { tail -30 $(ECO_LOGS)/5_4_eco_$(2).log; exit 1; }
+	$$(ORFS_ECO) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_$(2) ECO_STEP=repair ECO_ROUND=$(2) \
+		ECO_MODES="$(ECO_MODES)" ECO_INPUT=$$< ECO_OUTPUT=$$@.new ECO_SPEF=$(ECO_SPEF) > /dev/null \
+		|| { tail -30 $(ECO_LOGS)/5_4_eco_$(2).log; exit 1; }
 	mv $$@.new $$@
 endef
-$(foreach index,$(shell seq 2 $(words $(ECO_ROUNDS))),$(eval $(call eco_round,$(index),$(word $(shell expr $(index) - 1),$(ECO_MODES)))))
+$(foreach index,$(shell seq 2 $(words $(ECO_ROUNDS))),$(eval $(call eco_round,$(index),$(word $(shell expr $(index) - 1),$(ECO_PASSES)))))
 
 $(ECO_DATABASE): $(lastword $(ECO_ROUNDS))
 	cp $< $@
@@ -135,7 +138,7 @@ ECO_CASES = $(foreach mode,$(ECO_MODES),$(foreach corner,$(ECO_CORNERS),$(mode)_
 $(ECO)/timing.txt: $(ECO_DATABASE) flow/eco_timing.py
 	echo $(ECO_CASES) | tr ' ' '\n' | xargs -P 4 -I CASE sh -c 'mode=$${1%_*}; corner=$${1#*_}; \
 		$(ORFS_ECO) NUM_CORES=1 run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_5_eco_report_$$1 ECO_STEP=report \
-		ECO_MODE=$$mode ECO_CORNER=$$corner ECO_INPUT=$(ECO_DATABASE) ECO_SPEF=$(ECO_SPEF) > /dev/null' - CASE
+		ECO_MODES=$$mode ECO_CORNER=$$corner ECO_INPUT=$(ECO_DATABASE) ECO_SPEF=$(ECO_SPEF) > /dev/null' - CASE
 	python3 flow/eco_timing.py $(ECO_LOGS) $(ECO_MODES) > $@.new || { cat $@.new; exit 1; }
 	mv $@.new $@
 	cat $@

@@ -61,6 +61,9 @@ export FLOW_SDC = constraints/flow.sdc
 export PRE_CTS_TCL = flow/pre_cts.tcl
 export POST_CTS_TCL = flow/cts.tcl
 export HOLD_SLACK_MARGIN = 15
+export HOLD_CELLS = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
+# repairs at placement and behind the tree aim at the setup margin, and hold repair keeps it on the paths it touches
+export SETUP_SLACK_MARGIN = 50
 
 # global route
 export PRE_GLOBAL_ROUTE_TCL = flow/global_route.tcl
@@ -74,7 +77,9 @@ export GND_NETS_VOLTAGES =
 export PRE_FINAL_REPORT_TCL = flow/final_rc.tcl
 
 # post-route ECO
-export ECO_SETUP_MARGIN = 20
-export ECO_HOLD_MARGIN = 5
+export ECO_SETUP_MARGIN = 60
+export ECO_HOLD_MARGIN = 15
+# hold repair may spend setup slack down to the release's aim and a little over it, not to the setup repair's margin
+export ECO_HOLD_SETUP_MARGIN = 52
 export ECO_SLEW_MARGIN = 5
 export ECO_CAP_MARGIN = 5

@@ -1,27 +1,26 @@
 source $::env(SCRIPTS_DIR)/util.tcl
 
-set mode $env(ECO_MODE)
 set step $env(ECO_STEP)
 set spef $env(ECO_SPEF)
 
-# a repair round times both corners at once, a report one corner a session as sign-off does
+# a repair round times every mode at both corners in one session, so hold repair in one mode sees the setup
+# slack of the others; a report times one mode and corner a session, as sign-off does
 if {$step eq "report"} {
+    set modes $env(ECO_MODES)
     set corners [list $env(ECO_CORNER)]
 } else {
+    set modes $env(ECO_MODES)
     set corners {slow fast}
-    define_corners {*}$corners
 }
 foreach corner $corners {
+    set libraries($corner) {}
     foreach library $env([string toupper $corner]_LIB_FILES) {
         # copies without the clock gates' enable condition on the output arc, so registers behind a gate held open
         # stay timed
         set copy [file join $env(ECO_LIBERTY) [file tail $library]]
         if {[file exists $copy]} { set library $copy }
-        if {$step eq "report"} {
-            read_liberty $library
-        } else {
-            read_liberty -corner $corner $library
-        }
+        read_liberty $library
+        lappend libraries($corner) $library
     }
 }
 
@@ -30,53 +29,44 @@ source $env(PLATFORM_DIR)/setRC.tcl
 source flow/final_rc.tcl
 set_dont_use $env(DONT_USE_CELLS)
 
-proc read_parasitics {spef corners} {
-    # each corner gets the file of its own, or the second keeps the estimate
-    if {[llength $corners] > 1} {
-        foreach corner $corners {
-            read_spef -corner $corner $spef
+proc ps {seconds} { format %.1f [expr {$seconds * 1e12}] }
+
+# the parasitics come ahead of the constraints, whose port budgets follow the clock arrivals
+proc time_modes {spef} {
+    read_spef -name rc $spef
+    set ::clock_tree_built 1
+    foreach mode $::modes {
+        set_mode $mode
+        foreach corner $::corners {
+            define_scene ${mode}_$corner -mode $mode -liberty $::libraries($corner) -spef rc
         }
-    } else {
-        read_spef $spef
+        read_sdc -mode $mode constraints/$mode.sdc
+        set_propagated_clock [all_clocks]
     }
 }
 
-proc extract_and_read {spef corners} {
+proc extract {spef} {
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $::env(RCX_RULES)
     write_spef $spef
-    read_parasitics $spef $corners
 }
 
-proc mode_constraints {mode} {
-    set ::clock_tree_built 1
-    read_sdc constraints/$mode.sdc
-    set_propagated_clock [all_clocks]
-}
-
-proc ps {seconds} { format %.1f [expr {$seconds * 1e12}] }
-
-proc report_mode {label mode corners} {
-    foreach corner $corners {
-        if {[llength $corners] > 1} {
-            set scene [sta::find_scene $corner]
-            set setup [sta::worst_slack_scene $scene max]
-            set hold [sta::worst_slack_scene $scene min]
-        } else {
-            set setup [sta::worst_slack_cmd max]
-            set hold [sta::worst_slack_cmd min]
+proc report_modes {label} {
+    foreach mode $::modes {
+        foreach corner $::corners {
+            set scene [sta::find_scene ${mode}_$corner]
+            puts "eco_timing $label $mode $corner setup [ps [sta::worst_slack_scene $scene max]]\
+ hold [ps [sta::worst_slack_scene $scene min]]"
         }
-        puts "eco_timing $label $mode $corner setup [ps $setup] hold [ps $hold]"
     }
-    puts "eco_timing $label $mode tns setup [ps [sta::total_negative_slack_cmd max]] hold [ps [sta::total_negative_slack_cmd min]]"
-    puts "eco_limits $label $mode slew [sta::max_slew_violation_count] capacitance [sta::max_capacitance_violation_count]"
+    puts "eco_timing $label tns setup [ps [sta::total_negative_slack_cmd max]] hold [ps [sta::total_negative_slack_cmd min]]"
+    puts "eco_limits $label [join $::modes +] slew [sta::max_slew_violation_count]\
+ capacitance [sta::max_capacitance_violation_count]"
 }
 
-# sign-off reads the parasitics ahead of the constraints, whose port budgets follow the clock arrivals
 if {$step eq "report"} {
-    read_parasitics $spef $corners
-    mode_constraints $mode
-    report_mode final $mode $corners
+    time_modes $spef
+    report_modes final
     report_checks -path_delay max -group_path_count 1 -format end
     report_checks -path_delay min -group_path_count 1 -format end
     report_checks -path_delay max -group_path_count 1 -fields {slew capacitance}
@@ -86,9 +76,9 @@ if {$step eq "report"} {
 }
 
 remove_fillers
-extract_and_read $spef $corners
-mode_constraints $mode
-report_mode before $mode $corners
+extract $spef
+time_modes $spef
+report_modes before
 
 # cells and connections ahead of the repair
 proc net_pins {net} {
@@ -106,12 +96,19 @@ foreach net [$block getNets] {
     dict set before_nets [$net getName] [net_pins $net]
 }
 
+# rerouted clock nets keep to the clock layers
+source $env(FASTROUTE_TCL)
+source flow/global_route.tcl
 global_route -start_incremental
 
 # repairs on extracted wires
+source flow/clock_slew.tcl
+clock_slew_upsize $env(CLOCK_SLEW_AIM_ROUTED) {}
 repair_design -slew_margin $env(ECO_SLEW_MARGIN) -cap_margin $env(ECO_CAP_MARGIN)
 repair_timing -setup -setup_margin $env(ECO_SETUP_MARGIN) -skip_pin_swap -skip_buffer_removal
-repair_timing -hold -hold_margin $env(ECO_HOLD_MARGIN)
+# hold repair keeps the setup margin of every mode, func and mbist included
+unset_dont_use $env(HOLD_CELLS)
+repair_timing -hold -hold_margin $env(ECO_HOLD_MARGIN) -setup_margin $env(ECO_HOLD_SETUP_MARGIN) {*}$env(ECO_HOLD_TOOL_ARGS)
 
 # legalize only new and resized cells: every other cell is locked in place meanwhile
 set locked {}
@@ -156,20 +153,20 @@ foreach net [$block getNets] {
     }
 }
 set removed_cells [expr {[dict size $before_cells] + $added_cells - [llength [$block getInsts]]}]
-puts "eco_cells $mode added $added_cells changed $changed_cells removed $removed_cells nets [dict size $touched]"
+puts "eco_cells $env(ECO_ROUND) added $added_cells changed $changed_cells removed $removed_cells nets [dict size $touched]"
 dict for {name net} $touched {
     set wire [$net getWire]
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
 
 global_route -end_incremental
-detailed_route -output_drc $env(REPORTS_DIR)/5_4_eco_${mode}_drc.rpt -droute_end_iter 64 -verbose 1
+detailed_route -output_drc $env(REPORTS_DIR)/5_4_eco_$env(ECO_ROUND)_drc.rpt -droute_end_iter 64 -verbose 1
 
 filler_placement $env(FILL_CELLS)
 global_connect
 check_placement -verbose
 
-extract_and_read $spef $corners
-report_mode after $mode $corners
+# the next round or the report stage times the new wires
+extract $spef
 
 write_db $env(ECO_OUTPUT)
