@@ -1,4 +1,5 @@
 source flow/macro_clocks.tcl
+source flow/restitch.tcl
 
 # port budgets count from the mean arrival of the built tree, so the constraints are read again before repair
 set ::clock_tree_built 1
