@@ -110,6 +110,16 @@ repair_timing -setup -setup_margin $env(ECO_SETUP_MARGIN) -skip_pin_swap -skip_b
 unset_dont_use $env(HOLD_CELLS)
 repair_timing -hold -hold_margin $env(ECO_HOLD_MARGIN) -setup_margin $env(ECO_HOLD_SETUP_MARGIN) {*}$env(ECO_HOLD_TOOL_ARGS)
 
+# an end that the repair leaves under the margin gets a delay cell of its own, where its setup slack allows
+set mended 0
+foreach end [find_timing_paths -path_delay min -slack_max $env(ECO_HOLD_MARGIN) -group_path_count 200 -endpoint_path_count 1] {
+    set pin [get_property $end endpoint]
+    if {[get_property $pin is_port] || [get_property $pin slack_max] < $env(ECO_HOLD_SETUP_MARGIN) + 30} continue
+    insert_buffer -buffer_cell [lindex $env(HOLD_CELLS) 0] -load_pins [list $pin] -buffer_name hold_end -net_name hold_end
+    incr mended
+}
+puts "eco_hold_ends $env(ECO_ROUND) $mended"
+
 # legalize only new and resized cells: every other cell is locked in place meanwhile
 set locked {}
 foreach inst [$block getInsts] {
