@@ -83,3 +83,30 @@ setup-paths: $(ECO_CLOCK_GATE_LIBS)
 		|| { tail -20 $(SETUP_PATHS_DIR)/setup_paths.log; exit 1; }
 	python3 scripts/setup_paths.py $(SETUP_PATHS_DIR)/setup_paths.tsv > $(SETUP_PATHS_DIR)/summary.txt
 	sed '/^worst paths, gains/,$$d' $(SETUP_PATHS_DIR)/summary.txt
+
+# the flow's own DRC deck over the final GDS, a record beside sign-off's drawn windows and not part of it
+DRC_GDS ?= $(FINAL)/$(TOP).gds
+DRC_FULL ?= build/drc_full
+DRC_DECK = $(FLOW_HOME)/platforms/asap7/drc/asap7.lydrc
+DRC_THREADS = 4
+# the whole die ran past 12 GB, so the macro row (rows 11 to 19 of sign-off's window grid) is checked, clipped with
+# row 10 as a margin that keeps the cut's own markers out of the count; DRC_CLIP= checks the whole die
+DRC_CLIP ?= 0,96.39,307.152,192.78
+DRC_REGION ?= 0,106.029,307.152,192.78
+
+.PHONY: drc-full
+
+drc-full:
+	mkdir -p $(DRC_FULL)
+	rm -f $(DRC_FULL)/dnr.lyrdb $(DRC_FULL)/rules.txt $(DRC_FULL)/input.gds
+	sed 's/^threads(8)/threads($(DRC_THREADS))/' $(DRC_DECK) > $(DRC_FULL)/asap7.lydrc
+	grep -q '^threads($(DRC_THREADS))' $(DRC_FULL)/asap7.lydrc
+	if [ -n "$(DRC_CLIP)" ]; then strmclip -r $(DRC_CLIP) $(DRC_GDS) $(DRC_FULL)/input.gds > $(DRC_FULL)/clip.log; \
+		else ln -s $(abspath $(DRC_GDS)) $(DRC_FULL)/input.gds; fi
+	/usr/bin/time -v klayout -b -r $(DRC_FULL)/asap7.lydrc -rd in_gds=$(abspath $(DRC_FULL))/input.gds \
+		-rd report_file=$(abspath $(DRC_FULL))/dnr.lyrdb > $(DRC_FULL)/drc.log 2> $(DRC_FULL)/time.txt \
+		|| { tail -5 $(DRC_FULL)/drc.log $(DRC_FULL)/time.txt; exit 1; }
+	$(PYTHON_EXE) scripts/drc_rules.py $(DRC_FULL)/dnr.lyrdb $(DRC_FULL)/asap7.lydrc $(DRC_FULL)/input.gds \
+		$(if $(DRC_CLIP),--region $(DRC_REGION)) > $(DRC_FULL)/rules.txt
+	grep -E 'Elapsed|Maximum resident' $(DRC_FULL)/time.txt
+	awk '$$2 > 0' $(DRC_FULL)/rules.txt
