@@ -373,6 +373,14 @@ Release 1.0.1's tree breaks the limit at 354 pins at SS and 66 at FF (make check
 others are 30 buffer outputs, 40 register and 12 macro clock pins (up to 63.8 ps), 32 pins of the hclk tree, and the
 tck port and its root buffer. At FF only the 66 leaf buffer inputs behind gates are over.
 
+The tree is built to the limit at SS. In the layout the 75 clock gates are ICGx3_ASAP7_75t_R (the RTL's ICGx1 drove
+the root buffer of its subtree, up to 36 um away, at 111 ps), no two cells of the tree are more than 60 um apart, and
+after the tree is built every clock driver whose loads see more than 56 ps on placement wires takes the next size up.
+The post-route ECO checks the same at 59 ps on extracted wires. The tree may spend up to 40 ps of skew on data paths
+within a skew bound of 70 ps, because at a bound of 40 ps the tree builder kept the whole bound back for legalizing
+and routing and spent none. On the release 1.1 layout the worst clock-path slew is 58.4 ps at SS and 40.7 ps at FF
+(make check-clocks, every mode).
+
 .. list-table:: Crossings
    :header-rows: 1
 
@@ -404,7 +412,10 @@ Test
 Full scan covers every flop but those of the TAP and the reset synchronizers. 32 chains are stitched by location
 after global placement, in vertical stripes of the logic band, from scan_in on the south edge and back to scan_out,
 balanced to within 10 flops. A DLLx1 lockup latch on the launching clock is inserted where a chain passes between clk
-and hclk. Clock gates (``clock_gate`` on ICGx1_ASAP7_75t_R) take scan_en as their test enable.
+and hclk. Once the clock tree is built, each run of flops that shift directly into one another is reordered by leaf
+clock net, keeping its first scan input and its last flop, so that few shifts cross from one leaf of the tree to
+another and need a hold delay. Clock gates (``clock_gate`` on ICGx1_ASAP7_75t_R, sized up in the layout) take scan_en
+as their test enable.
 
 The TAP and MBIST are described in the interface specification. March C- runs on all twelve macros at once on clk:
 {up or down (w0); up (r0, w1); up (r1, w0); down (r0, w1); down (r1, w0); up or down (r0)}, first with an all-zero
@@ -455,8 +466,8 @@ Macro row
 
 The twelve macros stand in one row along the north edge, from west to east LB0 to LB3 and PS0 to PS7, in face-to-face
 pairs (left R180, right MX) that share a pin channel, pairs abutting back to back. The logic band below the row
-follows the data from west to east (Placement bounds). s_axis pins are on the west edge, m_axis pins on the east edge below the keep-out,
-all others on the south edge. Signals use M2 to M7, and M8 and M9 carry power.
+follows the data from west to east (Placement bounds). s_axis pins are on the west edge, m_axis pins on the east
+edge below the keep-out, all others on the south edge. Signals use M2 to M7, and M8 and M9 carry power.
 
 A fakeram_256x128 has its 267 signal pins on one long edge, on M4 at a pitch of 0.288 um (every sixth M4 track), and
 M1 to M4 are obstructed over the whole macro. Both macros of a pair face the channel, so it takes 534 pins, at the
@@ -559,9 +570,10 @@ other engines' operand selects in the next stage. No box can therefore keep an e
 writes, and the timing-driven placement places engines and entries. The configuration copy (u_core.u_cfg) and the
 status unit have no bound either, since they reach every unit.
 
-The control bound is flat because it lies under the pool's centre. At a fifth of the band's height it left 63 to 124
-tracks of global-route overflow at the pool's edge, and at 8% 11 to 46 (runs of the layout rework), while an east
-corner placement made it worse. A bound at 5% left too little height for global placement.
+The control bound is flat because it lies under the pool's centre. A bound a fifth of the band tall left 115 to 124
+tracks of global-route overflow in the pool, one an eighth tall 63 and one at 8% 11 to 46, while a bound in the
+southeast corner left 145 (run record Layout rework of release 1.1). A bound at 5% left too little room for global
+placement.
 
 Power
 ~~~~~
