@@ -78,31 +78,10 @@ synchronizers. flow/scan_exclude.txt lists them by instance pattern with the rea
 insertion, the chain view and the scan shift check all read that one list, and a flop that is neither on a chain nor
 in the list fails both the view and the check.
 
-``make views BUILD=build/int_dnr`` on the signed-off layout took 2.5 minutes on four threads, of which 18 s were
-the read-back, and passed all 17 read-backs. The timer gave this slack with the views:
-
-.. list-table:: Worst slack read back from the views (ps)
-   :header-rows: 1
-
-   * - mode
-     - setup SS
-     - hold SS
-     - setup FF
-     - hold FF
-   * - func, mbist
-     - +20.4
-     - +29.0
-     - +183.7
-     - +14.2
-   * - shift, capture
-     - +1551.6
-     - +29.0
-     - +1730.2
-     - +14.2
-
-Sign-off read +25.1 ps of setup (func at SS) and +14.0 ps of hold (FF) on the same layout. The layout tool's
-extraction reads setup 4.7 ps more pessimistic than sign-off's, as the run record Eight-engine layout and its
-sign-off gives. The check therefore holds the views to within 6 ps of sign-off's setup and 1 ps of its hold.
+The views of each release are read back in its release run, and runs/release.rst gives the slack that the timer
+read with them beside sign-off's. The layout tool's extraction reads setup about 5 ps more pessimistic than
+sign-off's, as the run record Eight-engine layout and its sign-off gives, so the check holds the views to within
+6 ps of sign-off's setup and 1 ps of its hold.
 
 Each read-back was seen to fail on a copy of the views with one file cut to half its length (abstract, a timing
 model, parasitics, constraints, GDS, netlist and chain file). The obstruction read-back was seen to fail on the
@@ -141,27 +120,9 @@ every clock.
 
 The block's clock trees start at the clock pins, and the chip's clock tree must deliver each clock with the
 insertion delay and skew that the timing models assume (the models are written with propagated clocks inside the
-block). Sign-off of the final layout read these clock arrivals inside the block, with 33.1 ps of clock skew:
-
-.. list-table:: Clock arrival inside the block (ps), the same in every mode
-   :header-rows: 1
-
-   * - clock
-     - SS
-     - TT
-     - FF
-   * - clk
-     - 279
-     - 206
-     - 165
-   * - hclk
-     - 287
-     - 206
-     - 160
-   * - tck
-     - 101
-     - 72
-     - 56
+block). runs/release.rst gives the clock arrivals inside the block that sign-off read on the released layout, for
+each clock at SS, TT and FF, and its clock skew. Every clock path inside the block has a slew limit of 60 ps, and the
+clock pins must be driven within it.
 
 Resets
 ------
@@ -274,15 +235,15 @@ Pins
    * - west
      - s_axis_* (52 pins)
      - M4
-     - y 3.1 to 16.7
+     - y 37.6 to 92.0
    * - east
      - m_axis_* (68 pins), below the keep-out
      - M4
-     - y 55.0 to 98.1
+     - y 3.1 to 69.7
    * - south
      - clk, hclk, tck, rst_n, the AHB-Lite, TAP and scan ports, irq
      - M5
-     - x 0.8 to 303.5
+     - x 0.8 to 304.0
    * - top
      - VDD and VSS, the 38 and 38 M9 straps over the whole die, which the abstract gives as the supply pins
      - M9
@@ -448,11 +409,11 @@ Known limits and open items
 
 - The fakeram_256x128 macros have a typical Liberty view only. Their timing is derated by 10% both ways at every
   corner, and their power, the power figures and the drop figures are estimates.
-- The DRC deck of sign-off runs on sampled windows of the die (124 of 620 in the run on the final layout), not on
-  the whole die.
-- Sign-off's rtl check proves 65,184 of 66,800 compare points and leaves 1,616 (sums of the front end) to 20,000
-  random cycles. ``make equiv-final`` proves the final netlist against the RTL in full (EQUIVALENT in 40 s).
+- The DRC deck of sign-off runs on windows of the die that it draws, about a fifth of its 620 in a run, not on the
+  whole die (runs/drc_windows.rst).
+- Sign-off's rtl check leaves some of its 66,800 compare points (sums of the front end) to 20,000 random cycles
+  (runs/release.rst gives the count). ``make equiv-final`` proves the final netlist against the RTL in full.
 - Four mutants survive the bench, for the reasons given in tb/README.rst, section Mutants of the whole design.
-- Clock skew by the project's own clock check reads 66.3 ps at the slow corner against 33.1 ps by sign-off, since the
-  project's check takes the spread of late latency over all sinks of clk.
+- Clock skew by the project's own clock check (49.5 ps at the slow corner on the release 1.1 layout) is larger than
+  sign-off's, since the project's check takes the spread of late latency over all sinks of clk.
 - Dynamic drop and current density were not analyzed, and the power of the capture mode was not run.
