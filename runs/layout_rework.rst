@@ -325,3 +325,61 @@ The register bank's central box spans the band because the picture's unit includ
      - 21.1
      - 25.8 (s_axis_tdata[9])
      - 4 to 6
+
+Setup paths after the rework
+----------------------------
+
+``make setup-paths`` on the final layout (func at SS, the flow's extraction; compare with the flow-extraction column
+of runs/setup_baseline.rst) reads a worst slack of +53.4 ps, no endpoint under +50 ps (433 in release 1.0.1) and
+5,762 under +100 ps (6,174). The pool's engine to stage paths remain the bulk (4,475 of the 5,762), now between +50 and
++100 ps.
+
+.. list-table:: Func setup slack histogram of the final layout at SS (flow's extraction, endpoints)
+   :header-rows: 1
+
+   * - slack (ps)
+     - 50 to 60
+     - 60 to 70
+     - 70 to 80
+     - 80 to 90
+     - 90 to 100
+     - 100 to 150
+     - 150 to 200
+     - 200 and over
+   * - endpoints
+     - 16
+     - 430
+     - 1,525
+     - 2,124
+     - 1,667
+     - 3,077
+     - 1,140
+     - 35,536
+
+.. list-table:: Main cause of the 200 worst paths, by the test of runs/setup_baseline.rst
+   :header-rows: 1
+
+   * - cause
+     - release 1.0.1 (sign-off's extraction)
+     - release 1.1 (flow's extraction)
+     - mean gain if removed (ps), release 1.1
+   * - hold buffers on the path
+     - 85
+     - 15
+     - 49.8
+   * - wire length and distance
+     - 53
+     - 85
+     - 70.5
+   * - logic depth
+     - 59
+     - 80
+     - 68.5
+   * - clock lag
+     - 3
+     - 20
+     - 41.6
+
+None of the 200 is logic-limited by that test. Hold buffers now lead on 15 paths, where the hold repair used setup
+slack down to its margin of 52 ps; the paths now end near the margin of the repairs, so wire length and logic depth
+lead, as a layout that meets its aim evenly would show.
