@@ -383,3 +383,12 @@ of runs/setup_baseline.rst) reads a worst slack of +53.4 ps, no endpoint under +
 None of the 200 is logic-limited by that test. Hold buffers now lead on 15 paths, where the hold repair used setup
 slack down to its margin of 52 ps; the paths now end near the margin of the repairs, so wire length and logic depth
 lead, as a layout that meets its aim evenly would show.
+
+Clock slew
+----------
+
+``make check-clocks`` on the final database read every clock-tree pin in each mode at SS and FF and passed: the
+worst pin of clk is at 58.4 ps at SS and 40.7 ps at FF, hclk 40.7 and 26.5 ps, tck 31.2 and 18.9 ps, against the
+limit of 60 ps; clk's skew over all its 20,576 sinks reads 49.5 ps at SS and 31.5 ps at FF. With a copy of the
+constraints whose limit is 55 ps, below the tree's worst, the check of func at SS failed on 215 pins (exit 1), and
+on the release 1.0.1 tree it fails with the committed limit (354 pins at SS).
