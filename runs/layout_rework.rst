@@ -392,3 +392,73 @@ worst pin of clk is at 58.4 ps at SS and 40.7 ps at FF, hclk 40.7 and 26.5 ps, t
 limit of 60 ps; clk's skew over all its 20,576 sinks reads 49.5 ps at SS and 31.5 ps at FF. With a copy of the
 constraints whose limit is 55 ps, below the tree's worst, the check of func at SS failed on 215 pins (exit 1), and
 on the release 1.0.1 tree it fails with the committed limit (354 pins at SS).
+
+Worst paths of the final layout
+-------------------------------
+
+From sign-off's timing reports of the release run (runs/release.rst), func at SS for setup and each mode at FF for
+hold. Latencies are the launch and capture clock arrivals at the registers, data is the launch clock pin to the D
+pin, and the credit is clock reconvergence pessimism.
+
+.. list-table:: Three worst func setup paths at SS (ps)
+   :header-rows: 1
+
+   * - slack
+     - launch, capture
+     - launch / capture latency
+     - data
+     - cells
+     - hold cells
+     - credit
+   * - +58.3
+     - u_core.u_ola.window_add to u_core.u_ola.window_column[2].window_row[1].sums_q[22]
+     - 335.3 / 289.8
+     - 794.0
+     - 28
+     - one, 40.5
+     - 11.4
+   * - +63.5
+     - u_core.u_pool.u_shrink.multiplier[3].coefficient[18] to u_core.u_pool.stage[3].entry[52].value[11]
+     - 346.6 / 290.8
+     - 786.6
+     - 28
+     - none
+     - 6.3
+   * - +64.5
+     - u_core.u_normalize.square_gain[2] to u_core.u_normalize.partial_high[28]
+     - 325.8 / 280.0
+     - 821.2
+     - 24
+     - none
+     - 31.5
+
+The worst path's hold cell is the delay cell that the ECO gave the end left under the hold margin (its setup slack
+was 85 ps before). The launch registers of all three (the overlap-add's window_add, the shrink unit's coefficient
+registers, normalize's square_gain) are clocked 45 to 56 ps after the capture registers, on registers of wide
+fanout that the tree reaches late.
+
+.. list-table:: Worst hold path of each mode at FF (ps)
+   :header-rows: 1
+
+   * - mode
+     - slack
+     - launch, capture
+     - launch / capture latency
+     - data
+     - hold cells
+   * - func, mbist
+     - +13.6
+     - u_core.u_ola.window_column[1].window_row[1].sums_q[22] to u_core.u_ola.window_column[0].window_row[1].sums_q[22]
+     - 167.8 / 202.3
+     - 54.2
+     - none
+   * - shift, capture
+     - +13.2
+     - u_regs.stat_ack (hclk) to u_core.u_status.u_ack_sync.stage1 (clk)
+     - 164.0 / 188.5
+     - 51.6
+     - none
+
+Both hold paths read +15.0 ps or more on the flow's own extraction, the ECO's margin; the shift and capture path is
+a crossing into a synchronizer that the test modes time as synchronous, since clk and hclk come from one tester
+clock there.
