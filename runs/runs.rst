@@ -210,3 +210,33 @@ area with macros and taps, as the flow reports it.
      - 0 markers in every run
      - 35,195
      - drc_windows.rst
+   * - setup paths of release 1.0.1 (make setup-paths on sign-off's database)
+     - 4b7c213 (layout of 1.0 and 1.0.1)
+     - final, func at SS
+     - +25.1 sign-off
+     - 0.0
+     - not timed
+     - not routed again
+     - not checked
+     - 35,195
+     - setup_baseline.rst
+   * - layout rework trials 1 to 22 (placement bounds, hold repair, clock slew, scan runs by leaf)
+     - 823b4de (netlist of dbe291f)
+     - global route, then final for the routed trials
+     - +19.8 to +57.7 flow (func, SS)
+     - 0.0
+     - +5.2 to +15.1 flow (FF)
+     - 0 to 145
+     - not checked
+     - about 35,200
+     - layout_rework.rst
+   * - release 1.1 (make signoff --record, then --release and make views)
+     - 3fde90f (RTL of 823b4de)
+     - final, sign-off
+     - +58.3 sign-off (func, SS)
+     - 0.0
+     - +13.2 sign-off (shift and capture, FF), +13.6 (func, mbist)
+     - 0
+     - 0 (router), deck passed
+     - 35,080
+     - release.rst, layout_rework.rst
