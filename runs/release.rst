@@ -1,6 +1,140 @@
 Releases
 ========
 
+Release 1.1
+-----------
+
+Release 1.1 is commit 3fde90f. It lays out the frozen netlist again (synthesized netlist md5 3c60abcc..., the same
+as release 1.0.1's): placement bounds that follow the data from west to east, hold repair that keeps the func setup
+margin, a clock-path slew limit of 60 ps met by the tree, scan runs reordered by leaf clock net, and HB delay cells
+for hold. The RTL, the outline, the clocks and the locked limits are unchanged, and the testbench is now compared
+with its locked copy by the lock check. runs/layout_rework.rst records the trials and stages.
+
+The steps ran on one build from a clean clone of commit 3fde90f beside the locked files, with ``build`` linked to an
+empty folder.
+
+.. list-table:: Steps of release 1.1
+   :header-rows: 1
+
+   * - step
+     - time
+     - verdict
+   * - ``make signoff THREADS=8 SIGNOFF_FLAGS=--record``: synthesis, layout to GDS with the ECO stage, the whole
+       sign-off, then the project's own checks
+     - 55 min 9 s
+     - ``SIGNOFF PASS dnr: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record``, then
+       ``signoff passed``
+   * - ``signoff run signoff/dnr.toml -j 8 --release`` on the same build
+     - 39 min 43 s
+     - ``SIGNOFF PASS dnr: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults``
+   * - ``make views THREADS=8`` on the same build, ending with ``make views-check``
+     - 1 min 41 s
+     - ``views check failed: 16 of 17 read-backs passed``: the SDC read-back's worst hold (+15.0 ps, the flow's
+       extraction) differs from sign-off's (+13.2 ps) by 1.8 ps, over the check's bound of 1 ps
+
+The views were all written, and every other read-back passed: GDS, abstract (outline, 281 pins, supplies, the
+keep-out open), the eight timing models, the netlist, the parasitics and the chain file (32 chains, 17 lockup latches,
+243 flops excluded). The SDC read-back timed every mode and corner with the views, and its figures equal the ECO
+stage's (func at SS setup +53.2 ps, worst hold +15.0 ps); only its comparison with sign-off failed. The bound of
+1 ps was set on release 1.0's layout, where the two extractions differed by 0.2 ps in hold; on this layout sign-off
+reads the worst hold 1.8 ps below the flow (+13.2 against +15.0 ps). The release therefore stands with its views check
+open, and the bound is to be set again from both layouts in the next release.
+
+The lock check passed in both sign-off runs (3 of 3 items: the locked limits, the testbench and the test inputs).
+The release run wrote into the same folder as the first step (build/signoff/dnr), which it empties first, so the
+first step's report.json is gone; its verdict and check list stand in its log, and its recorded figures in
+runs/signoff.csv. The final DEF and netlist equal those of the clean build on which runs/layout_rework.rst was
+measured (md5 7d19961c... and c3e85cbd...).
+
+.. list-table:: Figures recorded by the first step (runs/signoff.csv) against release 1.0.1
+   :header-rows: 1
+
+   * - figure
+     - release 1.0.1
+     - release 1.1
+   * - setup slack, func and mbist at SS
+     - +25.1 ps
+     - +58.3 ps
+   * - hold slack, every mode at FF
+     - +14.0 ps
+     - +13.2 ps
+   * - power at the workload, func at SS
+     - 88.5 mW
+     - 90.2 mW
+   * - cell area
+     - 18,250.5 um2
+     - 18,135.2 um2
+   * - routed wire
+     - 1,209,080 um
+     - 1,377,120 um
+   * - throughput (RTL bench)
+     - 96.4 Mpixel/s
+     - 96.4 Mpixel/s
+
+.. list-table:: Figures of the --release run's report (the same layout)
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - clock arrival at the registers, clk / hclk / tck
+     - SS 310.6 / 313.1 / 89.1 ps, TT 225.6 / 226.8 / 64.8 ps, FF 178.9 / 176.8 / 51.4 ps, the same in every mode
+   * - clock skew, port skew, clock slew at the registers (TT)
+     - 45.0 ps, 20.4 ps, 44.5 ps
+   * - static drop at the workload
+     - 1.48% (9.3 mV)
+   * - power at the workload, func at SS (1.0.1 in brackets)
+     - 90.2 mW (88.5): macros 59.8 (59.8), internal 50.8 (50.2), switching 11.0 (10.3), leakage 4.4 (3.9), of
+       which the clock 3.8 (3.7)
+   * - coverage, lines and branches
+     - 99.52% and 99.53%
+   * - mutants killed, whole design and control
+     - 28 of 30 (93.3%) and 18 of 20 (90%)
+   * - rtl check
+     - 20,205 of 21,676 registers' next states proved, 1,471 of 66,800 compare points on 20,000 random cycles in 64
+       runs with no difference
+   * - DRC
+     - no marker outside the rules that stock blocks break too on the drawn windows, 0 router violations
+
+.. list-table:: The project's own checks in make signoff
+   :header-rows: 1
+
+   * - check
+     - time (s)
+     - result
+   * - equiv-final
+     - 26
+     - the final netlist equal to the RTL (EQUIVALENT), registers free and scan_en held at 0
+   * - scan-shift
+     - 6
+     - 32 chains, 21,433 of 21,433 scan flops, 243 flops excluded by the list, lengths 669 to 670, 17 lockup
+       latches, every chain shifts in 926 cycles; the control with a wrong table fails on chains 5 and 12 only
+   * - check-keepout
+     - 18
+     - keep-out empty on M1 to M7
+   * - check-clocks
+     - 18
+     - every mode at SS and FF within the 60 ps clock-path limit: clk worst 58.4 ps at SS and 40.7 ps at FF, skew
+       49.5 ps at SS over 20,576 sinks
+   * - check-vt
+     - 0
+     - SLVT 26.95% of cells (limit 35%), hold buffers 3.75% of cell area (limit 10%)
+   * - ir-loads
+     - 121
+     - MBIST load 1.94% (VSS), shift load 0.40% (VDD), limit 2.4%
+   * - bist-netlist
+     - 9
+     - clean run passes, the faults are each found and read back through the TAP, and the three controls are
+       rejected
+   * - xcheck
+     - 2
+     - the four-state reset check of the final netlist passes, and its control (an open irq driver) is reported
+   * - check-floorplan
+     - 5
+     - keep-out empty with its blockages, pins on their sides
+   * - engines
+     - 7
+     - the bench at 8, 12 and 16 engines passes in every run
+
 Release 1.0.1
 -------------
 
