@@ -8,8 +8,8 @@ on windows that it draws at random, and over release 1.0.1 it never drew 188 of 
 sign-off check and judges nothing. It counts markers by rule, and a marker in a rule that is not among the rules
 that stock blocks break too is a finding.
 
-The release 1.0.1 run below is the first. Release 1.1 is to be run with the same target and added to the table
-of runs.
+The release 1.0.1 run below is the first. Release 1.1 was run with ``make drc-full`` after its release run
+(section Run of release 1.1).
 
 Runs
 ----
@@ -31,13 +31,13 @@ Runs
      - 5.5 GB
      - 117,589 in 11 rules
      - none
-   * - 1.1
-     - not yet run
-     -
-     -
-     -
-     -
-     -
+   * - 1.1 (commit 3fde90f)
+     - ``build/dnr/final/dnr.gds`` of a build of the same layout (DEF md5 7d19961c..., as the release build's)
+     - rows 11 to 19
+     - 2 h 14 min 34 s
+     - 5.7 GB
+     - 118,648 in 10 rules
+     - none
 
 Method
 ------
@@ -276,6 +276,61 @@ sign-off's drc check of release 1.0.1 reported as rules that stock blocks break 
      - 117,589
      - 43,813
      -
+
+Run of release 1.1
+------------------
+
+``make drc-full DRC_FULL=build/drc_full_rel11`` on the final GDS of release 1.1's layout, with the same clip and
+region, took 2 h 14 min 34 s at 5.7 GB. Of 258 rules, 34 have markers in the clipped GDS and 10 in the region, all
+among the 17 stock rules, so there is no finding. The markers in the margin were not read one by one for this run.
+
+.. list-table:: Markers in the region, release 1.1
+   :header-rows: 1
+
+   * - rule
+     - region
+     - margin
+     - stock rule
+   * - V7.M8.AUX.2
+     - 61,887
+     - 7,203
+     - yes
+   * - V4.M5.AUX.2
+     - 37,740
+     - 4,002
+     - yes
+   * - V5.M6.AUX.2
+     - 13,491
+     - 5,675
+     - yes
+   * - V6.M7.AUX.2
+     - 5,256
+     - 684
+     - yes
+   * - M5.S.5
+     - 164
+     - 360
+     - yes
+   * - M4.S.5
+     - 58
+     - 898
+     - yes
+   * - V2.M3.AUX.2
+     - 36
+     - 1,944
+     - yes
+   * - M1.S.2
+     - 9
+     - 2,390
+     - yes
+   * - LIG.S.4-5
+     - 6
+     - 2,278
+     - yes
+   * - GATE.ACTIVE.S.4
+     - 1
+     - 0
+     - yes
 
 Comparison
 ----------

@@ -99,8 +99,8 @@ The specification's targets, from the same runs:
 - Not every window of the die has been checked by sign-off's DRC deck: its drc check draws about a fifth of the 620
   windows a run, and 188 over the macro row were never drawn in 24 runs on release 1.0.1 (runs/drc_windows.rst). The
   flow's own deck was run over the macro row instead (the whole die passed 12 GB): on release 1.0.1 it found 117,589
-  markers, all in rules that stock blocks break too (runs/drc_full_die.rst). The same run on release 1.1's GDS was started after the release and had not ended when this
-  was written. This is a record,
+  markers, all in rules that stock blocks break too (runs/drc_full_die.rst). On release 1.1's layout it found 118,648
+  markers in 10 rules, again all stock rules. This is a record,
   not sign-off.
 - Four mutants survive, none of which can be seen through the specification's interfaces (tb/README.rst gives the
   argument for each).
