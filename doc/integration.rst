@@ -44,7 +44,8 @@ does not match the layout. Every view is written from the final database of the 
      - timer: read_verilog and link_design, with the twelve macros as fakeram_256x128 instances
    * - parasitics
      - dnr.spef
-     - ``extract_parasitics`` with the kit's rules (``rcx_patterns.rules``)
+     - OpenROAD's ``extract_parasitics`` with the kit's rules (``rcx_patterns.rules``) and the platform's via
+       resistances, from the final DEF (``flow/extract.tcl``)
      - timer: read_spef at both corners, with every driven net annotated
    * - constraints
      - dnr_MODE_CORNER.sdc
@@ -59,7 +60,8 @@ does not match the layout. Every view is written from the final database of the 
        every flop either on a chain or excluded with a reason
 
 The kit's extraction rules hold one model, so one SPEF serves both corners. Sign-off likewise extracts the same
-parasitics at every corner.
+parasitics at every corner. The view's SPEF comes from the same extraction as sign-off's: on the DEF of release
+1.1 the two were equal line for line below the header (tools/README.rst gives why the flow extracts with OpenROAD).
 
 The constraints are those of each mode as sign-off reads them, resolved into plain SDC: clocks propagated, port
 delays with a ``-reference_pin`` on the register at the clock's mean arrival, case analysis, crossing bounds, false

@@ -45,10 +45,9 @@ proc time_modes {spef} {
     }
 }
 
+source flow/extract_rc.tcl
 proc extract {spef} {
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $::env(RCX_RULES)
-    write_spef $spef
+    extract_rc $spef
 }
 
 proc report_modes {label} {

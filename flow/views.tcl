@@ -157,8 +157,9 @@ if {$step eq "physical"} {
     close $file
     file delete $out/dnr.lef.raw
 
-    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-    write_spef $out/dnr.spef
+    # the wires extracted as sign-off extracts them
+    source flow/extract_rc.tcl
+    extract_rc $out/dnr.spef
     exit
 }
 

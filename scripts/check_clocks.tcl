@@ -55,10 +55,10 @@ set clock_net [[$block findBTerm clk] getNet]
 if {[$clock_net getWire] ne "NULL"} {
     set parasitics "extracted"
     # one extraction serves every later session on the same copy of the database
-    set spef [file rootname $database].spef
+    set spef [file rootname $database].rcx.spef
     if {![file exists $spef] || [file mtime $spef] < [file mtime $database]} {
-        extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-        write_spef $spef
+        source flow/extract_rc.tcl
+        extract_rc $spef
     }
     read_spef $spef
 } elseif {[llength [[[$block findBTerm clk] getNet] getGuides]]} {

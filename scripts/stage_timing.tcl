@@ -85,9 +85,8 @@ switch $parasitics {
     global_routing { estimate_parasitics -global_routing }
     extraction {
         # the timer takes the extraction through a SPEF, which is removed once read since each is some 200 MB
-        define_process_corner -ext_model_index 0 X
-        extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-        write_spef $env(STAGE_SPEF)
+        source flow/extract_rc.tcl
+        extract_rc $env(STAGE_SPEF)
         read_spef $env(STAGE_SPEF)
         file delete $env(STAGE_SPEF)
     }
