@@ -81,9 +81,9 @@ insertion, the chain view and the scan shift check all read that one list, and a
 in the list fails both the view and the check.
 
 The views of each release are read back in its release run, and runs/release.rst gives the slack that the timer
-read with them beside sign-off's. The layout tool's extraction reads setup about 5 ps more pessimistic than
-sign-off's, as the run record Eight-engine layout and its sign-off gives, so the check holds the views to within
-6 ps of sign-off's setup and 1 ps of its hold.
+read with them beside sign-off's. The views' parasitics come from sign-off's extraction, so the check holds the
+views to within 1 ps of sign-off's worst setup and hold. Up to release 1.1 the flow extracted with the layout tool,
+which read setup about 5 ps more pessimistic than sign-off, and the setup bound was 6 ps.
 
 Each read-back was seen to fail on a copy of the views with one file cut to half its length (abstract, a timing
 model, parasitics, constraints, GDS, netlist and chain file). The obstruction read-back was seen to fail on the

@@ -14,8 +14,8 @@ CORNERS = ["slow", "fast"]
 CASES = [(mode, corner) for mode in MODES for corner in CORNERS]
 CHAINS = 32
 MACROS = 12
-# the router's extraction reads setup a few picoseconds more pessimistic than sign-off's, hold alike
-SIGNOFF_SETUP_MARGIN = 6.0
+# the views' parasitics are sign-off's extraction, so only the two timers differ: 0.1 ps on a trial layout
+SIGNOFF_SETUP_MARGIN = 1.0
 SIGNOFF_HOLD_MARGIN = 1.0
 # an obstruction over an M8 strap in the keep-out may stand this far past the strap
 STRAP_BLOAT = 0.05
