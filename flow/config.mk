@@ -79,6 +79,12 @@ export PRE_FINAL_REPORT_TCL = flow/final_rc.tcl
 # post-route ECO
 export ECO_SETUP_MARGIN = 60
 export ECO_HOLD_MARGIN = 15
+# the rounds in which setup slack over ECO_RECOVER_MARGIN in every mode goes to power (higher thresholds,
+# flow/vt_recover.tcl); empty keeps it
+export ECO_RECOVER_ROUNDS = 1
+export ECO_RECOVER_MARGIN = 60
+# 1: registers and latches may change threshold too
+export ECO_RECOVER_SEQUENTIAL = 0
 # hold repair may spend setup slack down to the release's aim and a little over it, not to the setup repair's margin
 export ECO_HOLD_SETUP_MARGIN = 52
 export ECO_SLEW_MARGIN = 5

@@ -119,13 +119,29 @@ foreach end [find_timing_paths -path_delay min -slack_max $env(ECO_HOLD_MARGIN) 
 }
 puts "eco_hold_ends $env(ECO_ROUND) $mended"
 
+# setup slack over ECO_RECOVER_MARGIN in every mode at both corners goes to power: cells move to a higher
+# threshold of the same footprint, SLVT to LVT and then LVT to RVT. This comes after hold repair, whose delay cells
+# need setup slack on ends that are critical both ways, and keeps the hold margin.
+if {$env(ECO_ROUND) in $env(ECO_RECOVER_ROUNDS)} {
+    source flow/vt_recover.tcl
+    foreach {from to} {SL L L R} {
+        vt_recover $env(ECO_RECOVER_MARGIN) $env(ECO_HOLD_MARGIN) $from $to $env(ECO_RECOVER_SEQUENTIAL)
+    }
+    report_modes recovered
+}
+
+# a cell changed only to another threshold flavour keeps its footprint, pins and wires
+proc flavour {master} {
+    regsub {_ASAP7_75t_(R|L|SL)$} $master {}
+}
+
 # legalize only new and resized cells: every other cell is locked in place meanwhile
 set locked {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![dict exists $before_cells $name]} continue
     lassign [dict get $before_cells $name] master location status
-    if {[[$inst getMaster] getName] ne $master} continue
+    if {[flavour [[$inst getMaster] getName]] ne [flavour $master]} continue
     if {$status ni {PLACED FIRM}} continue
     $inst setPlacementStatus LOCKED
     lappend locked $inst $status
@@ -137,13 +153,21 @@ foreach {inst status} $locked {
 
 # old wires of every net whose pins changed or moved go, so the router lays them anew
 set changed_cells 0
+set swapped_cells 0
 set added_cells 0
 set touched {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict exists $before_cells $name]} {
         lassign [dict get $before_cells $name] master location
-        if {[[$inst getMaster] getName] eq $master && [$inst getLocation] eq $location} continue
+        set now [[$inst getMaster] getName]
+        if {[$inst getLocation] eq $location} {
+            if {$now eq $master} continue
+            if {[flavour $now] eq [flavour $master]} {
+                incr swapped_cells
+                continue
+            }
+        }
         incr changed_cells
     } else {
         incr added_cells
@@ -162,7 +186,8 @@ foreach net [$block getNets] {
     }
 }
 set removed_cells [expr {[dict size $before_cells] + $added_cells - [llength [$block getInsts]]}]
-puts "eco_cells $env(ECO_ROUND) added $added_cells changed $changed_cells removed $removed_cells nets [dict size $touched]"
+puts "eco_cells $env(ECO_ROUND) added $added_cells changed $changed_cells swapped $swapped_cells removed $removed_cells\
+ nets [dict size $touched]"
 dict for {name net} $touched {
     set wire [$net getWire]
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
