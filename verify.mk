@@ -103,9 +103,9 @@ drc-full:
 	grep -q '^threads($(DRC_THREADS))' $(DRC_FULL)/asap7.lydrc
 	if [ -n "$(DRC_CLIP)" ]; then strmclip -r $(DRC_CLIP) $(DRC_GDS) $(DRC_FULL)/input.gds > $(DRC_FULL)/clip.log; \
 		else ln -s $(abspath $(DRC_GDS)) $(DRC_FULL)/input.gds; fi
-	/usr/bin/time -v klayout -b -r $(DRC_FULL)/asap7.lydrc -rd in_gds=$(abspath $(DRC_FULL))/input.gds \
-		-rd report_file=$(abspath $(DRC_FULL))/dnr.lyrdb > $(DRC_FULL)/drc.log 2> $(DRC_FULL)/time.txt \
-		|| { tail -5 $(DRC_FULL)/drc.log $(DRC_FULL)/time.txt; exit 1; }
+	/usr/bin/time -v -o $(DRC_FULL)/time.txt klayout -b -r $(DRC_FULL)/asap7.lydrc \
+		-rd in_gds=$(abspath $(DRC_FULL))/input.gds -rd report_file=$(abspath $(DRC_FULL))/dnr.lyrdb \
+		> $(DRC_FULL)/drc.log 2>&1 || { tail -n 5 $(DRC_FULL)/drc.log; exit 1; }
 	$(PYTHON_EXE) scripts/drc_rules.py $(DRC_FULL)/dnr.lyrdb $(DRC_FULL)/asap7.lydrc $(DRC_FULL)/input.gds \
 		$(if $(DRC_CLIP),--region $(DRC_REGION)) > $(DRC_FULL)/rules.txt
 	grep -E 'Elapsed|Maximum resident' $(DRC_FULL)/time.txt
