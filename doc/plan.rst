@@ -584,10 +584,11 @@ times the worst load, so 2.4% at the load.
 
 Synthesis and the repairs mix LVT, RVT and SLVT cells, and the repairs reach their setup margin partly by moving
 cells to SLVT. After routing, the ECO gives back what the paths do not need: in its first round, after hold repair,
-each combinational cell outside the clock network whose paths keep more than 60 ps of setup slack in every mode at
-both corners moves from SLVT to LVT, then from LVT to RVT (``flow/vt_recover.tcl``). The flavours share footprint
-and pins, so no wire changes; a swapped cell on a path left under 60 ps of setup or 15 ps of hold goes back.
-Registers, latches and clock gates keep their flavour, since another one moves their setup and hold times. At
+each cell outside the clock network whose paths keep more than 60 ps of setup slack in every mode at both corners
+moves from SLVT to LVT, then from LVT to RVT (``flow/vt_recover.tcl``). The flavours share footprint and pins, so
+no wire changes; a swapped cell on a path left under 60 ps of setup or 15 ps of hold goes back, and so do the
+swapped loads of a path that falls under the worst slack from before the swaps. Registers take part, since the
+hold check then covers the setup and hold times that their flavour moves; latches and clock gates keep theirs. At
 SS an SLVT cell leaks about seven times an LVT one (39.8 against 5.4 nW a cell on average in release 1.1), and the
 SLVT cells also draw more internal power. runs/eco_rework.rst gives the trials and what each saved.
 

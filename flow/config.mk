@@ -83,8 +83,8 @@ export ECO_HOLD_MARGIN = 15
 # flow/vt_recover.tcl); empty keeps it
 export ECO_RECOVER_ROUNDS = 1
 export ECO_RECOVER_MARGIN = 60
-# 1: registers and latches may change threshold too
-export ECO_RECOVER_SEQUENTIAL = 0
+# 1: registers may change threshold too (latches and clock gates stay, their other flavours under dont_use)
+export ECO_RECOVER_SEQUENTIAL = 1
 # hold repair may spend setup slack down to the release's aim and a little over it, not to the setup repair's margin
 export ECO_HOLD_SETUP_MARGIN = 52
 export ECO_SLEW_MARGIN = 5

@@ -2,7 +2,8 @@
 # names end) whose paths keep more setup slack than MARGIN (ps) in every scene of the session go to flavour TO,
 # which has the same footprint and pins, so that no wire changes. Each pass swaps the cells whose output slack is
 # over a threshold, then takes back the swapped cells on every path left under MARGIN in setup or under HOLD_MARGIN
-# in hold, and those that load its nets, which are not tried again; the thresholds fall towards MARGIN. Sequential
+# in hold, and on a path under the worst slack from before the swaps also those that load its nets; cells taken
+# back are not tried again. The thresholds fall towards MARGIN. Sequential
 # cells (unless SEQUENTIAL is 1), the clock network (cells that drive a clock net or pass a clock, whose output
 # slack the timer gives too), cells without a finite output slack, dont_touch cells and cells whose new flavour the
 # flow's dont_use patterns bar (the weakest sizes) keep their flavour.
@@ -63,6 +64,12 @@ proc vt_recover {margin_ps hold_margin_ps from to sequential} {
     set swapped [dict create]
     set held [dict create]
     set taken_back 0
+    # the floors: the worst slack before any swap, or the margin where that is lower; a path under a floor got
+    # there through the swaps
+    set setup_floor [expr {min($margin_ps * 1e-12, [vt_worst])}]
+    set hold_floor [expr {min($hold_margin_ps * 1e-12, [vt_worst min])}]
+    set setup_limit [expr {$setup_floor * 1e12 * $scale - 1e-3}]
+    set hold_limit [expr {$hold_floor * 1e12 * $scale - 1e-3}]
     foreach guard {320 160 80 40 20 10} {
         set threshold [expr {($margin_ps + $guard) * $scale}]
         set count 0
@@ -75,31 +82,32 @@ proc vt_recover {margin_ps hold_margin_ps from to sequential} {
             dict set swapped $name $master
             incr count
         }
-        # swapped cells on paths under the setup margin or the hold margin go back, until no such path holds one
+        # swapped cells on a path under a margin go back; where a path falls under the worst slack from before the
+        # swaps, so do the swapped cells that load its nets, whose input capacitance changed with the flavour
         set rounds 0
-        while {([vt_worst] < $margin_ps * 1e-12 || [vt_worst min] < $hold_margin_ps * 1e-12) && [incr rounds] <= 50} {
+        while {[incr rounds] <= 50} {
             set back 0
-            set paths [concat \
-                [find_timing_paths -path_delay max -slack_max $margin -group_path_count 1000 -endpoint_path_count 1] \
-                [find_timing_paths -path_delay min -slack_max $hold_margin -group_path_count 1000 -endpoint_path_count 1]]
-            foreach path $paths {
-                # the cells of the path and the other loads of its nets, whose input capacitance changed with them
-                set pins {}
-                foreach point [get_property $path points] {
-                    set pin [get_property $point pin]
-                    lappend pins $pin
-                    set net [get_nets -quiet -of_objects $pin]
-                    if {$net ne ""} { lappend pins {*}[get_pins -quiet -of_objects $net -filter "direction==input"] }
-                }
-                foreach pin $pins {
-                    if {[get_property $pin is_port]} continue
-                    set inst [get_cells -of_objects $pin]
-                    set name [get_full_name $inst]
-                    if {![dict exists $swapped $name]} continue
-                    replace_cell $inst [get_lib_cells */[dict get $swapped $name]]
-                    dict unset swapped $name
-                    dict set held $name 1
-                    incr back
+            foreach {side limit loads} [list max $margin 0 min $hold_margin 0 max $setup_limit 1 min $hold_limit 1] {
+                foreach path [find_timing_paths -path_delay $side -slack_max $limit -group_path_count 1000 \
+                                  -endpoint_path_count 1] {
+                    set pins {}
+                    foreach point [get_property $path points] {
+                        set pin [get_property $point pin]
+                        lappend pins $pin
+                        if {!$loads} continue
+                        set net [get_nets -quiet -of_objects $pin]
+                        if {$net ne ""} { lappend pins {*}[get_pins -quiet -of_objects $net -filter "direction==input"] }
+                    }
+                    foreach pin $pins {
+                        if {[get_property $pin is_port]} continue
+                        set inst [get_cells -of_objects $pin]
+                        set name [get_full_name $inst]
+                        if {![dict exists $swapped $name]} continue
+                        replace_cell $inst [get_lib_cells */[dict get $swapped $name]]
+                        dict unset swapped $name
+                        dict set held $name 1
+                        incr back
+                    }
                 }
             }
             incr taken_back $back
