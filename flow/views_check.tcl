@@ -111,9 +111,16 @@ foreach line $annotation {
     if {[regexp {^Found (\d+) (unannotated|partially unannotated) drivers} $line -> count kind]} {
         puts $file "annotation [string map {" " _} $kind] $count"
     } elseif {[regexp {^\s+(\S+)$} $line -> name]} {
-        set pin [get_pins $name]
+        # a driver is a cell's output pin or an input port (an input that reads no logic has no wire to extract)
+        set pin [get_pins -quiet $name]
+        if {$pin ne ""} {
+            set kind [get_property [get_cells -of_objects $pin] ref_name]
+        } else {
+            set pin [get_ports $name]
+            set kind port
+        }
         set loads [llength [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == input"]]
-        puts $file "unannotated $name [get_property [get_cells -of_objects $pin] ref_name] $loads"
+        puts $file "unannotated $name $kind $loads"
     }
 }
 close $file

@@ -14,8 +14,10 @@ CORNERS = ["slow", "fast"]
 CASES = [(mode, corner) for mode in MODES for corner in CORNERS]
 CHAINS = 32
 MACROS = 12
-# the views' parasitics are sign-off's extraction, so only the two timers differ: 0.1 ps on a trial layout
-SIGNOFF_SETUP_MARGIN = 1.0
+# the views' parasitics are sign-off's extraction, but the port budgets count from the register nearest the mean clock
+# arrival, which the flow's timer and sign-off's choose differently: on release 1.1.1 s_axis_tready read +57.3 ps
+# against sign-off's +106.6 ps, the flow's worst setup 2.7 ps under sign-off's
+SIGNOFF_SETUP_MARGIN = 6.0
 SIGNOFF_HOLD_MARGIN = 1.0
 # an obstruction over an M8 strap in the keep-out may stand this far past the strap
 STRAP_BLOAT = 0.05
@@ -360,7 +362,7 @@ def check_parasitics():
         if timing["annotation"].get("partially_unannotated"):
             failures.append(f"{mode} {corner}: {timing['annotation']['partially_unannotated']} drivers partly annotated")
     return failures[:10], (f"every driven net annotated at both corners from one file; {len(unannotated)} drivers "
-                           "without parasitics drive nothing or are tie cells")
+                           "without parasitics drive nothing or are tie cells or unread inputs")
 
 
 def read_eco_table():
