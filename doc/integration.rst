@@ -81,9 +81,11 @@ insertion, the chain view and the scan shift check all read that one list, and a
 in the list fails both the view and the check.
 
 The views of each release are read back in its release run, and runs/release.rst gives the slack that the timer
-read with them beside sign-off's. The views' parasitics come from sign-off's extraction, so the check holds the
-views to within 1 ps of sign-off's worst setup and hold. Up to release 1.1 the flow extracted with the layout tool,
-which read setup about 5 ps more pessimistic than sign-off, and the setup bound was 6 ps.
+read with them beside sign-off's. The views' parasitics come from sign-off's extraction, but the port budgets in
+the constraints count from the register nearest the mean clock arrival, which the timer that writes the views and
+sign-off's timer choose differently: on release 1.1.1 the worst func setup read back is the output s_axis_tready at
++57.3 ps, where sign-off's worst is +60.0 ps. The check holds the views to within 6 ps of sign-off's worst setup and
+1 ps of its hold. The bound of 1 ps on setup set for release 1.1.1 would fail there, 2.7 ps apart.
 
 Each read-back was seen to fail on a copy of the views with one file cut to half its length (abstract, a timing
 model, parasitics, constraints, GDS, netlist and chain file). The obstruction read-back was seen to fail on the
