@@ -240,3 +240,23 @@ area with macros and taps, as the flow reports it.
      - 0 (router), deck passed
      - 35,080
      - release.rst, layout_rework.rst
+   * - ECO trials A to H (extraction, threshold recovery) on release 1.1's routed database
+     - 3fde90f to 1d9829a (RTL of 823b4de)
+     - final
+     - +53.3 to +61.3 sign-off or flow (func, SS)
+     - 0.0
+     - +11.5 to +15.1 (FF)
+     - 0
+     - not checked
+     - not read
+     - eco_rework.rst
+   * - release 1.1.1 (make signoff --record, then --release and make views)
+     - 1d9829a (RTL of 823b4de); views again at ff7e51b
+     - final, sign-off
+     - +60.0 sign-off (func, SS)
+     - 0.0
+     - +15.1 sign-off (every mode, FF)
+     - 0
+     - 0 (router), deck passed
+     - 35,081
+     - release.rst, eco_rework.rst

@@ -1,0 +1,156 @@
+ECO rework for release 1.1.1: sign-off's extraction and threshold recovery
+=========================================================================
+
+Release 1.1 left two aims open: hold at FF +13.2 ps against +14 ps, and power at the workload 90.2 mW against
+88.5 mW (runs/release.rst). Both trace to the post-route ECO stage. This record gives the causes found, the trials
+made on one routed database and what each gave. Every trial starts from the same routed database (the flow's
+``5_route.odb`` of a build of release 1.1 whose final DEF equals the release's) and runs only the ECO stage and the
+final stage; placement, clock tree and routing are those of release 1.1.
+
+Extraction
+----------
+
+The ECO times every mode at both corners on wires that it extracts itself. Release 1.1's flow read func setup at
+SS 5.1 ps worse and hold at FF 1.8 ps better than sign-off (+53.2 against +58.3 ps, +15.0 against +13.2 ps), so the
+ECO's hold margin of 15 ps left 13.2 ps at sign-off.
+
+Both extractions were run on the DEF of release 1.1 with the kit's rules file, and their SPEF compared net by net
+(131,013 nets in both):
+
+.. list-table:: Extraction of release 1.1's DEF
+   :header-rows: 1
+
+   * - extraction
+     - total capacitance per net against sign-off's
+     - resistance of net19614
+     - time
+   * - the layout tool's (the flow up to release 1.1)
+     - 1.20 times on average (sign-off's is 0.835 of it; 0.33 to 1.32 by net)
+     - not compared
+     - 5 s
+   * - OpenROAD's, from the DEF with the kit's LEFs
+     - equal on every net
+     - 3,399 ohm against 5,533: the technology LEF gives the vias no resistance
+     - 57 s
+   * - OpenROAD's, with the platform's via resistances (``flow/extract.tcl``)
+     - the whole SPEF equal to sign-off's line for line below the header
+     - 5,533 ohm
+     - about 1 min
+
+The flow now extracts every routed database with ``flow/extract.tcl`` (the ECO, the views, the clock check and
+the stage tables). On trial B below, the layout tool's timer read the worst func setup path at +53.26 ps with
+sign-off's SPEF, as sign-off did, so with the same parasitics the two timers agree.
+
+Power
+-----
+
+Sign-off's power check on release 1.1 read 90.2 mW: the twelve memories 59.8 mW, combinational cells 16.6 mW,
+registers 10.0 mW and the clock network 3.8 mW, of which 4.4 mW leakage (1.5 mW in the memories, 2.5 mW in SLVT
+cells). At SS an SLVT cell leaked 39.8 nW on average, an LVT one 5.4 nW and an RVT one 0.9 nW. Against release
+1.0.1 the SLVT share had risen from 23.39% to 26.95% with the repairs' setup margin, and the clock tree's buffers
+had been resized for its slew limit (their power about the same: +1.97 mW in BUFx6f, BUFx8 and BUFx12f LVT,
+-1.85 mW in BUFx4f LVT).
+
+The layout tool's ``repair_timing -recover_power 100`` in the ECO (trial B2) took back each of its moves in the
+first round, which then added and resized as many cells as without it (78 against 79 hold cells, 10 resized). A script of the flow (``flow/vt_recover.tcl``) therefore moves cells to a higher threshold by
+slack: each pass swaps every cell whose output setup slack is over a threshold to the next flavour (same footprint
+and pins, so no wire changes), then takes back the swapped cells on paths left under the margin; the thresholds fall
+from the margin plus 320 ps to the margin plus 10 ps.
+
+A first version, run alone on trial B's database after its first ECO round with func and mbist at SS, swapped
+17,795 cells from SLVT to LVT in 102 s; the flow's power report (default activity, so only the change counts) read
+leakage 3.84 to 3.02 mW and internal power 8% lower.
+
+Trials
+------
+
+Setup is func at SS and hold the worst of every mode at FF; "flow" is the ECO stage's own timing (build/dnr/eco/
+timing.txt), "sign-off" the slack and power checks of ``signoff run --only`` on the trial's final layout.
+
+.. list-table:: ECO trials on release 1.1's routed database
+   :header-rows: 1
+
+   * - trial
+     - change
+     - flow setup / hold (ps)
+     - sign-off setup / hold (ps)
+     - power (mW)
+   * - A (release 1.1)
+     - the layout tool's extraction
+     - +53.2 / +15.0
+     - +58.3 / +13.2
+     - 90.2
+   * - B
+     - OpenROAD's extraction without via resistance
+     - +61.3 / +15.1
+     - +53.3 / +12.7
+     - 90.2
+   * - B2
+     - B with the layout tool's power recovery in both rounds
+     - +51.7 / +15.1 (the logs were not kept, so what lowered setup in the second round was not read)
+     - not run
+     - not run
+   * - C
+     - OpenROAD's extraction with the platform's via resistances
+     - +60.1 / +15.0
+     - +60.2 / +15.0
+     - not run
+   * - D
+     - C, with threshold recovery at 60 ps ahead of hold repair, registers included, taking back only the cells of
+       a path
+     - +53.5 / +11.5
+     - not run
+     - 87.9
+   * - E
+     - D at 54 ps
+     - stopped in its first round for the order of F
+     - not run
+     - not run
+   * - F
+     - C, with threshold recovery at 60 ps after hold repair, combinational cells only, keeping the hold margin on
+       the cells of a path
+     - +59.5 / +15.0
+     - not run
+     - 88.1
+   * - G
+     - F with registers
+     - +59.6 / +15.0
+     - not run
+     - 87.9
+   * - H
+     - F, taking back also the loads of every path under the margins
+     - stopped in its second round (a first release run)
+     - not run
+     - not run
+   * - release 1.1.1
+     - F with registers, taking back the loads of a path's nets only under the worst slack from before the swaps
+     - +57.3 / +15.1
+     - +60.0 / +15.1
+     - 88.0
+
+Trial D swapped 16,482 cells from SLVT to LVT and 13,230 from LVT to RVT. Sign-off's power check read 87.9 mW:
+combinational cells 20.4 to 18.3 mW, registers 10.0 to 9.7 mW, leakage 4.4 to 3.3 mW. Its hold at FF fell to
++11.5 ps at u_core.u_ola.window_column[2].window_row[1].sums_q[22], whose D pin is also the end of the worst func
+setup path (from u_core.u_ola.window_add). In release 1.1 that end had a delay cell of the ECO's own (hold_end, 14 ps)
+that is placed only where setup keeps 82 ps; the recovery had spent that setup, so the end kept 11.5 ps. Hence
+the recovery comes after hold repair and its delay cells in the flow, and keeps the hold margin as well as the
+setup margin (trials F and G).
+
+Trial F swapped 16,436 cells from SLVT to LVT and 12,908 from LVT to RVT, G 16,467 and 13,174; both ended at the
+ECO's margins (setup +59.5 and +59.6 ps, hold +15.0 ps). In both the worst hold during the recovery fell by up to
+0.4 ps with no swapped cell on the failing path; a swapped load of the path's nets would do that, since a cell of
+another flavour has another input capacitance (the likely cause, not traced path by path). Trial H took back the swapped loads of every path under the margins,
+and swapped 14,575 and 9,288 cells (19,464 in all, against 23,611 in F) in its first round; a path under the setup
+margin after hold repair (about 55 ps) had held back the loads of its nets although the swaps had not moved it
+there. It was stopped, and the flow takes back the swapped cells of any path under a margin, and the swapped loads
+of a path's nets only where the path falls under the worst slack from before the swaps. Registers take part, as in
+G: the hold check then covers the setup and hold times that their flavour moves; latches and clock gates keep
+theirs, since the flow's dont_use patterns bar their other flavours.
+
+Release 1.1.1 swapped 16,378 cells from SLVT to LVT and 11,408 from LVT to RVT in the ECO's first round (22,810
+flavour changes in all, with the second round's 60), and sign-off read setup +60.0 ps, hold +15.1 ps in every mode
+and 88.0 mW (runs/release.rst). The SLVT share fell from 26.95% to 13.75%. The flow's worst func setup (+57.3 ps)
+is the output s_axis_tready, whose budget counts from the register nearest the mean clock arrival; the flow's timer
+chose u_core.u_pool.stage[2].entry[20].value[9] there and sign-off's u_core.u_pool.window[46].value[9], where
+sign-off reads that output at +106.6 ps, 49.3 ps more on the same path. Why the two timers choose differently was
+not found in this release; the flow's reading is the more pessimistic one.
