@@ -1,6 +1,144 @@
 Releases
 ========
 
+Release 1.1.1
+-------------
+
+Release 1.1.1 is commit 1d9829a. It keeps release 1.1's netlist, placement, clock tree and routing settings and
+changes the post-route ECO stage (runs/eco_rework.rst): routed wires are extracted by OpenROAD with the platform's
+via resistances, so the flow's parasitics equal sign-off's and its margins carry over, and the ECO's first round
+moves cells with setup slack to spare from SLVT to LVT and from LVT to RVT (flow/vt_recover.tcl). The views
+check's setup bound against sign-off is 1 ps, and make drc-full shows its log on a failure. The RTL (823b4de), the
+synthesized netlist (md5 3c60abcc...), the outline, the clocks and the locked limits are unchanged.
+
+The steps ran on one build from a clean clone of commit 1d9829a beside the locked files, with ``build`` linked to an
+empty folder. A first clone of the commit before (2afb8b3) was stopped in its ECO stage (trial H of
+runs/eco_rework.rst); its build was removed.
+
+.. list-table:: Steps of release 1.1.1
+   :header-rows: 1
+
+   * - step
+     - time
+     - verdict
+   * - ``make signoff THREADS=8 SIGNOFF_FLAGS=--record``: synthesis, layout to GDS with the ECO stage, the whole
+       sign-off, then the project's own checks
+     - 79 min 56 s
+     - ``SIGNOFF PASS dnr: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record``, then
+       ``signoff passed``
+   * - ``signoff run signoff/dnr.toml -j 6 --release --out build/signoff/release`` on the same build, started as
+       the first step's own checks began
+     - 50 min 38 s
+     - ``SIGNOFF PASS dnr: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`` (lock passed)
+   * - ``make views THREADS=8`` on the same build, ending with ``make views-check``
+     - 3 min 0 s
+     - failed: every view was written, but the read-back of the parasitics and constraints stopped in each of the
+       eight sessions (``get_property was given no object`` at flow/views_check.tcl line 118)
+   * - ``make views THREADS=8`` on the same build at commit ff7e51b, which mends the read-back
+     - 3 min 0 s
+     - ``views check passed: 17 of 17 read-backs passed``
+
+The release run had a folder of its own, so the first step's report (build/signoff/dnr/report.json) stands. The
+final DEF, netlist and GDS are those of this build (DEF md5 6784f46d..., netlist 7f2fc03c...).
+
+The views read-back lists the drivers without parasitics and takes each for a cell's output pin. OpenROAD's
+extraction, new in this release, writes no net for the 18 inputs that read no logic (haddr[1:0], hsize, htrans[0],
+hwdata[31:20]), so the list began with the port haddr[0], and the session stopped. Commit ff7e51b reads such a
+driver as a port, and puts the setup bound of the read-back against sign-off back to 6 ps: the port budgets count
+from the register nearest the mean clock arrival, which the flow's timer and sign-off's choose differently, so the
+flow's worst func setup is the output s_axis_tready at +57.3 ps where sign-off's is +60.0 ps (runs/eco_rework.rst).
+With both, ``make views`` on this build passed every read-back: the SDC read-back gave setup +57.3 ps and hold
++15.1 ps, as the ECO stage timed them, against sign-off's +60.0 and +15.1 ps. Release 1.1.1 therefore did not pass
+``make views`` at its own commit, and commit ff7e51b changes files outside the run record after it, so
+``make release-check`` fails at the head against 1d9829a. The three steps are to be run again at the head.
+
+.. list-table:: Figures recorded by the first step (runs/signoff.csv) against release 1.1
+   :header-rows: 1
+
+   * - figure
+     - release 1.1
+     - release 1.1.1
+   * - setup slack, func and mbist at SS
+     - +58.3 ps
+     - +60.0 ps (u_core.u_pool.engine[4].select[5] to engine[4].u_engine.u[15])
+   * - hold slack, every mode at FF
+     - +13.2 ps
+     - +15.1 ps in every mode (u_core.u_cfg.pend_gain[50] to pend_gain[34])
+   * - power at the workload, func at SS
+     - 90.2 mW
+     - 88.0 mW
+   * - cell area
+     - 18,135.2 um2
+     - 18,136.0 um2
+   * - routed wire
+     - 1,377,120 um
+     - 1,377,768 um
+   * - throughput (RTL bench)
+     - 96.4 Mpixel/s
+     - 96.4 Mpixel/s
+
+.. list-table:: Further figures of the first step's report
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - power at the workload, func at SS (1.1 in brackets)
+     - 88.0 mW (90.2): macros 59.8 (59.8), internal 49.6 (50.8), switching 11.0 (11.0), leakage 3.4 (4.4);
+       combinational 14.6 (16.6), sequential 9.7 (10.0), clock 3.8 (3.8)
+   * - clock arrival at the registers, clk / hclk / tck
+     - SS 310.4 / 313.1 / 88.8 ps, TT 225.5 / 226.8 / 64.6 ps, FF 178.8 / 176.8 / 51.2 ps
+   * - clock skew, port skew, clock slew at the registers (TT)
+     - 45.0 ps, 20.3 ps, 44.6 ps
+   * - static drop at the workload
+     - 1.46% (9.2 mV)
+   * - coverage, lines and branches
+     - 99.52% and 99.53%
+   * - mutants killed, whole design and control
+     - 28 of 30 (93.3%) and 18 of 20 (90%)
+   * - rtl check
+     - 20,205 of 21,676 registers' next states proved, 0 differences in 64 random runs of 20,000 cycles
+   * - DRC
+     - 0 router violations; no marker outside the rules that stock blocks break too on the drawn windows
+
+.. list-table:: The project's own checks in make signoff
+   :header-rows: 1
+
+   * - check
+     - time (s)
+     - result
+   * - equiv-final
+     - 27
+     - the final netlist equal to the RTL
+   * - scan-shift
+     - 7
+     - 32 chains shift in 926 cycles; the control with a wrong table is rejected (chains 5 and 12)
+   * - check-keepout
+     - 18
+     - keep-out empty on M1 to M7
+   * - check-clocks
+     - 80
+     - every mode at SS and FF within the 60 ps clock-path limit, on OpenROAD's extraction: clk worst 58.3 ps at SS
+       and 39.9 ps at FF, skew 49.7 ps at SS over 20,576 sinks
+   * - check-vt
+     - 1
+     - SLVT 13.75% of cells (17,035; limit 35%), hold buffers 3.76% of cell area (10,058 cells, 681.7 um2; limit
+       10%)
+   * - ir-loads
+     - 128
+     - MBIST load 1.93% (VSS), shift load 0.37% (VDD), limit 2.4%
+   * - bist-netlist
+     - 11
+     - clean run passes, the faults are found and read back through the TAP, the controls are rejected
+   * - xcheck
+     - 2
+     - the four-state reset check of the final netlist passes
+   * - check-floorplan
+     - 5
+     - keep-out empty with its blockages, pins on their sides
+   * - engines
+     - 6
+     - the bench at 8, 12 and 16 engines passes in every run
+
 Release 1.1
 -----------
 

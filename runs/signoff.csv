@@ -1,15 +1,15 @@
 name,figure,value
 dnr,bench_mpixels_per_s,96.4
-dnr,cell_area_um2,18135.2
+dnr,cell_area_um2,18136
 dnr,core_area_um2,32445
 dnr,die_area_um2,59212.8
 dnr,excepted_endpoints,2992
 dnr,exceptions,16
-dnr,hold_slack_ns,0.013178
+dnr,hold_slack_ns,0.015093
 dnr,max_delays_ns,13.443
 dnr,period_ns,0.943
-dnr,power_mw,90.2286
-dnr,setup_slack_ns,0.058301
+dnr,power_mw,87.986
+dnr,setup_slack_ns,0.060049
 dnr,synth_cells,94161
 dnr,timed_endpoints,180518
-dnr,wire_length_um,1.37712e+06
+dnr,wire_length_um,1.37777e+06
