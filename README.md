@@ -8,26 +8,42 @@ twelve SRAM macros, an AHB-Lite register bank, full scan, clock gating, memory B
 
 [![Final layout of release 1.1 with the standard cells coloured by unit: the twelve memories along the north edge, the input and front end against the west edge by the pixel input, the line buffers under their four memories, the transform pool in the middle of the band, the overlap-add under the partial-sum memories, normalize and the output FIFO against the east edge by the pixel output, the register bank, TAP and MBIST on the south edge by their pins, the keep-out at the northeast corner and the pin groups of each edge](doc/layout_small.png)](doc/layout.png)
 
-The picture is drawn from the final DEF by `make picture` (scripts/layout_picture.py).
+The picture is drawn from release 1.1's final DEF by `make picture` (scripts/layout_picture.py). Release 1.1.1
+keeps the placement and routing ahead of the ECO stage, whose rounds add 121 cells, resize 38 and change the
+threshold flavour of 22,870 on the routed database (release 1.1's ECO added and resized others); the picture does
+not show flavours.
 
 ## Status
 
-The design is signed off. Release 1.1 is commit 3fde90f. `make signoff THREADS=8 SIGNOFF_FLAGS=--record` from a
-clean clone of it, beside the locked files, built the layout and ran the whole sign-off in 55 minutes, with the
+The design is signed off, and every aim of release 1.1 is met; the views check of release 1.1.1 passed only after a
+fix to its own script (below). Release 1.1.1 is commit 1d9829a. `make signoff THREADS=8 SIGNOFF_FLAGS=--record` from
+a clean clone of it, beside the locked files, built the layout and ran the whole sign-off in 80 minutes, with the
 verdict `SIGNOFF PASS dnr: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record`, and then
-every check of the project (`signoff passed`). `signoff run signoff/dnr.toml --release` on the same build gave
-`SIGNOFF PASS dnr: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults` (40 minutes). `make views`
-wrote every view and passed 16 of its 17 read-backs: the SDC read-back's timing equals the ECO stage's, but its
-worst hold (+15.0 ps, the flow's extraction) differs from sign-off's (+13.2 ps) by 1.8 ps, over the project's
-bound of 1 ps for that comparison, so the views check is open (Open items). runs/release.rst holds the verdicts,
-the time of each step and the project's checks, and runs/signoff.csv the recorded figures. The figures below come
-from these runs. Only the run record and this file
-have changed since 3fde90f (`make release-check`). Release 1.0.1 (commit 4b7c213) stays buildable from its commit.
+every check of the project (`signoff passed`). `signoff run signoff/dnr.toml --release` on the same build, in a
+folder of its own, gave `SIGNOFF PASS dnr: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults` (51
+minutes). `make views` at 1d9829a wrote every view but failed its read-back of the parasitics: OpenROAD's extraction
+writes no net for the inputs that read no logic, and the check took each driver without parasitics for a cell pin.
+Commit ff7e51b mends that and puts the read-back's setup bound against sign-off back to 6 ps; `make views` at
+ff7e51b on the same build passed 17 of 17 read-backs. So the three release steps have not yet passed at one commit,
+and the release is to be run again at the head (Open items). runs/release.rst holds the verdicts, the time of each
+step and the project's checks, and runs/signoff.csv the recorded figures. The figures below come from these runs.
+Since 1d9829a, ff7e51b changed the views check's two scripts and a later commit the integration guide's note on it;
+the rest changed only the run record and this file (`make release-check` names those three files). Releases 1.1
+(commit 3fde90f) and 1.0.1 (commit 4b7c213) stay buildable from their commits.
 
-Release 1.1 lays out the same frozen netlist again. The units are placed in the order of the data by placement
-bounds, from the pixel input on the west edge to the pixel output on the east edge (doc/plan.rst, Placement
-bounds), hold repair keeps the func setup margin (all four modes in one session after routing), the clock tree meets
-a slew limit of 60 ps on every clock path, the scan runs are reordered by leaf clock net, and hold uses delay cells.
+Release 1.1.1 keeps release 1.1's layout up to routing and changes the post-route ECO stage (runs/eco_rework.rst).
+Routed wires are now extracted by OpenROAD with the platform's via resistances: the flow's own extraction had read
+a fifth more wire capacitance than sign-off's, so the ECO's hold margin of 15 ps had left 13.2 ps at sign-off; the
+new SPEF equals sign-off's. The flow's hold now equals sign-off's (+15.1 ps), and its worst setup (+57.3 ps) is
+2.7 ps under sign-off's, on an output whose budget counts from a register that the two timers choose differently
+(runs/eco_rework.rst). After hold repair the ECO moves each cell outside the clock network whose paths keep over
+60 ps of setup slack in every mode at both corners from SLVT to LVT and then to RVT, with no wire change
+(flow/vt_recover.tcl), which cut the power at the workload from 90.2 to 88.0 mW.
+
+Release 1.1 laid out the frozen netlist again. The units are placed in the order of the data by placement bounds,
+from the pixel input on the west edge to the pixel output on the east edge (doc/plan.rst, Placement bounds), hold
+repair keeps the func setup margin (all four modes in one session after routing), the clock tree meets a slew limit
+of 60 ps on every clock path, the scan runs are reordered by leaf clock net, and hold uses delay cells.
 runs/layout_rework.rst records the trials, what each change gained, the stages and the worst paths, and
 runs/setup_baseline.rst the setup paths of release 1.0.1 from which the fixes were chosen.
 
@@ -35,81 +51,82 @@ The RTL is frozen at commit 823b4de, with eight engines (ENGINES = 8 since commi
 its test inputs are now compared with locked copies. The outline is fixed at a die of 307.152 x 192.780 um
 (59,212.8 um2) and a core of 304.992 x 190.620 um, 1.6:1, derived in doc/plan.rst (Die and core).
 
-The aims of release 1.1, with the sign-off figures of its first step (runs/signoff.csv) and the project's checks:
+The aims of release 1.1, with the sign-off figures of release 1.1.1's first step (runs/signoff.csv) and the
+project's checks:
 
-| figure | release 1.0.1 | aim | release 1.1 | met |
-|---|---|---|---|---|
-| setup, func and mbist, SS with OCV and 28 ps uncertainty | +25.1 ps | at least +50 ps | +58.3 ps | yes |
-| hold, every mode, FF | +14.0 ps | at least +14 ps | +13.2 ps (shift, a crossing from u_regs.stat_ack to its synchronizer) | no, open |
-| hold buffers, share of cell area | 6.71% | at most 5.0% | 3.75% (10,033 cells, 680.2 um2) | yes |
-| power at the workload, func at SS | 88.5 mW | not above 88.5 mW | 90.2 mW | no, open |
-| SLVT share of cells | 23.39% | at most 35% | 26.95% | yes |
-| clock slew | no limit set | a limit in every mode, met at every clock-tree pin at SS and FF | 60 ps in every mode; worst 58.4 ps (SS) and 40.7 ps (FF) | yes |
-| pixel input wire, pin to first register | 248.5 um on average | input at the west end | 21.1 um on average, at most 25.8 um | yes |
+| figure | release 1.0.1 | aim | release 1.1 | release 1.1.1 | met |
+|---|---|---|---|---|---|
+| setup, func and mbist, SS with OCV and 28 ps uncertainty | +25.1 ps | at least +50 ps | +58.3 ps | +60.0 ps | yes |
+| hold, every mode, FF | +14.0 ps | at least +14 ps | +13.2 ps | +15.1 ps (every mode; u_core.u_cfg.pend_gain[50] to pend_gain[34]) | yes |
+| hold buffers, share of cell area | 6.71% | at most 5.0% | 3.75% | 3.76% (10,058 cells, 681.7 um2) | yes |
+| power at the workload, func at SS | 88.5 mW | not above 88.5 mW | 90.2 mW | 88.0 mW | yes |
+| SLVT share of cells | 23.39% | at most 35% | 26.95% | 13.75% | yes |
+| clock slew | no limit set | a limit in every mode, met at every clock-tree pin at SS and FF | 58.4 / 40.7 ps | 60 ps in every mode; worst 58.3 ps (SS) and 39.9 ps (FF) | yes |
+| pixel input wire, pin to first register | 248.5 um on average | input at the west end | 21.1 um on average | the same routing | yes |
 
-The SLVT share rose because the repairs aim at 50 to 60 ps of setup margin and reach it partly by threshold swaps.
+The SLVT share rose in release 1.1 because the repairs aim at 50 to 60 ps of setup margin and reach it partly by
+threshold swaps; in 1.1.1 the ECO gives back the swaps that the paths do not need (16,378 cells from SLVT to LVT and
+11,408 from LVT to RVT in its first round).
 
 The specification's targets, from the same runs:
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, func and mbist | 0.943 ns | setup +58.3 ps (SS), hold +13.6 ps (FF) | sign-off, slack check |
-| scan shift and capture | 10 ns | setup +1,490 ps (SS), hold +13.2 ps (FF) | sign-off, slack check |
+| core clock, func and mbist | 0.943 ns | setup +60.0 ps (SS), hold +15.1 ps (FF) | sign-off, slack check |
+| scan shift and capture | 10 ns | setup +1,407 ps (SS, worst of every path group: rst_n to m_axis_tvalid), hold +15.1 ps (FF) | sign-off, slack check |
 | hclk, tck | 2.5 ns, 20 ns | met in every mode and corner (96 of 96 items) | sign-off, slack check |
 | throughput | at least 96.0 Mpixel/s | 96.4 Mpixel/s (RTL bench) | sign-off, bench check |
 | die | at most 59,800 um2, 1.6:1 | 59,212.8 um2, 307.152 x 192.780 um | sign-off, placement check |
 | global route | no overflow | none in the final congestion report (tightest gcell 111% of what detailed routing fills, on 0.3% of the die) | runs/layout_rework.rst |
-| SLVT share | at most 35% of cells | 26.95% | make check-vt |
-| hold buffers | under 10% of cell area | 3.75% | make check-vt |
+| SLVT share | at most 35% of cells | 13.75% | make check-vt |
+| hold buffers | under 10% of cell area | 3.76% | make check-vt |
 | scan chains | 32, balanced within 10 flops | 32 chains of 669 to 670 flops, 17 lockup latches, all shift clean; 243 flops off the chains, each in flow/scan_exclude.txt | make scan-shift (also in CI) |
 | keep-out | no cells, no M1 to M7 | empty, and open on M1 to M7 in the abstract | make check-keepout, make check-floorplan, make views-check |
-| clock tree | slew at every clock pin | 60 ps limit met at every pin of every tree, every mode, SS and FF; skew 45.0 ps, slew at the registers 44.5 ps (TT) | make check-clocks; sign-off, clocks check |
-| static drop, functional | at most 2.4% | 1.48% (9.3 mV) | sign-off, ir check |
-| static drop, MBIST and shift loads | at most 2.4% | 1.94% and 0.40% (worst rail) | make ir-loads |
+| clock tree | slew at every clock pin | 60 ps limit met at every pin of every tree, every mode, SS and FF; skew 45.0 ps, slew at the registers 44.6 ps (TT) | make check-clocks; sign-off, clocks check |
+| static drop, functional | at most 2.4% | 1.46% (9.2 mV) | sign-off, ir check |
+| static drop, MBIST and shift loads | at most 2.4% | 1.93% and 0.37% (worst rail) | make ir-loads |
 | DRC, LVS, routing | clean | router and deck clean on the windows sign-off drew, LVS pass; the flow's deck over the macro row in runs/drc_full_die.rst | sign-off, drc, lvs and routing checks |
-| final netlist against the RTL | equal | rtl check pass (1,471 of 66,800 points by 20,000 random cycles); full proof by the equivalence tool | sign-off, rtl check; make equiv-final |
+| final netlist against the RTL | equal | rtl check pass (20,205 of 21,676 registers proved, the rest by 64 random runs of 20,000 cycles); full proof by the equivalence tool | sign-off, rtl check; make equiv-final |
 | gate simulation | every run on both netlists | 24 of 24 | sign-off, gatesim check |
 | coverage | 90% lines and branches | 99.52% and 99.53% | sign-off, coverage check |
 | mutants | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 (whole design) | sign-off, mutants check |
 
 ### Open items and notes
 
-- `make views` at the release failed one read-back: the SDC read-back's worst hold differs from sign-off's by 1.8 ps,
-  over the bound of 1 ps that scripts/views_check.py sets for that comparison (set on release 1.0, where the two
-  extractions differed by 0.2 ps). The views themselves were written and every other read-back passed. The bound is
-  to be set again in the next release, which needs a new release run.
-- Hold at FF is +13.2 ps against the aim of +14 ps, 0.8 ps short (sign-off's limit is 0). The flow's own extraction
-  reads +15.0 ps in every mode, the ECO's hold margin; sign-off's extraction reads 1.4 to 1.8 ps less on the paths at
-  the margin (a crossing from u_regs.stat_ack to its synchronizer timed in shift and capture, and overlap-add and
-  pool shifts). One attempt was made on this in the release (a delay cell at ends that the repair leaves under its
-  margin); a margin about 2 ps larger in the ECO is the next step, not tried.
-- Power at the workload is 90.2 mW against the aim of at most 88.5 mW (+1.9%). The bounds lengthened the routed
-  wire by 14% (1,209,080 to 1,377,120 um) and the repairs' setup margin raised the SLVT share from 23.39% to 26.95%.
-  Power recovery on the paths with slack to spare was not tried in this release.
-- Each aim that is open had one attempt in this release, not three.
+- Release 1.1.1 did not pass `make views` at its own commit (above); with commit ff7e51b the views check passes on
+  its build. A clean checkout of the head has not yet run `make signoff`, the release run and `make views` in one
+  sequence; that is the next step, and until then the release is open.
+- The two aims left open by release 1.1 are met in 1.1.1: hold (+15.1 ps against +14) and power (88.0 mW against
+  88.5). Hold took two attempts (a delay cell at ends
+  left under the margin in 1.1; sign-off's extraction in the ECO in 1.1.1). Power took three: the layout tool's own
+  power recovery, which took back every move; threshold recovery ahead of hold repair, which reached 87.9 mW but
+  left hold at +11.5 ps on an end critical both ways; and the recovery after hold repair, which is in the flow
+  (runs/eco_rework.rst).
+- The power margin is 0.5 mW, and the memories' 59.8 mW of it come from a typical-only view, so power and drop are
+  estimates.
 - Sign-off's electrical check reads the clock-path slew limit but was seen to pass release 1.0.1's tree with 354
   pins over it, so `make check-clocks` is the check that judges the limit, at every pin of every tree in every mode
-  at SS and FF. On the release 1.1 tree no pin is over, so no pending row is open for it.
+  at SS and FF. On the tree of releases 1.1 and 1.1.1 no pin is over, so no pending row is open for it.
 - The global route reaches no overflow with reserves of 5% on M4 and M6 and 22% on M2, in place of the platform's
   25%; the tightest gcell is at 111% of what detailed routing fills, which it routed clean (runs/layout_rework.rst).
-- 156 of the 10,034 hold cells drive a scan input together with functional pins of the same flop output; whether
-  those functional loads needed the delay was not checked (runs/layout_rework.rst).
+- In release 1.1, 156 of the 10,034 hold cells drove a scan input together with functional pins of the same flop
+  output; whether those functional loads needed the delay was not checked (runs/layout_rework.rst), nor was it
+  counted again in 1.1.1.
 - A shared deeper clock branch for the shrink unit's coefficient registers and the stage registers they feed, whose
   launch clock trails, was not tried; useful skew of up to 40 ps was.
 - Not every window of the die has been checked by sign-off's DRC deck: its drc check draws about a fifth of the 620
   windows a run, and 188 over the macro row were never drawn in 24 runs on release 1.0.1 (runs/drc_windows.rst). The
   flow's own deck was run over the macro row instead (the whole die passed 12 GB): on release 1.0.1 it found 117,589
   markers, all in rules that stock blocks break too (runs/drc_full_die.rst). On release 1.1's layout it found 118,648
-  markers in 10 rules, again all stock rules. This is a record,
-  not sign-off.
+  markers in 10 rules, again all stock rules. This is a record, not sign-off, and it was not run again on 1.1.1,
+  whose threshold swaps change only the cells' implant layers (the flavours share footprint and pins); sign-off's
+  drc check on 1.1.1 found no marker outside the stock rules.
 - Four mutants survive, none of which can be seen through the specification's interfaces (tb/README.rst gives the
   argument for each).
 - The design is about 94,000 synthesized cells, about twice the estimate of 50,000, and no engine count in 8 to 16
   comes near it (runs/engine_count.rst).
 - The sign-off figure utilisation_pct counts the macros against the rows alone.
 - The macros' timing and power views are typical only, so paths through them and the drop are estimates.
-- The drc-full target's error path prints no log lines (tail refuses two files in that option form); the fix was
-  held back until the next release.
 
 ## Documents
 
