@@ -6,12 +6,10 @@ transform, denoises every overlapping 4x4 block of the four taps in a separable 
 weighted overlap-add, and returns the taps on a 64-bit AXI4-Stream. It is one flat ASAP7 block at 1.06 GHz with
 twelve SRAM macros, an AHB-Lite register bank, full scan, clock gating, memory BIST and an IEEE 1149.1 TAP.
 
-[![Final layout of release 1.1 with the standard cells coloured by unit: the twelve memories along the north edge, the input and front end against the west edge by the pixel input, the line buffers under their four memories, the transform pool in the middle of the band, the overlap-add under the partial-sum memories, normalize and the output FIFO against the east edge by the pixel output, the register bank, TAP and MBIST on the south edge by their pins, the keep-out at the northeast corner and the pin groups of each edge](doc/layout_small.png)](doc/layout.png)
+[![Final layout of release 1.1.1 with the standard cells coloured by unit: the twelve memories along the north edge, the input and front end against the west edge by the pixel input, the line buffers under their four memories, the transform pool in the middle of the band, the overlap-add under the partial-sum memories, normalize and the output FIFO against the east edge by the pixel output, the register bank, TAP and MBIST on the south edge by their pins, the keep-out at the northeast corner and the pin groups of each edge](doc/layout_small.png)](doc/layout.png)
 
-The picture is drawn from release 1.1's final DEF by `make picture` (scripts/layout_picture.py). Release 1.1.1
-keeps the placement and routing ahead of the ECO stage, whose rounds add 121 cells, resize 38 and change the
-threshold flavour of 22,870 on the routed database (release 1.1's ECO added and resized others); the picture does
-not show flavours.
+The picture is drawn from release 1.1.1's final DEF (md5 6784f46d…, the same at the head) by `make picture`
+(scripts/layout_picture.py). It shows units, clock tree and hold buffers, not threshold flavours.
 
 ## Status
 
