@@ -152,5 +152,22 @@ flavour changes in all, with the second round's 60), and sign-off read setup +60
 and 88.0 mW (runs/release.rst). The SLVT share fell from 26.95% to 13.75%. The flow's worst func setup (+57.3 ps)
 is the output s_axis_tready, whose budget counts from the register nearest the mean clock arrival; the flow's timer
 chose u_core.u_pool.stage[2].entry[20].value[9] there and sign-off's u_core.u_pool.window[46].value[9], where
-sign-off reads that output at +106.6 ps, 49.3 ps more on the same path. Why the two timers choose differently was
-not found in this release; the flow's reading is the more pessimistic one.
+sign-off reads that output at +106.6 ps, 49.3 ps more on the same path.
+
+Reference pin of the output budgets
+-----------------------------------
+
+runs/ref_pin_probe.tcl, run by the layout tool on release 1.1.1's final database and SPEF (build of 1d9829a),
+reads func at SS as the views' constraints session does. The clock reaches 20,559 registers at a mean of 310.38 ps
+(midway between early and late). Both reference registers sit on it: stage[2].entry[20].value[9] at 285.80 early
+and 334.95 late (midway 310.38), window[46].value[9] at 285.85 and 334.77 (midway 310.31). So the two timers'
+choices are a near tie, 0.07 ps apart, that the helper's two variants (one for each timer) rank differently; the
+choice is not what separates the slacks. The flow's path to s_axis_tready launches from u_clk_reset.stage2 at
+323.57 ps (late), arrives at 679.81 ps, and its required time counts from the reference register's early arrival
+(285.80 ps) plus 6.31 ps of reconvergence credit: +57.31 ps. Sign-off's +106.55 ps on the same launch is 49.2 ps
+more, which is the reference register's spread between early and late (48.9 ps at window[46].value[9]) plus a like
+credit: sign-off's timer counts the output's setup check from the late arrival at the reference pin, the flow's
+timer from the early one. The data path was not compared delay by delay, since sign-off's SS report does not list
+this path; its equal SPEF and the slack's agreement to 0.3 ps with the late reading point that way. The flow's
+reading is the more pessimistic by the reference register's derate spread, so its port budgets keep that margin;
+the views check's bound of 6 ps against sign-off covers the worst setup of the whole design, not this port.
