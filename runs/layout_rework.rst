@@ -268,6 +268,15 @@ functional pins, and 156 a scan input together with functional pins; 85 drive no
 cells on a flop's output net that also feeds logic, and whether their functional loads needed the delay was not
 checked.
 
+runs/hold_mixed_probe.tcl, run by the layout tool on release 1.1.1's final database and SPEF (build of 1d9829a; the
+ECO of 1.1.1 left the same 156 cells), reads in each mode at FF the worst hold slack through each functional load
+of those cells and the cell's own delay on that path. The 156 cells drive 159 functional loads, all constrained, and
+every mode gave the same figures: the worst slack through them is +23.5 ps. Less the cell's delay, 3 loads (3 cells)
+would miss hold (-4.1, -2.5 and -0.3 ps), 80 more would fall under the ECO's 15 ps margin, and the functional loads
+of 73 cells keep 15 ps or more without the delay: those 73 could have stood on the scan branch alone. Taking out the
+cell's delay leaves out the change in wire and load that moving it would bring, so these are estimates. The layout
+was not changed for this.
+
 Units
 -----
 
