@@ -171,3 +171,15 @@ timer from the early one. The data path was not compared delay by delay, since s
 this path; its equal SPEF and the slack's agreement to 0.3 ps with the late reading point that way. The flow's
 reading is the more pessimistic by the reference register's derate spread, so its port budgets keep that margin;
 the views check's bound of 6 ps against sign-off covers the worst setup of the whole design, not this port.
+
+Stage tables
+------------
+
+runs/release_1_1_1_stages.rst is made by make stage-report on the build of commit 1d9829a (63 sessions, four at a
+time, 11 min 14 s). The release run at commit 8720ae9 wrote the same final DEF and netlist (md5 6784f46d... and
+7f2fc03c...). The routed stages are now timed on OpenROAD's extraction with via resistances, as the ECO times them.
+The routed database before the ECO is release 1.1's, and it reads setup +34.3 ps and hold -1.3 ps, against +26.1
+and -1.0 ps in release 1.1's tables (runs/layout_rework_stages.rst), which took the layout tool's extraction. The
+ECO's first round (hold repair, its delay cells and the threshold recovery) gave setup +54.4 ps and hold +14.6 ps
+with 10,049 hold cells, and the second round +57.3 and +15.1 ps with 10,058 (3.76% of cell area), which the final
+database keeps. The routed wire (1,379,110 um, every net but the supplies in the database) grew 848 um in the ECO.
