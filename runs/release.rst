@@ -1,6 +1,51 @@
 Releases
 ========
 
+Release 1.1.2
+-------------
+
+Release 1.1.2 is commit 8720ae9. It is release 1.1.1 with the views check's two scripts mended (commit ff7e51b: a
+port among the drivers without parasitics is read as a port, and the setup bound against sign-off is 6 ps), the
+integration guide's note on that bound, and the layout picture drawn from 1.1.1's final DEF. The RTL (823b4de), the
+synthesized netlist (md5 3c60abcc...), the constraints, the flow and the locked limits are those of release 1.1.1.
+
+The three steps ran in sequence on one build from a clean clone of commit 8720ae9 beside the locked files, with
+``build`` linked to an empty folder, and each passed:
+
+.. list-table:: Steps of release 1.1.2
+   :header-rows: 1
+
+   * - step
+     - time
+     - verdict
+   * - ``make signoff THREADS=8 SIGNOFF_FLAGS=--record``: synthesis, layout to GDS with the ECO stage, the whole
+       sign-off, then the project's own checks
+     - 76 min 41 s
+     - ``SIGNOFF PASS dnr: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record``, then
+       ``signoff passed``
+   * - ``signoff run signoff/dnr.toml -j 8 --release --out build/signoff/release`` on the same build, after the
+       first step ended
+     - 45 min 13 s
+     - ``SIGNOFF PASS dnr: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`` (lock passed)
+   * - ``make views THREADS=8`` on the same build, ending with ``make views-check``
+     - 3 min 2 s
+     - ``views check passed: 17 of 17 read-backs passed``
+
+The lock check passed in both sign-off runs (3 of 3 items). The release run had a folder of its own, so the first
+step's report (build/signoff/dnr/report.json) stands. The final DEF and netlist equal release 1.1.1's by md5
+(6784f46d... and 7f2fc03c...), and the first step wrote runs/signoff.csv with the same figures as 1.1.1's, so the
+figures of release 1.1.1 below hold for 1.1.2. The project's own checks in the first step gave the same results as
+in 1.1.1 (below), in 27 s (equiv-final), 6 s (scan-shift), 19 s (check-keepout), 95 s (check-clocks: clk worst
+58.3 ps at SS and 39.9 ps at FF against 60), 1 s (check-vt: SLVT 13.75%), 150 s (ir-loads: MBIST 1.93%, shift
+0.37%), 11 s (bist-netlist), 2 s (xcheck), 5 s (check-floorplan) and 6 s (engines).
+
+The views read-back: GDS (the file sign-off judged), abstract (outline 307.152 x 192.780 um, 281 signal pins as in
+the final DEF, 38 straps a supply on M9, the keep-out open on M1 to M7 and obstructed on M8 only over its five
+straps), the eight timing models (281 pins each), the netlist (123,982 cells linked, 12 memories), the parasitics
+(every driven net annotated; 276 drivers without parasitics drive nothing or are tie cells or unread inputs), the
+constraints (func at SS setup +57.3 ps, worst hold +15.1 ps, against sign-off's +60.0 and +15.1 ps) and the chain
+file (32 chains of 669 to 670 flops, 17 lockup latches, 243 flops excluded).
+
 Release 1.1.1
 -------------
 

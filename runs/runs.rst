@@ -260,3 +260,13 @@ area with macros and taps, as the flow reports it.
      - 0 (router), deck passed
      - 35,081
      - release.rst, eco_rework.rst
+   * - release 1.1.2 (make signoff --record, then --release and make views, in sequence)
+     - 8720ae9 (RTL of 823b4de)
+     - final, sign-off
+     - +60.0 sign-off (func, SS)
+     - 0.0
+     - +15.1 sign-off (every mode, FF)
+     - 0
+     - 0 (router), deck passed
+     - 35,081
+     - release.rst

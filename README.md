@@ -13,30 +13,33 @@ The picture is drawn from release 1.1.1's final DEF (md5 6784f46d…, the same a
 
 ## Status
 
-The design is signed off, and every aim of release 1.1 is met; the views check of release 1.1.1 passed only after a
-fix to its own script (below). Release 1.1.1 is commit 1d9829a. `make signoff THREADS=8 SIGNOFF_FLAGS=--record` from
-a clean clone of it, beside the locked files, built the layout and ran the whole sign-off in 80 minutes, with the
-verdict `SIGNOFF PASS dnr: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record`, and then
-every check of the project (`signoff passed`). `signoff run signoff/dnr.toml --release` on the same build, in a
-folder of its own, gave `SIGNOFF PASS dnr: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults` (51
-minutes). `make views` at 1d9829a wrote every view but failed its read-back of the parasitics: OpenROAD's extraction
-writes no net for the inputs that read no logic, and the check took each driver without parasitics for a cell pin.
-Commit ff7e51b mends that and puts the read-back's setup bound against sign-off back to 6 ps; `make views` at
-ff7e51b on the same build passed 17 of 17 read-backs. So the three release steps have not yet passed at one commit,
-and the release is to be run again at the head (Open items). runs/release.rst holds the verdicts, the time of each
-step and the project's checks, and runs/signoff.csv the recorded figures. The figures below come from these runs.
-Since 1d9829a, ff7e51b changed the views check's two scripts and a later commit the integration guide's note on it;
-the rest changed only the run record and this file (`make release-check` names those three files). Releases 1.1
-(commit 3fde90f) and 1.0.1 (commit 4b7c213) stay buildable from their commits.
+The design is signed off, and every aim of release 1.1 is met. Release 1.1.2 is commit 8720ae9. From a clean clone of
+it beside the locked files, the three release steps ran in sequence on one build and each passed:
+
+- `make signoff THREADS=8 SIGNOFF_FLAGS=--record` built the layout and ran the whole sign-off in 77 minutes:
+  `SIGNOFF PASS dnr: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record`, then every check
+  of the project (`signoff passed`).
+- `signoff run signoff/dnr.toml --release` on the same build, in a folder of its own: `SIGNOFF PASS dnr: 29 passed;
+  not applicable: frozen, antenna, rebuilt, levels, faults`, lock included (45 minutes).
+- `make views`: `views check passed: 17 of 17 read-backs passed` (3 minutes).
+
+Release 1.1.2 is release 1.1.1 (commit 1d9829a) with the views check's read-back mended: at 1d9829a `make views`
+had stopped on the inputs that read no logic, for which OpenROAD's extraction writes no net. Its final DEF and
+netlist equal 1.1.1's by md5, and its recorded figures are 1.1.1's. runs/release.rst holds the verdicts, the time of
+each step and the project's checks, and runs/signoff.csv the recorded figures; the figures below come from these
+runs. Since 8720ae9 only the run record and this file have changed (`make release-check` passes). Releases 1.1.1
+(1d9829a), 1.1 (3fde90f) and 1.0.1 (4b7c213) stay buildable from their commits.
 
 Release 1.1.1 keeps release 1.1's layout up to routing and changes the post-route ECO stage (runs/eco_rework.rst).
 Routed wires are now extracted by OpenROAD with the platform's via resistances: the flow's own extraction had read
 a fifth more wire capacitance than sign-off's, so the ECO's hold margin of 15 ps had left 13.2 ps at sign-off; the
 new SPEF equals sign-off's. The flow's hold now equals sign-off's (+15.1 ps), and its worst setup (+57.3 ps) is
-2.7 ps under sign-off's, on an output whose budget counts from a register that the two timers choose differently
-(runs/eco_rework.rst). After hold repair the ECO moves each cell outside the clock network whose paths keep over
+2.7 ps under sign-off's, on an output whose budget counts from a reference register: the flow's timer counts it from
+that register's early clock arrival, sign-off's from the late one (runs/eco_rework.rst, Reference pin of the output
+budgets). After hold repair the ECO moves each cell outside the clock network whose paths keep over
 60 ps of setup slack in every mode at both corners from SLVT to LVT and then to RVT, with no wire change
-(flow/vt_recover.tcl), which cut the power at the workload from 90.2 to 88.0 mW.
+(flow/vt_recover.tcl), which cut the power at the workload from 90.2 to 88.0 mW. runs/release_1_1_1_stages.rst gives
+the timing, hold cells and wire of each stage of this layout, from placement through each ECO round.
 
 Release 1.1 laid out the frozen netlist again. The units are placed in the order of the data by placement bounds,
 from the pixel input on the west edge to the pixel output on the east edge (doc/plan.rst, Placement bounds), hold
@@ -49,10 +52,10 @@ The RTL is frozen at commit 823b4de, with eight engines (ENGINES = 8 since commi
 its test inputs are now compared with locked copies. The outline is fixed at a die of 307.152 x 192.780 um
 (59,212.8 um2) and a core of 304.992 x 190.620 um, 1.6:1, derived in doc/plan.rst (Die and core).
 
-The aims of release 1.1, with the sign-off figures of release 1.1.1's first step (runs/signoff.csv) and the
-project's checks:
+The aims of release 1.1, with the sign-off figures of the first step of releases 1.1.1 and 1.1.2, which are the same
+(runs/signoff.csv), and the project's checks:
 
-| figure | release 1.0.1 | aim | release 1.1 | release 1.1.1 | met |
+| figure | release 1.0.1 | aim | release 1.1 | release 1.1.1 and 1.1.2 | met |
 |---|---|---|---|---|---|
 | setup, func and mbist, SS with OCV and 28 ps uncertainty | +25.1 ps | at least +50 ps | +58.3 ps | +60.0 ps | yes |
 | hold, every mode, FF | +14.0 ps | at least +14 ps | +13.2 ps | +15.1 ps (every mode; u_core.u_cfg.pend_gain[50] to pend_gain[34]) | yes |
@@ -91,9 +94,6 @@ The specification's targets, from the same runs:
 
 ### Open items and notes
 
-- Release 1.1.1 did not pass `make views` at its own commit (above); with commit ff7e51b the views check passes on
-  its build. A clean checkout of the head has not yet run `make signoff`, the release run and `make views` in one
-  sequence; that is the next step, and until then the release is open.
 - The two aims left open by release 1.1 are met in 1.1.1: hold (+15.1 ps against +14) and power (88.0 mW against
   88.5). Hold took two attempts (a delay cell at ends
   left under the margin in 1.1; sign-off's extraction in the ECO in 1.1.1). Power took three: the layout tool's own
@@ -107,9 +107,10 @@ The specification's targets, from the same runs:
   at SS and FF. On the tree of releases 1.1 and 1.1.1 no pin is over, so no pending row is open for it.
 - The global route reaches no overflow with reserves of 5% on M4 and M6 and 22% on M2, in place of the platform's
   25%; the tightest gcell is at 111% of what detailed routing fills, which it routed clean (runs/layout_rework.rst).
-- In release 1.1, 156 of the 10,034 hold cells drove a scan input together with functional pins of the same flop
-  output; whether those functional loads needed the delay was not checked (runs/layout_rework.rst), nor was it
-  counted again in 1.1.1.
+- 156 hold cells drive a scan input together with functional pins of the same flop output. Read on the 1.1.1
+  layout in every mode at FF (runs/layout_rework.rst), 3 are needed by their functional loads, 80 more keep those
+  loads above zero but under the 15 ps margin without their delay, and 73 could have stood on the scan branch alone
+  (estimates; the layout was not changed for this).
 - A shared deeper clock branch for the shrink unit's coefficient registers and the stage registers they feed, whose
   launch clock trails, was not tried; useful skew of up to 40 ps was.
 - Not every window of the die has been checked by sign-off's DRC deck: its drc check draws about a fifth of the 620
