@@ -1,21 +1,11 @@
 # Probe of the hold cells that drive a scan input together with functional pins: for each such cell, the worst hold
 # slack through each of its functional loads in one mode at FF, and the cell's own delay on that path. A load whose
 # slack less that delay stays at or above zero met hold without the cell. Run by the layout tool from the project
-# root, one thread, one mode a session, with the settings of make views and PROBE_MODE (func, mbist, shift or capture):
-#   VIEW_DATABASE=<final database> VIEW_OUT=<views folder holding dnr.spef> VIEW_LIBERTY=<ECO's sequential libraries>
+# root, one thread, one mode a session, with the settings of runs/probe_session.tcl and PROBE_MODE (func, mbist,
+# shift or capture).
 # It prints one line a functional load: "load CELL PIN slack DELAY"; runs/layout_rework.rst quotes the counts.
-set platform /opt/orfs/flow/platforms/asap7
-foreach vt {L R SL} {
-    read_liberty [file join $env(VIEW_LIBERTY) asap7sc7p5t_SEQ_${vt}VT_FF_nldm_220123.lib]
-    foreach group {INVBUF SIMPLE AO OA} {
-        read_liberty [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_FF_nldm_*.lib*]] 0]
-    }
-}
-read_liberty $platform/lib/NLDM/fakeram_256x128.lib
-read_db $env(VIEW_DATABASE)
-read_spef $env(VIEW_OUT)/dnr.spef
-set ::clock_tree_built 1
-read_sdc constraints/$env(PROBE_MODE).sdc
+source runs/probe_session.tcl
+probe_session FF $env(PROBE_MODE)
 set_propagated_clock [all_clocks]
 
 set cells 0

@@ -1,20 +1,9 @@
 # Probe of the output port budgets: the clock arrivals that the port-budget helper ranks, and the func setup path of
 # s_axis_tready, in a session like the views' constraints session for func at SS (flow/views.tcl). Run by the
-# layout tool from the project root, one thread, with the settings of make views:
-#   VIEW_DATABASE=<final database> VIEW_OUT=<views folder holding dnr.spef> VIEW_LIBERTY=<ECO's sequential libraries>
+# layout tool from the project root, one thread, with the settings of runs/probe_session.tcl.
 # It writes nothing; runs/eco_rework.rst (Reference pin of the output budgets) quotes its output.
-set platform /opt/orfs/flow/platforms/asap7
-foreach vt {L R SL} {
-    read_liberty [file join $env(VIEW_LIBERTY) asap7sc7p5t_SEQ_${vt}VT_SS_nldm_220123.lib]
-    foreach group {INVBUF SIMPLE AO OA} {
-        read_liberty [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_SS_nldm_*.lib*]] 0]
-    }
-}
-read_liberty $platform/lib/NLDM/fakeram_256x128.lib
-read_db $env(VIEW_DATABASE)
-read_spef $env(VIEW_OUT)/dnr.spef
-set ::clock_tree_built 1
-read_sdc constraints/func.sdc
+source runs/probe_session.tcl
+probe_session SS func
 dict for {corner pins} [::clock_arrival::sinks clk] {
     puts "sinks of clk: [dict size $pins], mean arrival [::clock_arrival::mean $pins] ps"
 }
