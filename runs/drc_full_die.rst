@@ -332,6 +332,19 @@ among the 17 stock rules, so there is no finding. The markers in the margin were
      - 0
      - yes
 
+Run of release 1.1.2
+--------------------
+
+``make drc-full DRC_GDS=<final GDS of the release 1.1.2 build> DRC_FULL=<a scratch folder>`` on the final GDS of
+release 1.1.2 (commit 8720ae9, the layout of release 1.1.1), with the same clip and region, took 2 h 26 min 20 s at
+6.1 GB (6,408,624 KiB). Of 258 rules, 34 have markers in the clipped GDS and the same 10 as in release 1.1 in the
+region, all among the 17 stock rules, so there is no finding. Against release 1.1 the region holds 118,646
+markers (two fewer, both M4.S.5: 56 against 58), and every other rule has the same count there. The margin holds
+47,528 (56 more, in V0.LISD.EN.3, M4.S.5, M5.S.5 and V5.M6.AUX.2). The ECO's threshold swaps of release 1.1.1, which
+change only the cells' implant layers, brought no marker in the deck's only threshold rule (VT.AUX.2, none in the
+clip). The markers in the margin were
+not read one by one for this run.
+
 Comparison
 ----------
 

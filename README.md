@@ -95,8 +95,8 @@ The specification's targets, from the same runs:
 ### Open items and notes
 
 - The two aims left open by release 1.1 are met in 1.1.1: hold (+15.1 ps against +14) and power (88.0 mW against
-  88.5). Hold took two attempts (a delay cell at ends
-  left under the margin in 1.1; sign-off's extraction in the ECO in 1.1.1). Power took three: the layout tool's own
+  88.5). Hold took two attempts (a delay cell at ends left under the margin in 1.1; sign-off's extraction in the
+  ECO in 1.1.1). Power took three: the layout tool's own
   power recovery, which took back every move; threshold recovery ahead of hold repair, which reached 87.9 mW but
   left hold at +11.5 ps on an end critical both ways; and the recovery after hold repair, which is in the flow
   (runs/eco_rework.rst).
@@ -104,7 +104,7 @@ The specification's targets, from the same runs:
   estimates.
 - Sign-off's electrical check reads the clock-path slew limit but was seen to pass release 1.0.1's tree with 354
   pins over it, so `make check-clocks` is the check that judges the limit, at every pin of every tree in every mode
-  at SS and FF. On the tree of releases 1.1 and 1.1.1 no pin is over, so no pending row is open for it.
+  at SS and FF. On the tree of releases 1.1 to 1.1.2 no pin is over, so no pending row is open for it.
 - The global route reaches no overflow with reserves of 5% on M4 and M6 and 22% on M2, in place of the platform's
   25%; the tightest gcell is at 111% of what detailed routing fills, which it routed clean (runs/layout_rework.rst).
 - 156 hold cells drive a scan input together with functional pins of the same flop output. Read on the 1.1.1
@@ -117,9 +117,8 @@ The specification's targets, from the same runs:
   windows a run, and 188 over the macro row were never drawn in 24 runs on release 1.0.1 (runs/drc_windows.rst). The
   flow's own deck was run over the macro row instead (the whole die passed 12 GB): on release 1.0.1 it found 117,589
   markers, all in rules that stock blocks break too (runs/drc_full_die.rst). On release 1.1's layout it found 118,648
-  markers in 10 rules, again all stock rules. This is a record, not sign-off, and it was not run again on 1.1.1,
-  whose threshold swaps change only the cells' implant layers (the flavours share footprint and pins); sign-off's
-  drc check on 1.1.1 found no marker outside the stock rules.
+  markers in 10 rules, again all stock rules, and on release 1.1.2's (the layout of 1.1.1, with its threshold
+  swaps) 118,646 in the same 10 rules, with none in the deck's threshold rule. This is a record, not sign-off.
 - Four mutants survive, none of which can be seen through the specification's interfaces (tb/README.rst gives the
   argument for each).
 - The design is about 94,000 synthesized cells, about twice the estimate of 50,000, and no engine count in 8 to 16
