@@ -17,6 +17,7 @@
     "rtl/dnr_outfifo.v",
     "rtl/dnr_cfg_core.v",
     "rtl/dnr_status.v",
+    "rtl/dnr_rev_tie.v",
     "rtl/dnr_regs.v",
     "rtl/dnr_tap.v",
     "rtl/dnr_mbist.v",

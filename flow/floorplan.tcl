@@ -1,6 +1,18 @@
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# revision cells stay as synthesized, the idle tie cell of each bit too, which has no load
+set revision_cells 0
+foreach inst [$block getInsts] {
+    if {![string match *.u_rev.u_* [$inst getName]]} continue
+    $inst setDoNotTouch 1
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL" && [$iterm isOutputSignal]} { [$iterm getNet] setDoNotTouch 1 }
+    }
+    incr revision_cells
+}
+if {$revision_cells != 24} { error "floorplan: $revision_cells revision cells, 24 expected" }
+
 # synthesized area
 set cell_area 0.0
 set macro_area 0.0

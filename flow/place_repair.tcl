@@ -1,3 +1,4 @@
 # setup repair at placement, ahead of legalization, so that placed timing reads close to the tree's
 estimate_parasitics -placement
 repair_timing_helper -setup
+source flow/revision_cells.tcl

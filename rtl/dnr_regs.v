@@ -50,6 +50,16 @@ module dnr_regs (
 
   localparam [31:0] BLOCK_ID = 32'h444E5201;
 
+  // revision: bits 7:0 of the block ID, set in metal
+  wire [7:0] revision;
+
+  genvar rev_bit;
+  generate
+    for (rev_bit = 0; rev_bit < 8; rev_bit = rev_bit + 1) begin : g_revision
+      dnr_rev_tie #(.VALUE(BLOCK_ID[rev_bit])) u_rev (.value(revision[rev_bit]));
+    end
+  endgenerate
+
   genvar tap;
 
   // address phase
@@ -366,7 +376,7 @@ module dnr_regs (
 
   always @(*) begin
     case (dphase_addr)
-      ADDR_ID:          hrdata = BLOCK_ID;
+      ADDR_ID:          hrdata = {BLOCK_ID[31:8], revision};
       ADDR_WIDTH:       hrdata = {22'd0, width_reg};
       ADDR_HEIGHT:      hrdata = {23'd0, height_reg};
       ADDR_THRESH:      hrdata = {12'd0, thresh_reg};

@@ -34,6 +34,16 @@ module dnr_tap (
 
   localparam [31:0] ID_VALUE = 32'h1D0E1001;
 
+  // version: bits 31:28 of the IDCODE, set in metal
+  wire [3:0] version;
+
+  genvar version_bit;
+  generate
+    for (version_bit = 0; version_bit < 4; version_bit = version_bit + 1) begin : g_version
+      dnr_rev_tie #(.VALUE(ID_VALUE[28 + version_bit])) u_rev (.value(version[version_bit]));
+    end
+  endgenerate
+
   reg [3:0] state;
   reg [3:0] next_state;
   reg [3:0] instruction;
@@ -115,7 +125,7 @@ module dnr_tap (
       dr_shift <= 110'd0;
     end else if (state == CAPTURE_DR) begin
       if (instruction == IDCODE)
-        dr_shift <= {78'd0, ID_VALUE};
+        dr_shift <= {78'd0, version, ID_VALUE[27:0]};
       else
         dr_shift <= held_result;
     end else if (state == SHIFT_DR) begin
