@@ -46,6 +46,10 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export SKIP_REPORT_METRICS = 0
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = flow/stitch.tcl
+# spare clusters: rows of the grid over the band, pitch of the clusters along a row (um), and the band's top edge
+export SPARE_GRID_ROWS = 8
+export SPARE_GRID_PITCH = 33
+export SPARE_BAND_TOP = 105.6
 export POST_RESIZE_TCL = flow/place_repair.tcl
 
 # clock tree

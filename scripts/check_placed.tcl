@@ -43,6 +43,7 @@ close $channel
 # time; such a pin is set aside only if every path into it starts at a scan_in port
 set kept {}
 set set_aside 0
+set spare_clocks 0
 foreach line $lines {
     set name [string trim $line]
     if {[string match */SI $name] && ($mode eq "func" || $mode eq "mbist")} {
@@ -52,9 +53,22 @@ foreach line $lines {
             continue
         }
     }
+    # a spare flop's clock is tied low until a metal change joins it to a leaf of the tree
+    if {[regexp {^spare_c\d+_sdfh_\d+/CLK$} $name]} {
+        set driver [lindex [get_pins -quiet -of_objects [get_nets -of_objects [get_pins $name]] -filter "direction == output"] 0]
+        if {$driver ne "" && [string match TIELO* [get_property [get_cells -of_objects $driver] ref_name]]} {
+            incr spare_clocks
+            continue
+        }
+    }
     lappend kept $line
 }
 if {$set_aside} { puts "note: $set_aside chain heads fed only by scan_in set aside in $mode" }
+if {$spare_clocks} { puts "note: $spare_clocks spare flops with their clock tied low set aside in $mode" }
+set kept [lsearch -all -inline -not -regexp $kept {^Warning: There are \d+ unclocked register/latch pins\.$}]
+if {$spare_clocks != [llength [lsearch -all -inline -regexp $lines {^\s*spare_c\d+_sdfh_\d+/CLK$}]]} {
+    fail "spare flops with an unclocked pin that is not tied low"
+}
 if {[llength [lsearch -all -inline -glob $kept {  *}]] || [llength [lsearch -all -inline -not -glob $kept {Warning: There * unconstrained endpoint*}]] } {
     fail "check_setup in $mode:\n[join $kept \n]"
 }
