@@ -242,6 +242,12 @@ KEEPOUT_SIZE = $(shell sed -n 's/^export KEEPOUT_SIZE = //p' flow/config.mk)
 check-keepout:
 	python3 scripts/check_keepout.py $(FINAL)/$(TOP).def $(KEEPOUT_SIZE)
 
+# every standard cell near a spare of each type, the spares' share of the cell area, the revision cell pairs
+SPARES_DEF ?= $(FINAL)/$(TOP).def
+.PHONY: check-spares
+check-spares:
+	python3 scripts/check_spares.py $(SPARES_DEF) $(PICTURE_LEFS)
+
 .PHONY: check-clocks
 
 check-clocks:

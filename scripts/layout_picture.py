@@ -12,6 +12,8 @@ import sys
 import klayout.db as db
 import klayout.lay as lay
 
+from def_reader import MACRO_HEIGHT, PHYSICAL_CELLS, cell_size, read_def, read_lef_sizes
+
 # legend label, colour and instance prefixes, the first five in the order of the pixel data
 UNITS = [
     ("input and front end", 0x2060d8, ["u_core.u_input", "u_core.u_frontend", "u_core.u_slot", "u_core.u_slot_pipe"]),
@@ -44,115 +46,12 @@ PIN_GROUPS = [
 UNCONNECTED = ("unconnected", 0xa0a0a0)
 
 CLOCK_NAMES = re.compile(r"clkbuf|hclk_balance|.*_clock_buffer$")
-PHYSICAL_CELLS = re.compile(r"(FILLER|DECAP|TAPCELL)")
-MACRO_HEIGHT = 10.0
 
 # The view's own font has a fixed size in pixels. At either picture width below a character is about 5 um wide
 # and a line 9 um high, so the labels keep their places in both pictures.
 CHARACTER = 5.0
 LINE = 9.0
 FONT_SIZES = {800: 1, 2050: 5}
-
-
-def read_lef_sizes(paths):
-    sizes = {}
-    for path in paths:
-        macro = None
-        with open(path) as lef:
-            for line in lef:
-                words = line.split()
-                if not words:
-                    continue
-                if words[0] == "MACRO":
-                    macro = words[1]
-                elif words[0] == "SIZE" and macro:
-                    sizes[macro] = (float(words[1]), float(words[3]))
-                elif words[0] == "END" and words[1:2] == [macro]:
-                    macro = None
-    if not sizes:
-        sys.exit("no MACRO SIZE in the LEF files")
-    return sizes
-
-
-def read_def(path):
-    design = {"components": [], "pins": [], "nets": {}}
-    section = None
-    statement = ""
-    skipping = False
-    with open(path) as text:
-        for line in text:
-            words = line.split()
-            if not words:
-                continue
-            if section is None:
-                if words[0] == "UNITS":
-                    design["dbu"] = int(words[3])
-                elif words[0] == "DIEAREA":
-                    design["die"] = [int(word) for word in words if re.fullmatch(r"-?\d+", word)]
-                elif words[0] in ("COMPONENTS", "PINS", "NETS"):
-                    section = words[0]
-                continue
-            if words[0] == "END" and words[1] == section:
-                section = None
-                continue
-            line = line.strip()
-
-            # connections come before the first option of a net, and the routing is not needed
-            if section == "NETS":
-                if skipping:
-                    skipping = not line.endswith(";")
-                    continue
-                statement += " " + line
-                head, plus, _ = statement.partition(" + ")
-                if plus or statement.endswith(";"):
-                    parse_net(design, head.strip(" ;"))
-                    skipping = not line.endswith(";")
-                    statement = ""
-                continue
-
-            statement += " " + line
-            if not line.endswith(";"):
-                continue
-            if section == "COMPONENTS":
-                parse_component(design, statement.strip())
-            else:
-                parse_pin(design, statement.strip())
-            statement = ""
-    for key in ("dbu", "die"):
-        if key not in design:
-            sys.exit(f"{path}: no {key.upper()} line")
-    if len(design["die"]) != 4:
-        sys.exit(f"{path}: DIEAREA is not a rectangle")
-    for key in ("components", "pins", "nets"):
-        if not design[key]:
-            sys.exit(f"{path}: no {key}")
-    return design
-
-
-def parse_component(design, statement):
-    match = re.match(r"- (\S+) (\S+) .*\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\w+)", statement)
-    if not match:
-        sys.exit(f"unplaced or unparsed component: {statement[:120]}")
-    name, cell, x, y, orient = match.groups()
-    design["components"].append((name.replace("\\", ""), cell, int(x), int(y), orient))
-
-
-def parse_pin(design, statement):
-    if "+ USE POWER" in statement or "+ USE GROUND" in statement:
-        return
-    place = re.search(r"\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)", statement)
-    if not place:
-        sys.exit(f"unplaced or unparsed pin: {statement[:120]}")
-    name = statement.split()[1].replace("\\", "")
-    design["pins"].append((name, int(place.group(1)), int(place.group(2))))
-
-
-def parse_net(design, statement):
-    if not statement.startswith("- "):
-        sys.exit(f"unparsed net: {statement[:120]}")
-    name = statement.split()[1].replace("\\", "")
-    members = re.findall(r"\( (\S+) (\S+) \)", statement)
-    design["nets"][name] = [(inst.replace("\\", ""), pin) for inst, pin in members]
 
 
 def unit_of(name):
@@ -204,11 +103,7 @@ def classify(design):
 
 
 def cell_box(sizes, cell, x, y, orient, dbu):
-    if cell not in sizes:
-        sys.exit(f"no LEF size for {cell}")
-    width, height = sizes[cell]
-    if orient in ("E", "W", "FE", "FW"):
-        width, height = height, width
+    width, height = cell_size(sizes, cell, orient)
     return db.Box(x, y, x + round(width * dbu), y + round(height * dbu))
 
 
