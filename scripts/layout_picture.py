@@ -12,6 +12,7 @@ import sys
 import klayout.db as db
 import klayout.lay as lay
 
+from check_spares import REVISION_MASTERS, REVISION_NAME, SPARE_NAME
 from def_reader import MACRO_HEIGHT, PHYSICAL_CELLS, cell_size, read_def, read_lef_sizes
 
 # legend label, colour and instance prefixes, the first five in the order of the pixel data
@@ -30,11 +31,15 @@ CLASSES = {
     "hold": ("hold buffers", 0xa0a0a0),
     "glue": ("other cells with no unit", 0x606060),
     "physical": ("fill, tap and decap cells", 0xeeeeee),
+    "spare": ("spare cells", 0xffd400),
+    "revision": ("revision cells", 0xffffff),
 }
+# spare clusters and revision cells are far smaller than a pixel, so they are drawn as markers of this size
+MARKER = 4.0
 MACRO_COLOUR = 0xd0d0dc
 KEEPOUT_COLOUR = 0xc00000
 
-# pin groups; those of the south edge take a row each in this order
+# pin groups, matched in this order (hclk before the AHB pins)
 PIN_GROUPS = [
     ("pixel input", 0x2060d8, r"s_axis_"),
     ("pixel output", 0xd82020, r"m_axis_"),
@@ -68,6 +73,10 @@ def classify(design):
         unit = unit_of(name)
         if PHYSICAL_CELLS.match(cell):
             classes[name] = "physical"
+        elif SPARE_NAME.match(name):
+            classes[name] = "spare"
+        elif cell in REVISION_MASTERS and REVISION_NAME.search(name):
+            classes[name] = "revision"
         elif unit is not None:
             classes[name] = unit
         elif CLOCK_NAMES.match(name):
@@ -204,6 +213,8 @@ def draw(design, sizes, classes, keepout):
     macro_layer = picture.layer(MACRO_COLOUR, frame=0x505060)
     pin_layers = [picture.layer(colour) for _, colour, _ in PIN_GROUPS]
     unconnected_layer = picture.layer(UNCONNECTED[1])
+    revision_layer = picture.layer(CLASSES["revision"][1], frame=0x000000, width=2)
+    spare_layer = picture.layer(CLASSES["spare"][1], frame=0x000000)
     # buffers of the clock tree over the units, hold buffers and the rest under them
     class_layers = {"clock": picture.layer(CLASSES["clock"][1])}
     unit_layers = [picture.layer(colour) for _, colour, _ in UNITS]
@@ -215,6 +226,7 @@ def draw(design, sizes, classes, keepout):
     # cells
     regions = collections.defaultdict(db.Region)
     sums = collections.defaultdict(lambda: [0.0, 0.0, 0])
+    clusters = collections.defaultdict(db.Box)
     for name, cell, x, y, orient in design["components"]:
         box = cell_box(sizes, cell, x, y, orient, dbu)
         if sizes[cell][1] > MACRO_HEIGHT:
@@ -223,6 +235,14 @@ def draw(design, sizes, classes, keepout):
                          font=2, size=7.0, rotate=True)
             continue
         kind = classes[name]
+        if kind == "spare":
+            clusters[SPARE_NAME.match(name).group(1)] += box
+            continue
+        if kind == "revision":
+            x, y = box.center().x / dbu, box.center().y / dbu
+            half = MARKER / 2
+            picture.polygon(revision_layer, [(x - half, y), (x, y + half), (x + half, y), (x, y - half)])
+            continue
         if isinstance(kind, int):
             layer = unit_layers[kind]
             total = sums[kind]
@@ -234,6 +254,11 @@ def draw(design, sizes, classes, keepout):
         regions[layer].insert(box)
     for layer, region in regions.items():
         picture.top.shapes(layer).insert(region.merged())
+    for box in clusters.values():
+        x, y = box.center().x / dbu, box.center().y / dbu
+        half_width = max(box.width() / dbu, MARKER) / 2
+        half_height = max(box.height() / dbu, MARKER) / 2
+        picture.box(spare_layer, x - half_width, y - half_height, x + half_width, y + half_height)
 
     # keep-out at the northeast corner
     picture.box(keepout_layer, die_x2 - keepout, die_y2 - keepout, die_x2, die_y2)
@@ -279,8 +304,17 @@ def draw(design, sizes, classes, keepout):
             picture.text(label, port, die_x2 + tick + 1, middle - 4, "left", "top")
             ends["out"] = (die_x2, middle)
 
-    # south pins: a row for each group, with a leader to every run of pins
-    row_of = {2: 1, 3: 2, 4: 3, 5: 4}
+    # south pins: a row for each group, with a leader to every run of pins; the rows are ordered so that each
+    # label finds a place beside its own row that no leader to a lower row crosses
+    row_of = {3: 1, 4: 2, 2: 3, 5: 4}
+    leaders = []
+
+    def leader(layer, points):
+        picture.line(layer, points, 0.6)
+        for (x1, y1), (x2, y2) in zip(points, points[1:]):
+            leaders.append((min(x1, x2) - 0.3, min(y1, y2) - 0.3, max(x1, x2) + 0.3, max(y1, y2) + 0.3))
+
+    rows = []
     for (side, group), positions in sides.items():
         if side != "south":
             continue
@@ -288,26 +322,42 @@ def draw(design, sizes, classes, keepout):
             for run in runs(positions, 16.0):
                 y = die_y1 - 1.5 * LINE
                 if run[0] < (die_x1 + die_x2) / 2:
-                    picture.line(unconnected_layer, [(run[-1], die_y1 - tick), (run[-1], y), (die_x1 - 2, y)], 0.6)
+                    leader(unconnected_layer, [(run[-1], die_y1 - tick), (run[-1], y), (die_x1 - 2, y)])
                     picture.text(label, UNCONNECTED[0], die_x1 - 3, y, "right")
                     picture.text(label, "AHB inputs", die_x1 - 3, y - LINE, "right")
                 else:
-                    picture.line(unconnected_layer, [(run[0], die_y1 - tick), (run[0], y), (die_x2 + 2, y)], 0.6)
+                    leader(unconnected_layer, [(run[0], die_y1 - tick), (run[0], y), (die_x2 + 2, y)])
                     picture.text(label, UNCONNECTED[0], die_x2 + 3, y)
             continue
-        name, colour, _ = PIN_GROUPS[group]
         layer = pin_layers[group]
         y = die_y1 - LINE * row_of[group]
         groups = runs(positions, 16.0)
         first, last = groups[0][0], groups[-1][-1]
-        picture.line(layer, [(first, y), (last, y)], 0.6)
+        leader(layer, [(first, y), (last, y)])
         for run in groups:
             for x in (run if len(run) <= 5 else [run[0], run[-1]]):
-                picture.line(layer, [(x, die_y1 - tick), (x, y)], 0.6)
-        if first - die_x1 > len(name) * CHARACTER + 10:
-            picture.text(label, name, first - 2, y, "right")
-        else:
-            picture.text(label, name, (first + last) / 2, y - 1.5, "center", "top")
+                leader(layer, [(x, die_y1 - tick), (x, y)])
+        rows.append((row_of[group], PIN_GROUPS[group][0], first, last, y))
+
+    def clear(box):
+        return not any(other[0] < box[2] and box[0] < other[2] and other[1] < box[3] and box[1] < other[3]
+                       for other in leaders)
+
+    # labels beside their row within the die's width, else under it
+    for _, name, first, last, y in sorted(rows):
+        width = len(name) * CHARACTER
+        half = 0.4 * LINE
+        middle = (first + last) / 2
+        places = [(first - 2, y, "right", "center", (first - 2 - width, y - half, first - 2, y + half)),
+                  (last + 2, y, "left", "center", (last + 2, y - half, last + 2 + width, y + half))]
+        places = [place for place in places if die_x1 <= place[4][0] and place[4][2] <= die_x2]
+        below = (middle, y - 1.5, "center", "top", (middle - width / 2, y - 1.5 - 2 * half, middle + width / 2, y - 1.5))
+        free = [place for place in places + [below] if clear(place[4])]
+        if not free:
+            print(f"note: the label {name} crosses a leader", file=sys.stderr)
+        x, y, halign, valign, box = (free or [below])[0]
+        picture.text(label, name, x, y, halign, valign)
+        leaders.append(box)
 
     # data flow through the units
     centres = {unit: (total[0] / total[2], total[1] / total[2]) for unit, total in sums.items()}
@@ -334,9 +384,13 @@ def legend(picture, counts, top, left, column):
     label = picture.layers[0][0]
     swatch = 6.0
 
-    def entry(layer_colour, pattern, text, x, y):
-        layer = picture.layer(layer_colour, frame=0x000000 if pattern else layer_colour, pattern=pattern)
-        picture.box(layer, x, y - swatch / 2, x + swatch, y + swatch / 2)
+    def entry(layer_colour, pattern, text, x, y, framed=False, diamond=False):
+        layer = picture.layer(layer_colour, frame=0x000000 if pattern or framed else layer_colour, pattern=pattern)
+        if diamond:
+            middle = x + swatch / 2
+            picture.polygon(layer, [(x, y), (middle, y + swatch / 2), (x + swatch, y), (middle, y - swatch / 2)])
+        else:
+            picture.box(layer, x, y - swatch / 2, x + swatch, y + swatch / 2)
         picture.text(label, text, x + swatch + 3, y)
 
     y = top
@@ -348,7 +402,7 @@ def legend(picture, counts, top, left, column):
     y = top
     for kind, (name, colour) in CLASSES.items():
         if counts.get(kind):
-            entry(colour, 0, name, left + column, y)
+            entry(colour, 0, name, left + column, y, framed=kind in ("spare", "revision"), diamond=kind == "revision")
             y -= LINE
     entry(MACRO_COLOUR, 0, "memory macro (fakeram_256x128)", left + column, y)
     y -= LINE
@@ -376,6 +430,8 @@ def main():
     note = ["Cells without a unit prefix (repair buffers, remapped logic, port buffers)",
             "are drawn in the unit of most cells on their nets. The numbers mark the",
             "centre of each unit's cells in the order of the pixel data."]
+    if counts.get("spare") or counts.get("revision"):
+        note.append(f"Spare clusters and revision cells are drawn as markers of {MARKER:g} um or more.")
     for index, line in enumerate(note):
         picture.text(picture.layers[0][0], line, die_x1 - 50, bottom - LINE / 2 - index * LINE)
     bottom -= len(note) * LINE
