@@ -187,7 +187,7 @@ except in the first data phase after hresetn is released (below). Addresses not 
      - ID
      - RO
      - 0x444E5201
-     - block identity and version
+     - bits 31:8 block identity, bits 7:0 revision (0x01 in revision A, see Revision bits)
    * - 0x004
      - WIDTH
      - RW
@@ -252,6 +252,29 @@ except in the first data phase after hresetn is released (below). Addresses not 
      - bits 15:0, frames whose output ended short, saturating
 
 irq is high while (IRQ_STATUS & IRQ_ENABLE) is not zero.
+
+Revision bits
+~~~~~~~~~~~~~
+
+The revision of the block is read in two places.
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - bits
+     - revision A
+   * - ID (AHB, 0x000)
+     - 7:0
+     - 0x01
+   * - IDCODE (TAP)
+     - 31:28
+     - 0x1
+
+Each of these twelve bits changes in metal only. Its value comes from a pair of cells placed next to each other, a
+tie-high and a tie-low cell. The bit's load is connected to the cell that gives its value, and the other cell's output
+is left open. A later revision flips a bit by moving the load's connection from one cell of its pair to the other, so
+the base layers stay the same. The other bits of ID and IDCODE are fixed in the logic.
 
 Committing a set
 ~~~~~~~~~~~~~~~~
@@ -352,7 +375,7 @@ test floor's sequences, the entry into scan and the result bits of each macro ar
      - BYPASS
    * - 0010
      - IDCODE
-     - IDCODE, 32 bits, 0x1D0E1001
+     - IDCODE, 32 bits, 0x1D0E1001 in revision A, bits 31:28 are the revision (see Revision bits)
    * - 1000
      - SCAN_MODE
      - BYPASS; sets test_mode while the instruction is current

@@ -62,12 +62,18 @@ is 0 outside Shift-IR and Shift-DR.
      - 0
    * - IDCODE
      - 32
-     - 0x1D0E1001
+     - 0x1D0E1001 in revision A
    * - MBIST result
      - 110
      - the held result (below), 0 before the first run
 
 Data registers are shifted bit 0 first.
+
+Bits 31:28 of IDCODE are the revision of the block, 0x1 in revision A, and bits 27:0 (0xD0E1001) are the same in
+every revision. The same revision is read over AHB in bits 7:0 of the ID register, 0x01 in revision A. These bits
+change in metal only. Each bit comes from a tie-high and tie-low cell pair, and a metal change moves the bit's
+connection from one cell of the pair to the other, as given in Dyersburgite-DNR interface, section Revision bits. A
+test program therefore compares bits 27:0 of IDCODE with a fixed value and reads bits 31:28 as the die's revision.
 
 Scan
 ----
