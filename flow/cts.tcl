@@ -17,4 +17,5 @@ repair_timing_helper -setup
 # hold delay cells at the slowest threshold: a cell of them gives two to three times the delay of a buffer for its area
 unset_dont_use $::env(HOLD_CELLS)
 repair_timing_helper -hold
+source flow/scan_hold_split.tcl
 detailed_placement

@@ -118,6 +118,7 @@ foreach end [find_timing_paths -path_delay min -slack_max $env(ECO_HOLD_MARGIN) 
     incr mended
 }
 puts "eco_hold_ends $env(ECO_ROUND) $mended"
+source flow/scan_hold_split.tcl
 
 # setup slack over ECO_RECOVER_MARGIN in every mode at both corners goes to power: cells move to a higher
 # threshold of the same footprint, SLVT to LVT and then LVT to RVT. This comes after hold repair, whose delay cells
