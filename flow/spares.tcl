@@ -75,7 +75,6 @@ for {set grid_row 0} {$grid_row < $grid_rows} {incr grid_row} {
     set centres {}
     for {set x [expr {$band_x0 + $offset}]} {$x <= $band_x1} {incr x $grid_pitch} { lappend centres $x }
     if {$band_x1 - [lindex $centres end] > $grid_pitch / 4} { lappend centres $band_x1 }
-    if {$offset && [lindex $centres 0] - $band_x0 > $grid_pitch / 4} { set centres [linsert $centres 0 $band_x0] }
 
     foreach centre_x $centres {
         # the two cell rows whose shared edge is nearest the grid point
