@@ -136,6 +136,23 @@ def check_spares(design, sizes, limit, share_limits, failures):
     if spare_count == 0 or not cells:
         return
 
+    # clusters in each placement bound against the unit cells it holds
+    if design["regions"]:
+        print()
+        print(f"{'bound':8} {'unit cells':>10} {'clusters':>8} {'per 1000 cells':>14}")
+        centres = collections.defaultdict(list)
+        for found in spares.values():
+            for x, y, name in found:
+                centres[SPARE_NAME.match(name).group(1)].append((x, y))
+        for region, boxes in design["regions"].items():
+            members = len(design["groups"].get(region, ()))
+            inside = 0
+            for points in centres.values():
+                x = sum(point[0] for point in points) / len(points)
+                y = sum(point[1] for point in points) / len(points)
+                inside += any(box[0] <= x * dbu <= box[2] and box[1] <= y * dbu <= box[3] for box in boxes)
+            print(f"{region:8} {members:10d} {inside:8d} {1000 * inside / members if members else 0:14.2f}")
+
     squares = collections.defaultdict(list)
     for cell in cells:
         squares[(math.floor(cell[0] / GRID_PITCH), math.floor(cell[1] / GRID_PITCH))].append(cell)

@@ -27,7 +27,7 @@ def read_lef_sizes(paths):
 
 
 def read_def(path):
-    design = {"components": [], "pins": [], "nets": {}}
+    design = {"components": [], "pins": [], "nets": {}, "regions": {}, "groups": {}}
     section = None
     statement = ""
     skipping = False
@@ -41,7 +41,7 @@ def read_def(path):
                     design["dbu"] = int(words[3])
                 elif words[0] == "DIEAREA":
                     design["die"] = [int(word) for word in words if re.fullmatch(r"-?\d+", word)]
-                elif words[0] in ("COMPONENTS", "PINS", "NETS"):
+                elif words[0] in ("COMPONENTS", "PINS", "NETS", "REGIONS", "GROUPS"):
                     section = words[0]
                 continue
             if words[0] == "END" and words[1] == section:
@@ -67,6 +67,8 @@ def read_def(path):
                 continue
             if section == "COMPONENTS":
                 parse_component(design, statement.strip())
+            elif section in ("REGIONS", "GROUPS"):
+                parse_region(design, section.lower(), statement.strip(" ;"))
             else:
                 parse_pin(design, statement.strip())
             statement = ""
@@ -79,6 +81,17 @@ def read_def(path):
         if not design[key]:
             sys.exit(f"{path}: no {key}")
     return design
+
+
+# a region's boxes, or a group's region and members
+def parse_region(design, kind, statement):
+    words = statement.split()
+    name = words[1]
+    if kind == "regions":
+        numbers = [int(word) for word in words if re.fullmatch(r"-?\d+", word)]
+        design["regions"][name] = [numbers[index:index + 4] for index in range(0, len(numbers), 4)]
+    else:
+        design["groups"][name] = statement.partition(" + ")[0].split()[2:]
 
 
 def parse_component(design, statement):
