@@ -46,11 +46,11 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export SKIP_REPORT_METRICS = 0
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = flow/stitch.tcl
-# spare clusters: rows of the grid over the band, pitch of the clusters along a row (um), and the band's top edge
+export POST_RESIZE_TCL = flow/place_repair.tcl
+# spare clusters, placed ahead of legalization: grid rows over the band, cluster pitch in a row and band top (um)
 export SPARE_GRID_ROWS = 8
 export SPARE_GRID_PITCH = 33
 export SPARE_BAND_TOP = 105.6
-export POST_RESIZE_TCL = flow/place_repair.tcl
 
 # clock tree
 export CTS_ARGS = -buf_list {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L} \

@@ -2,3 +2,6 @@
 estimate_parasitics -placement
 repair_timing_helper -setup
 source flow/revision_cells.tcl
+
+# spares after the timing-driven placement, so that it sees no obstacle; legalization then clears their sites
+source flow/spares.tcl

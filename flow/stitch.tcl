@@ -113,8 +113,6 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 # the new latches and buffers join the supply nets
 global_connect
 
-source flow/spares.tcl
-
 set shortest [tcl::mathfunc::min {*}$lengths]
 set longest [tcl::mathfunc::max {*}$lengths]
 puts "stitch: $total scan flops in $chain_count chains of $shortest to $longest, $lockups lockup latches"
