@@ -575,6 +575,110 @@ tracks of global-route overflow in the pool, one an eighth tall 63 and one at 8%
 southeast corner left 145 (run record Layout rework of release 1.1). A bound at 5% left too little room for global
 placement.
 
+Spare cells
+~~~~~~~~~~~
+
+A fix after first silicon is made in the metal layers, so it can use only cells that are already placed. The band
+therefore holds 84 clusters of spare cells, 1,428 cells and 336 tie cells in all (224.1 um2, 1.34% of the
+standard-cell area of the placed design). They are created by ``flow/spares.tcl`` after the first global placement,
+when the scan chains are stitched, and are placed FIRM before the timing-driven placement, which then places the logic
+around them.
+
+The mix follows the netlist and the fixes it is likely to need. In release 1.1.2's final netlist, inverters (29,714),
+buffers (12,067), AND-OR and OR-AND gates (about 24,000), full adders (5,664) and XOR and XNOR gates (4,080) are the
+most common combinational cells, beside 21,433 scan flops. A logic fix most often inverts, gates or selects a signal,
+corrects a comparison or an adder bit, or adds a register stage. Each cluster therefore holds:
+
+.. list-table:: One cluster
+   :header-rows: 1
+
+   * - type
+     - cell
+     - count
+     - use
+   * - inv
+     - INVx2
+     - 2
+     - inversion, and with ao22 a multiplexer
+   * - nand2, nor2
+     - NAND2x1, NOR2x1
+     - 2 each
+     - gating, decoding
+   * - aoi21, oai21, aoi22, oai22
+     - AOI21x1, OAI21x1, AOI22x1, OAI22x1
+     - 1 each
+     - complex gates, the netlist's most used form
+   * - xor2, xnor2
+     - XOR2x2, XNOR2x2
+     - 1 each
+     - comparisons and parity
+   * - fa
+     - FAx1
+     - 1
+     - an adder or counter bit
+   * - ao22
+     - AO22x1
+     - 1
+     - a 2:1 multiplexer with one inverter (the library has no multiplexer cell)
+   * - buf
+     - BUFx4f
+     - 1
+     - a new or longer net
+   * - sdfh
+     - SDFHx1
+     - 2
+     - a register stage
+   * - tie
+     - TIELOx1
+     - 4
+     - hold the inputs
+
+Drive strengths are the smallest that the flow allows (cells named xp are under dont_use), one step up for the
+buffer so that it can drive a net across a cluster pitch, and XOR2x2 and XNOR2x2 because they are smaller than the x1
+cells in this library. Every spare is LVT: a spare that joins a path at 0.943 ns must be about as fast as the logic
+around it, and a metal change cannot change its flavour. At SS an LVT cell leaks about 5 nW, so the spares add under
+0.01 mW.
+
+Clusters stand on a staggered grid: eight rows from the band's south edge to the top of its full-width rows (105.6
+um), 15.1 um apart, each with clusters 33 um apart and every other row shifted by half a pitch
+(``SPARE_GRID_ROWS``, ``SPARE_GRID_PITCH``, ``SPARE_BAND_TOP``). A point of the band is then at most 16 um from a
+cluster's centre (Manhattan distance), which leaves 4 um for the 5 um width of a cluster against the 20 um that a fix
+may route. A cluster takes two rows, flops, adder, XOR gates and ao22 in one, the small gates and tie cells in the
+other, at the free sites nearest its grid point. Because the grid is uniform and each unit's placement bound is sized
+to hold its cells at the same fill, each bound holds clusters in proportion to its cells.
+
+Every spare input, the flop's CLK, D, SE and SI included, is tied low through one of the cluster's tie cells (at most
+14 pins a tie cell), so that a metal change can cut an input free, and every output is open. The cells and tie nets
+are dont_touch and FIRM, and each later step keeps them: repair and hold repair pass dont_touch cells by, detailed
+placement does not move FIRM cells, the post-route ECO holds every cell it did not insert and gives back each one's
+status, and threshold recovery skips dont_touch cells. The tree builder stops on a dont_touch flop only if the flop is
+on a clock net, and a spare flop's clock is tied.
+
+Spare flops are off the scan chains (``flow/scan_exclude.txt``). A flop on a chain needs a clock, and a clocked spare
+would load the tree and draw clock power for no function. At ECO time a spare flop's CLK is cut from its tie net and
+joined to the nearest leaf net of the clk tree whose slew stays under the limit with the added pin and wire. A leaf
+net then carries one more sink of about 0.6 fF and up to 20 um of wire, which delays that leaf by a few picoseconds,
+a skew that the metal change's own timing run reads. Such a flop is not on a chain, so the logic it joins is not
+covered by scan.
+
+The placed-design check sets aside the unclocked pins of spare flops only where the pin is tied low, and counts
+them. ``make check-spares`` (``scripts/check_spares.py``) reads the final DEF, prints for each type the worst
+distance from a standard cell to the nearest spare of that type, and fails over 20 um, when a type is missing, or when
+the spares fall outside 1% to 2% of the standard-cell area.
+
+Revision cells
+~~~~~~~~~~~~~~
+
+The revision is the block ID register's bits 7:0 and the IDCODE's bits 31:28. Each bit comes from a pair of tie
+cells (``dnr_rev_tie``, TIEHIx1_ASAP7_75t_R and TIELOx1_ASAP7_75t_R), and only the cell that gives the bit's value
+drives its load, the read multiplexer of the register bank or the capture multiplexer of the TAP's data register. The
+cells are dont_touch from the floorplan on, so that neither synthesis nor the layout folds the constant or removes the
+idle cell, and after global placement the idle cell is placed beside the one in use.
+
+A bit is flipped by cutting the wire from the pin of the cell in use and routing the load to the other cell's pin, a
+few micrometres away. The cells' pins are on M1, and the router starts on M2, so the change touches V1 and M2, and
+the layers above where the load's net is routed there. No cell, implant or M1 shape changes.
+
 Power
 ~~~~~
 

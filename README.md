@@ -13,6 +13,11 @@ The picture is drawn from release 1.1.1's final DEF (md5 6784f46d…, the same a
 
 ## Status
 
+Release 1.2 is in progress on main: spare-cell clusters over the band and revision cells for the ID and IDCODE
+version fields (doc/plan.rst, Spare cells and Revision cells), laid out again with the scan-branch hold split, and
+then a metal-only ECO rehearsed on that layout. Until release 1.2 is recorded, the figures below are release 1.1.2's,
+and the head's layout is not signed off.
+
 The design is signed off, and every aim of release 1.1 is met. Release 1.1.2 is commit 8720ae9. From a clean clone of
 it beside the locked files, the three release steps ran in sequence on one build and each passed:
 
