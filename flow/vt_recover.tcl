@@ -2,8 +2,9 @@
 # names end) whose paths keep more setup slack than MARGIN (ps) in every scene of the session go to flavour TO,
 # which has the same footprint and pins, so that no wire changes. Each pass swaps the cells whose output slack is
 # over a threshold, then takes back the swapped cells on every path left under MARGIN in setup or under HOLD_MARGIN
-# in hold, and on a path under the worst slack from before the swaps also those that load its nets; cells taken
-# back are not tried again. The thresholds fall towards MARGIN. Sequential
+# in hold, and on a path under the worst slack from before the swaps also those that load its nets. Where a path
+# stays under that floor, the pass's swaps in the fan-in of its end and on its registers' clock nets go back, or
+# failing that the whole pass. Cells taken back are not tried again. The thresholds fall towards MARGIN. Sequential
 # cells (unless SEQUENTIAL is 1), the clock network (cells that drive a clock net or pass a clock, whose output
 # slack the timer gives too), cells without a finite output slack, dont_touch cells and cells whose new flavour the
 # flow's dont_use patterns bar (the weakest sizes) keep their flavour.
@@ -73,6 +74,7 @@ proc vt_recover {margin_ps hold_margin_ps from to sequential} {
     foreach guard {320 160 80 40 20 10} {
         set threshold [expr {($margin_ps + $guard) * $scale}]
         set count 0
+        set pass [dict create]
         foreach {inst master cell} $candidates {
             set name [get_full_name $inst]
             if {[dict exists $swapped $name] || [dict exists $held $name]} continue
@@ -80,6 +82,7 @@ proc vt_recover {margin_ps hold_margin_ps from to sequential} {
             if {$slack eq "" || $slack <= $threshold} continue
             replace_cell $inst $cell
             dict set swapped $name $master
+            dict set pass $name $inst
             incr count
         }
         # swapped cells on a path under a margin go back; where a path falls under the worst slack from before the
@@ -112,6 +115,55 @@ proc vt_recover {margin_ps hold_margin_ps from to sequential} {
             }
             incr taken_back $back
             if {$back == 0} break
+        }
+
+        # an end can still fall under a floor with no swapped cell on its path or on the path's nets, because the
+        # layout tool's timer lets a gate's delay follow the arrival of another input that switches with the
+        # path's own. The swaps of this pass in the fan-in of such an end and on its registers' clock nets go
+        # back, and where there are none the whole pass goes back, whose start kept both floors.
+        set rounds 0
+        while {[incr rounds] <= 50} {
+            set ends {}
+            foreach {side limit} [list max $setup_limit min $hold_limit] {
+                foreach path [find_timing_paths -path_delay $side -slack_max $limit -group_path_count 1000 \
+                                  -endpoint_path_count 1] {
+                    lappend ends [get_property $path endpoint] [get_property $path startpoint]
+                }
+            }
+            if {![llength $ends]} break
+            set back 0
+            foreach {end start} $ends {
+                set cells [get_fanin -to $end -flat -only_cells]
+                foreach pin [list $end $start] {
+                    if {[get_property $pin is_port]} continue
+                    foreach input [get_pins -quiet -of_objects [get_cells -of_objects $pin] -filter "direction==input"] {
+                        if {![get_property $input is_clock]} continue
+                        set net [get_nets -quiet -of_objects $input]
+                        if {$net ne ""} { lappend cells {*}[get_cells -quiet -of_objects [get_pins -of_objects $net]] }
+                    }
+                }
+                foreach inst $cells {
+                    set name [get_full_name $inst]
+                    if {![dict exists $pass $name] || ![dict exists $swapped $name]} continue
+                    replace_cell $inst [get_lib_cells */[dict get $swapped $name]]
+                    dict unset swapped $name
+                    dict set held $name 1
+                    incr back
+                }
+            }
+            if {$back == 0} {
+                dict for {name inst} $pass {
+                    if {![dict exists $swapped $name]} continue
+                    replace_cell $inst [get_lib_cells */[dict get $swapped $name]]
+                    dict unset swapped $name
+                    dict set held $name 1
+                    incr back
+                }
+                puts "vt_recover $from to $to over [expr {$margin_ps + $guard}] ps: pass taken back whole"
+                incr taken_back $back
+                break
+            }
+            incr taken_back $back
         }
         puts "vt_recover $from to $to over [expr {$margin_ps + $guard}] ps: $count swapped, $taken_back taken back\
  so far, worst setup [format %.1f [expr {[vt_worst] * 1e12}]] ps, hold [format %.1f [expr {[vt_worst min] * 1e12}]] ps"
