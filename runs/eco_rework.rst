@@ -138,8 +138,9 @@ setup margin (trials F and G).
 
 Trial F swapped 16,436 cells from SLVT to LVT and 12,908 from LVT to RVT, G 16,467 and 13,174; both ended at the
 ECO's margins (setup +59.5 and +59.6 ps, hold +15.0 ps). In both the worst hold during the recovery fell by up to
-0.4 ps with no swapped cell on the failing path; a swapped load of the path's nets would do that, since a cell of
-another flavour has another input capacitance (the likely cause, not traced path by path). Trial H took back the swapped loads of every path under the margins,
+0.4 ps with no swapped cell on the failing path. A swapped load of the path's nets was taken for the cause; the
+probe below found another input of a gate on the path instead (Hold dip of the threshold recovery). Trial H took
+back the swapped loads of every path under the margins,
 and swapped 14,575 and 9,288 cells (19,464 in all, against 23,611 in F) in its first round; a path under the setup
 margin after hold repair (about 55 ps) had held back the loads of its nets although the swaps had not moved it
 there. It was stopped, and the flow takes back the swapped cells of any path under a margin, and the swapped loads
@@ -183,3 +184,82 @@ and -1.0 ps in release 1.1's tables (runs/layout_rework_stages.rst), which took 
 ECO's first round (hold repair, its delay cells and the threshold recovery) gave setup +54.4 ps and hold +14.6 ps
 with 10,049 hold cells, and the second round +57.3 and +15.1 ps with 10,058 (3.76% of cell area), which the final
 database keeps. The routed wire (1,379,110 um, every net but the supplies in the database) grew 848 um in the ECO.
+
+Hold dip of the threshold recovery
+----------------------------------
+
+runs/vt_dip_probe.tcl runs the ECO's first round of flow/eco.tcl up to the recovery on a copy of release 1.1.2's
+routed database (``orfs/results/asap7/dnr/base/5_route.odb`` of the build of 8720ae9), with the SPEF that the round
+extracts, then the recovery, and looks at the worst hold end after each pass. It timed capture and func at both
+corners, not all four modes, and left out the incremental global route, to stay within 10 GB (6.1 GB peak). The
+repairs still matched the release's log: hold repair found 114 ends under the margin and inserted 110 cells, and
+the recovery swapped 16,378 cells from SLVT to LVT and 11,408 from LVT to RVT, the release's counts. Before the
+recovery the worst hold was +15.007 ps (FF) and the worst setup +55.5 ps (func at SS), so the hold floor was the
+margin, 15 ps.
+
+After the pass from LVT to RVT over 140 ps (2,051 swapped, 36 taken back), capture at FF read +14.564 ps at
+``u_core.u_ola.window_column[2].window_row[1].sums_q[107]`` from ``window_column[3].window_row[1].sums_q[103]``,
+as in the release's log (hold 14.6 ps after that pass). The recovery's own search for paths under 14.999 ps
+returned this end, so no mode or corner was missed. No swapped cell was on the launch clock path, the data path or
+the capture clock path, nor on any net of those paths, and a full timing update gave the same slack. With all
+18,395 swaps so far taken back the end read +15.395 ps. The path's reports with and without the swaps differ only
+from the full adder ``u_core.u_ola._15384_`` (FAx1, SLVT) onwards:
+
+.. list-table:: Hold path at FF in capture, with and without the swaps
+   :header-rows: 1
+
+   * - point
+     - without the swaps
+     - with the swaps
+   * - launch clock at sums_q[103]/CLK, capture clock at sums_q[107]/CLK
+     - as with the swaps
+     - as without the swaps
+   * - ``_15384_`` B to CON: input slew, load
+     - 25.557 ps, 1.822 fF
+     - 25.557 ps, 1.822 fF
+   * - ``_15384_`` B to CON: delay, output slew
+     - -2.276 ps, 8.585 ps
+     - -3.103 ps, 8.518 ps
+   * - data arrival at sums_q[107]/D
+     - 225.751 ps
+     - 224.921 ps
+   * - slack
+     - +15.395 ps
+     - +14.564 ps
+
+The adder's input A comes from ``u_core.u_ola._12376_`` (INVx2), which that pass moved from LVT to RVT. Its input
+is the D net of the launch register, so it is neither on the path nor a load of the path's nets. The layout tool's
+delay calculation lets the delay from B to CON follow the arrival of A where the two switch together, and puts
+that correction at -14.885 ps without the swap and -15.672 ps with it (tools/README.rst). Taking back
+``_12376_`` alone gave +15.406 ps; taking back the other 18 swapped cells in the cones of the path's other inputs
+gave +14.569 ps. The later passes of the same run did not go under 15 ps.
+
+The recovery therefore ends each pass with one more step: where a path still falls under the floor, the swaps of
+that pass in the fan-in of its end and on its registers' clock nets go back, and if there are none the whole pass
+goes back, whose start kept both floors. The same probe with that step:
+
+.. list-table:: Recovery from LVT to RVT on the probe (swapped, taken back so far, worst hold after the pass)
+   :header-rows: 1
+
+   * - pass
+     - before the change
+     - after the change
+   * - over 140 ps
+     - 2,051, 36, +14.564 ps
+     - 2,051, 41, +15.026 ps
+   * - over 100 ps
+     - 5,102, 89, +15.026 ps
+     - 5,104, 94, +15.026 ps
+   * - over 80 ps
+     - 5,704, 1,074, +15.009 ps
+     - 5,707, 1,079, +15.009 ps
+   * - over 70 ps
+     - 2,971, 5,263, +15.003 ps
+     - 2,964, 5,265, +15.003 ps
+   * - cells in RVT, cells changed in all
+     - 11,408, 22,804
+     - 11,404, 22,801
+
+The passes from SLVT to LVT were the same in both runs and never went under 15 ps, and no pass was taken back
+whole. Setup ended at +56.0 ps (func at SS) and hold at +15.003 ps in both. Shift and mbist, the global route, the
+detailed route, sign-off and power were not run with the change.
