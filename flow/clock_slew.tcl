@@ -16,6 +16,7 @@ proc clock_slew_upsize {aim refresh} {
             set output [get_pins -of_objects $inst -filter "direction == output"]
             if {![string match ICG* $size] && ![string match clkbuf* $name] && ![string match *clock_buffer* $name]
                 && ![get_property $output is_clock]} continue
+            if {[[sta::sta_to_db_inst $inst] isDoNotTouch]} continue
             set next ""
             foreach ladder $ladders {
                 set at [lsearch -exact $ladder $size]

@@ -114,6 +114,8 @@ set mended 0
 foreach end [find_timing_paths -path_delay min -slack_max $env(ECO_HOLD_MARGIN) -group_path_count 200 -endpoint_path_count 1] {
     set pin [get_property $end endpoint]
     if {[get_property $pin is_port] || [get_property $pin slack_max] < $env(ECO_HOLD_SETUP_MARGIN) + 30} continue
+    # a delay cell on a dont_touch net stops the round with an error, so such an end is left to hold repair
+    if {[[sta::sta_to_db_net [get_nets -of_objects $pin]] isDoNotTouch]} continue
     insert_buffer -buffer_cell [lindex $env(HOLD_CELLS) 0] -load_pins [list $pin] -buffer_name hold_end -net_name hold_end
     incr mended
 }
