@@ -263,3 +263,36 @@ goes back, whose start kept both floors. The same probe with that step:
 The passes from SLVT to LVT were the same in both runs and never went under 15 ps, and no pass was taken back
 whole. Setup ended at +56.0 ps (func at SS) and hold at +15.003 ps in both. Shift and mbist, the global route, the
 detailed route, sign-off and power were not run with the change.
+
+Dont_touch in the ECO
+---------------------
+
+Spare cells, their tie cells and nets, and the revision cells will carry dont_touch, and the ECO must leave them
+as they are. runs/dont_touch_probe.tcl times func at both corners on a copy of release 1.1.2's routed database
+(the probe's SPEF above), marks cells and nets, and runs the recovery and the ECO's repairs:
+
+.. list-table:: Marked instances and nets in the ECO's steps (func only)
+   :header-rows: 1
+
+   * - step
+     - marked
+     - result
+   * - ``replace_cell`` on a marked cell
+     - 1 cell
+     - refused with an error
+   * - threshold recovery from SLVT to LVT (16,479 swapped)
+     - 5 SLVT cells with over 400 ps of setup slack, one by ``set_dont_touch`` and four by the database flag
+     - all 5 kept SLVT; 5 unmarked cells alike moved to LVT
+   * - ``repair_design``, setup repair (126 resized, 628 buffers) and hold repair (4 cells) as in flow/eco.tcl
+     - the 436 cells of the paths under the setup and hold margins, and their nets
+     - all 436 kept their master and connections
+   * - the ECO's own delay cell at a hold end (``insert_buffer -load_pins``)
+     - the end's net
+     - stopped with an error
+
+The probe prints "connections changed" for the 5 unmarked cells because its test takes the master and the
+connections together; their masters changed and their connections did not. The recovery already passed over
+cells with the database flag, which ``set_dont_touch`` also sets. The ECO's own steps that change cells by script
+now pass over marked ones too: the clock driver upsizing (flow/clock_slew.tcl), whose ``replace_cell`` would stop
+with an error, and the delay cell at a hold end (flow/eco.tcl), which is left to hold repair when the end's net is
+marked. The whole ECO was not run with marked cells, and no spare or revision cell exists yet to run it on.
