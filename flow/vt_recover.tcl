@@ -120,9 +120,9 @@ proc vt_recover {margin_ps hold_margin_ps from to sequential} {
         # an end can still fall under a floor with no swapped cell on its path or on the path's nets, because the
         # layout tool's timer lets a gate's delay follow the arrival of another input that switches with the
         # path's own. The swaps of this pass in the fan-in of such an end and on its registers' clock nets go
-        # back, and where there are none the whole pass goes back, whose start kept both floors.
-        set rounds 0
-        while {[incr rounds] <= 50} {
+        # back, and where there are none the rest of the pass goes back, until no path is under a floor or no
+        # swap of the pass is left.
+        while {1} {
             set ends {}
             foreach {side limit} [list max $setup_limit min $hold_limit] {
                 foreach path [find_timing_paths -path_delay $side -slack_max $limit -group_path_count 1000 \
@@ -159,9 +159,8 @@ proc vt_recover {margin_ps hold_margin_ps from to sequential} {
                     dict set held $name 1
                     incr back
                 }
+                if {$back == 0} break
                 puts "vt_recover $from to $to over [expr {$margin_ps + $guard}] ps: pass taken back whole"
-                incr taken_back $back
-                break
             }
             incr taken_back $back
         }
