@@ -235,8 +235,9 @@ that correction at -14.885 ps without the swap and -15.672 ps with it (tools/REA
 gave +14.569 ps. The later passes of the same run did not go under 15 ps.
 
 The recovery therefore ends each pass with one more step: where a path still falls under the floor, the swaps of
-that pass in the fan-in of its end and on its registers' clock nets go back, and if there are none the whole pass
-goes back, whose start kept both floors. The same probe with that step:
+that pass in the fan-in of its end and on its registers' clock nets go back, and if there are none the rest of the
+pass goes back. The same probe with that step (run twice, the second time after its last form, with the same
+figures):
 
 .. list-table:: Recovery from LVT to RVT on the probe (swapped, taken back so far, worst hold after the pass)
    :header-rows: 1
