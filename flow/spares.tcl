@@ -111,7 +111,7 @@ for {set grid_row 0} {$grid_row < $grid_rows} {incr grid_row} {
                 lappend cluster_cells $inst
                 incr x [[$inst getMaster] getWidth]
                 if {$type eq "tie"} {
-                    set net [odb::dbNet_create $block ${name}_tie_$index]
+                    set net [odb::dbNet_create $block ${name}_low_$index]
                     [$inst findITerm L] connect $net
                     lappend ties $net
                 } else {
