@@ -1,5 +1,6 @@
 # setup repair at placement, ahead of legalization, so that placed timing reads close to the tree's
 estimate_parasitics -placement
+set_opt_config -area_per_period $::env(REPAIR_AREA_PER_PERIOD)
 repair_timing_helper -setup
 source flow/revision_cells.tcl
 
