@@ -64,6 +64,8 @@ export CLOCK_SLEW_AIM_ROUTED = 59
 export FLOW_SDC = constraints/flow.sdc
 export PRE_CTS_TCL = flow/pre_cts.tcl
 export POST_CTS_TCL = flow/cts.tcl
+# registers clocked one tree level earlier (flow/clock_advance.tcl)
+export CLOCK_EARLY_REGISTERS = u_core.u_pool.u_shrink.multiplier*coefficient*
 export HOLD_SLACK_MARGIN = 15
 export HOLD_CELLS = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
 # repairs at placement and behind the tree aim at the setup margin, and hold repair keeps it on the paths it touches

@@ -7,6 +7,7 @@ set_wire_rc -clock -layer M5
 read_sdc $::env(FLOW_SDC)
 estimate_parasitics -placement
 source flow/balance_clocks.tcl
+source flow/clock_advance.tcl
 source flow/reset_delay.tcl
 
 # the tree's drivers are sized for the clock-path slew limit with a margin for routing
