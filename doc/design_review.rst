@@ -239,3 +239,53 @@ give the evidence.
        stays clear.
      - bench runs mbist with stuck bits and ahb; tb/README.rst, Mutants of the whole design (28 of 30 and 18 of 20
        caught, four survivors with their reasons)
+
+Release 1.2 review
+------------------
+
+These findings came up when the signed-off layout of release 1.1.2 was read for a tape-out hand-off and laid out
+again. Each names the check or run record that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - The layout had no spare cells, so a fix after first silicon could not be made in the metal layers alone.
+     - serious
+     - 80 clusters of 17 spare cells and 4 tie cells on a staggered grid over the band, every input tied low,
+       dont_touch and FIRM (Spare cells in the specification's physical plan).
+     - make check-spares on the final DEF (worst distance to a spare of each type, share of the area); the
+       metal-only ECO rehearsal (run record Metal-only ECO rehearsal)
+   * - 2
+     - The ID register's version bits and the IDCODE's version field were constants that synthesis folded into the
+       read multiplexer and the TAP's data register, so a metal revision could not be told from the first.
+     - serious
+     - Each revision bit comes from a tie-high and tie-low pair that synthesis and the layout keep, with the idle
+       cell beside the one in use (Revision cells in the specification's physical plan).
+     - the bench's ID and IDCODE checks on the RTL and both netlists (sign-off, bench and gatesim); make
+       check-spares (pairs and their loads); revision B's gate-level bench (run record Metal-only ECO rehearsal)
+   * - 3
+     - 156 hold cells drove a scan input together with functional pins, so functional paths carried delay that only
+       the scan hop needed.
+     - minor
+     - After each hold repair, functional pins that keep the hold margin without the cell go back onto its input
+       net (flow/scan_hold_split.tcl).
+     - run record Layout of release 1.2 (mixed hold cells before and after)
+   * - 4
+     - Threshold recovery took hold 0.4 ps under the margin with no swapped cell on the failing path: a swap on
+       another input of a full adder on the path changed the tool's correction for inputs that switch together.
+     - minor
+     - After each pass, swaps in the fan-in of an end under a floor and on its registers' clock nets go back.
+     - runs/vt_dip_probe.tcl and the run record ECO rework (Hold dip of the threshold recovery)
+   * - 5
+     - Spare flops have their clock tied low, which the placed-design check reads as unclocked registers.
+     - minor
+     - The check sets aside only spare flops whose clock pin is tied low by a tie cell, counts them, and fails on
+       any other unclocked pin.
+     - make check-placed (in CI)

@@ -381,6 +381,12 @@ within a skew bound of 70 ps, because at a bound of 40 ps the tree builder kept 
 and routing and spent none. On the release 1.1 layout the worst clock-path slew is 58.4 ps at SS and 40.7 ps at FF
 (make check-clocks, every mode).
 
+The shrink unit's 140 coefficient registers sit behind one clock gate whose subtree the builder makes four levels
+deep, and with the netlist of release 1.2 they launched most of the worst func paths about 60 ps after the stage
+registers that capture them. Paths into them keep over 100 ps. After the tree is built, the level of that subtree
+that drives buffers only is therefore taken out (``flow/clock_advance.tcl``, ``CLOCK_EARLY_REGISTERS``), which
+clocks them one level earlier. Hold repair then pads the paths they launch where needed.
+
 .. list-table:: Crossings
    :header-rows: 1
 
@@ -579,10 +585,11 @@ Spare cells
 ~~~~~~~~~~~
 
 A fix after first silicon is made in the metal layers, so it can use only cells that are already placed. The band
-therefore holds 84 clusters of spare cells, 1,428 cells and 336 tie cells in all (224.1 um2, 1.34% of the
-standard-cell area of the placed design). They are created by ``flow/spares.tcl`` after the first global placement,
-when the scan chains are stitched, and are placed FIRM before the timing-driven placement, which then places the logic
-around them.
+therefore holds 80 clusters of spare cells, 1,360 cells and 320 tie cells in all (213.5 um2, 1.2% of the
+standard-cell area). They are created by ``flow/spares.tcl`` after the timing-driven global placement and the
+placement repair, at the free sites nearest their grid points, and are placed FIRM before legalization, which moves
+the logic off their sites. Placed ahead of global placement, as fixed cells, they left the setup of the same netlist about
+20 ps worse after the global-route repair (run record Layout of release 1.2).
 
 The mix follows the netlist and the fixes it is likely to need. In release 1.1.2's final netlist, inverters (29,714),
 buffers (12,067), AND-OR and OR-AND gates (about 24,000), full adders (5,664) and XOR and XNOR gates (4,080) are the
@@ -640,12 +647,14 @@ around it, and a metal change cannot change its flavour. At SS an LVT cell leaks
 0.01 mW.
 
 Clusters stand on a staggered grid: eight rows from the band's south edge to the top of its full-width rows (105.6
-um), 15.1 um apart, each with clusters 33 um apart and every other row shifted by half a pitch
-(``SPARE_GRID_ROWS``, ``SPARE_GRID_PITCH``, ``SPARE_BAND_TOP``). A point of the band is then at most 16 um from a
-cluster's centre (Manhattan distance), which leaves 4 um for the 5 um width of a cluster against the 20 um that a fix
-may route. A cluster takes two rows, flops, adder, XOR gates and ao22 in one, the small gates and tie cells in the
-other, at the free sites nearest its grid point. Because the grid is uniform and each unit's placement bound is sized
-to hold its cells at the same fill, each bound holds clusters in proportion to its cells.
+um), 15.1 um apart, each with clusters 33 um apart from the west edge, every other row shifted by half a pitch, and
+a last cluster on the east edge (``SPARE_GRID_ROWS``, ``SPARE_GRID_PITCH``, ``SPARE_BAND_TOP``). A point of the band
+is then at most 16 um from a cluster's centre (Manhattan distance), which leaves 4 um for the 5 um width of a
+cluster against the 20 um that a fix may route. A cluster takes two rows, flops, adder, XOR gates and ao22 in one,
+the small gates and tie cells in the other. The grid is uniform and each unit's placement bound is sized to hold its
+cells at the same fill, so the bounds hold clusters roughly in proportion to their cells. The bounds along the west
+and east edges and the flat control bound hold about 1.0 to 1.2 clusters per 1,000 cells, against 0.6 to 0.7 for
+the line buffers, the overlap-add and the unbounded pool, because the grid's edge clusters fall into them.
 
 Every spare input, the flop's CLK, D, SE and SI included, is tied low through one of the cluster's tie cells (at most
 14 pins a tie cell), so that a metal change can cut an input free, and every output is open. The cells and tie nets
