@@ -70,9 +70,6 @@ export HOLD_SLACK_MARGIN = 15
 export HOLD_CELLS = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
 # repairs at placement and behind the tree aim at the setup margin, and hold repair keeps it on the paths it touches
 export SETUP_SLACK_MARGIN = 50
-# the share of cell area that each repair may pay for 1% of the period. The tool's default of 1.2 stopped the repairs
-# with thousands of ends under the margin and 76% of the core free, and tries no dearer steps on a miss over 4%
-export REPAIR_AREA_PER_PERIOD = 10
 
 # global route
 export PRE_GLOBAL_ROUTE_TCL = flow/global_route.tcl

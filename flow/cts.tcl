@@ -14,7 +14,7 @@ source flow/reset_delay.tcl
 source flow/clock_slew.tcl
 clock_slew_upsize $::env(CLOCK_SLEW_AIM_PLACED) {estimate_parasitics -placement}
 
-set_opt_config -area_per_period $::env(REPAIR_AREA_PER_PERIOD)
+set_opt_config {*}$::env(REPAIR_TOOL_ARGS)
 repair_timing_helper -setup
 # hold delay cells at the slowest threshold: a cell of them gives two to three times the delay of a buffer for its area
 unset_dont_use $::env(HOLD_CELLS)

@@ -7,4 +7,4 @@ set_global_routing_layer_adjustment M4 0.05
 set_global_routing_layer_adjustment M6 0.05
 
 # the repair after global routing reads this price too
-set_opt_config -area_per_period $::env(REPAIR_AREA_PER_PERIOD)
+set_opt_config {*}$::env(REPAIR_TOOL_ARGS)

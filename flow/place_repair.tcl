@@ -1,6 +1,6 @@
 # setup repair at placement, ahead of legalization, so that placed timing reads close to the tree's
 estimate_parasitics -placement
-set_opt_config -area_per_period $::env(REPAIR_AREA_PER_PERIOD)
+set_opt_config {*}$::env(REPAIR_TOOL_ARGS)
 repair_timing_helper -setup
 source flow/revision_cells.tcl
 
