@@ -99,6 +99,7 @@ foreach net [$block getNets] {
 source $env(FASTROUTE_TCL)
 source flow/global_route.tcl
 global_route -start_incremental
+source flow/chain_ends.tcl
 
 # repairs on extracted wires
 source flow/clock_slew.tcl

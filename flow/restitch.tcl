@@ -25,7 +25,6 @@ foreach inst [$block getInsts] {
 }
 
 set runs 0
-set moved_ends 0
 set hops_before 0
 set hops_after 0
 foreach inst [$block getInsts] {
@@ -39,25 +38,6 @@ foreach inst [$block getInsts] {
 
     # leaves in the order the run first meets them, the last flop's leaf last
     set last [lindex $run end]
-
-    # a synchronizer's first stage never ends a run, since the lockup latch, port buffer or next run after it would
-    # be a second load of that stage: the flop before it ends the run, and takes over what follows
-    set handover {}
-    if {[string match *stage1* [$last getName]]} {
-        set tail [[$last findITerm QN] getNet]
-        set last [lindex $run end-1]
-        foreach iterm [$tail getITerms] {
-            set load [$iterm getInst]
-            set pin [[$iterm getMTerm] getName]
-            if {([string match DLL* [[$load getMaster] getName]] && $pin eq "D")
-                || ([string match scan_out_buffer_* [$load getName]] && $pin eq "A")
-                || ([is_scan_flop $load] && $pin eq "SI" && $load ni $run)} {
-                lappend handover $iterm
-            }
-        }
-        if {![llength $handover]} { error "restitch: nothing follows [[lindex $run end] getName] on its chain" }
-        incr moved_ends
-    }
     set leaf_of {}
     set leaves {}
     foreach flop $run {
@@ -69,7 +49,7 @@ foreach inst [$block getInsts] {
     set leaves [concat [lsearch -all -inline -exact -not $leaves $last_leaf] [list $last_leaf]]
     set order {}
     foreach leaf $leaves {
-        foreach flop [lsearch -all -inline -exact -not $run $last] {
+        foreach flop [lrange $run 0 end-1] {
             if {[dict get $leaf_of [$flop getName]] eq $leaf} { lappend order $flop }
         }
     }
@@ -90,10 +70,5 @@ foreach inst [$block getInsts] {
         [$flop findITerm SI] connect $net
         set net [[$flop findITerm QN] getNet]
     }
-    foreach iterm $handover {
-        $iterm disconnect
-        $iterm connect $net
-    }
 }
-puts "restitch: $runs runs of scan flops, hops between leaf clock nets $hops_before before and $hops_after after,\
-    $moved_ends synchronizer first stages moved off the end of their run"
+puts "restitch: $runs runs of scan flops, hops between leaf clock nets $hops_before before and $hops_after after"
