@@ -108,7 +108,7 @@ $(ECO_LIBERTY)/%.lib: $(PLATFORM_DIR)/lib/NLDM/%.lib
 # the stage is made again when its inputs change in content, not in date
 ECO_INPUTS = $(ORFS_RESULTS)/5_route.odb $(ORFS_RESULTS)/5_route.sdc flow/eco.tcl flow/eco_timing.py flow/config.mk \
 	flow/extract.tcl flow/extract_rc.tcl flow/vt_recover.tcl flow/clock_slew.tcl flow/global_route.tcl flow/final_rc.tcl \
-	$(wildcard constraints/*.sdc) $(ECO_CLOCK_GATE_LIBS)
+	flow/scan_hold_split.tcl $(wildcard constraints/*.sdc) $(ECO_CLOCK_GATE_LIBS)
 
 $(ECO)/inputs.sha1: FORCE $(ECO_CLOCK_GATE_LIBS)
 	mkdir -p $(ECO)
@@ -241,6 +241,12 @@ KEEPOUT_SIZE = $(shell sed -n 's/^export KEEPOUT_SIZE = //p' flow/config.mk)
 .PHONY: check-keepout
 check-keepout:
 	python3 scripts/check_keepout.py $(FINAL)/$(TOP).def $(KEEPOUT_SIZE)
+
+# every standard cell near a spare of each type, the spares' share of the cell area, the revision cell pairs
+SPARES_DEF ?= $(FINAL)/$(TOP).def
+.PHONY: check-spares
+check-spares:
+	python3 scripts/check_spares.py $(SPARES_DEF) $(PICTURE_LEFS)
 
 .PHONY: check-clocks
 

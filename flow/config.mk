@@ -47,6 +47,10 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export SKIP_REPORT_METRICS = 0
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = flow/stitch.tcl
 export POST_RESIZE_TCL = flow/place_repair.tcl
+# spare clusters, placed ahead of legalization: grid rows over the band, cluster pitch in a row and band top (um)
+export SPARE_GRID_ROWS = 8
+export SPARE_GRID_PITCH = 33
+export SPARE_BAND_TOP = 105.6
 
 # clock tree
 export CTS_ARGS = -buf_list {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L} \
