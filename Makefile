@@ -391,7 +391,7 @@ revision-b: $(REVISION_B_NETLIST)
 
 $(METAL_ECO)/edits.txt: $(REVISION_B_NETLIST) $(METAL_ECO_START) $(METAL_ECO_BASE_NETLIST) flow/metal_eco_edits.py
 	python3 flow/metal_eco_edits.py --layout $(METAL_ECO_START_DIR)6_final.v --def $(METAL_ECO_START_DIR)6_final.def \
-		--base $(METAL_ECO_BASE_NETLIST) --revised $(REVISION_B_NETLIST) --liberty $(METAL_ECO_LIBERTY) \
+		--base $(METAL_ECO_BASE_NETLIST) --revised $(REVISION_B_NETLIST) --liberty $(METAL_ECO_LIBERTY) --skip "scan_out*" \
 		--edits $@.new --report $(METAL_ECO)/edits_report.txt
 	mv $@.new $@
 

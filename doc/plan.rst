@@ -597,3 +597,86 @@ Timing budget
 
 943 ps less 28 ps of setup uncertainty, 81 ps for the scan flop's clock to output (SDFHx1 LVT at SS, derated), 25
 ps of setup and 10 ps of clock OCV leaves 799 ps derated, so about 760 ps of logic per stage before the 5% derate.
+
+Metal-only ECO rehearsal
+------------------------
+
+Revision B rehearses a metal-only change on the spare and revision cells of release 1.2. It is a rehearsal and not
+a function of the product: no part is shipped as revision B, and the interface specification does not list its
+register. Revision B is revision A with these differences:
+
+.. list-table::
+   :header-rows: 1
+
+   * - field
+     - revision A
+     - revision B
+   * - block ID (AHB-Lite, byte offset 0x000)
+     - 0x444E5201
+     - 0x444E5202
+   * - IDCODE (TAP)
+     - 0x1D0E1001
+     - 0x2D0E1001
+   * - REHEARSAL (AHB-Lite, byte offset 0x068, read only)
+     - unmapped, reads 0
+     - bit 0 OUT_READY, bits 31:1 read 0
+
+OUT_READY is m_axis_tready as the core clock sampled it at the last status snapshot. The status unit loads it into
+a clk register (``u_core.u_status.stat_out_ready``) with the event counters at each snapshot, and the register bank
+copies it into an hclk register (``u_regs.out_ready_copy``) when it takes the snapshot behind the synchronized
+request, as it does the counters. The crossing is therefore the counters' qualified scheme, and no synchronizer is
+added. hresetn clears the copy. The snapshots follow each other every few hclk cycles while both resets are
+released, so a read returns m_axis_tready as it stood some tens of nanoseconds earlier. The locked testbench never
+reads byte offset 0x068, so in a regression on revision B only its ID and IDCODE checks fail.
+
+The change needs a spare flop on clk and one on hclk, the enables of both, and the decode of the new offset. The
+version fields need four revision cells moved: ID bits 0 and 1, and IDCODE bits 28 and 29.
+
+Change file
+~~~~~~~~~~~
+
+``eco/revision_b.patch`` holds revision B's difference as a unified diff against ``rtl/``, which stays revision A.
+``make revision-b`` applies it to a copy of the RTL under the build folder, writes a design file that lists the
+copy, and synthesizes the copy with the flow's synthesis script and settings. In the copy the new read term joins
+the bank's read multiplexer in a module of its own, kept as a hierarchy boundary, so that the multiplexer's output
+stays the net of revision A and only the new term is new logic.
+
+Edits
+~~~~~
+
+``make metal-eco`` starts from release 1.2's final database and builds the edit list with
+``flow/metal_eco_edits.py``. The script simulates revision B's netlist and the layout's netlist on 65,536 random
+vectors, with registers, macros and ports as shared inputs and scan_en held low. A revision bit whose load sits on
+the other tie cell in revision B becomes a move of that load. A register that revision B adds, and a register input
+or output port whose function changed, is rebuilt from revision B's cone, cut at every net that equals a net of the
+layout (or its complement, behind a spare inverter). Nets with fewer than 64 ones or zeros in the 65,536 runs are
+not taken as matches, since a rare event could hide a difference. The cone's gates are remapped onto the spare types
+by their function (synthesis maps to other cells than the spares hold), each on the nearest free spare of its type
+to the logic it joins, and a new flop takes the nearest leaf net of the clock tree that drives revision B's
+registers of the same clock. An end that moves keeps its buffers: a port's output buffer, or the first of a chain of
+buffers before a register, takes the new net.
+
+``flow/metal_eco.tcl`` applies the edits by connection alone, checks that no cell was added, removed, moved,
+resized or swapped (fill and taps included), destroys the wires of every touched net, and routes them
+incrementally. The database is written as the fill stage of a flow variant of its own, so that the flow's final
+report and stream give the DEF, the netlist and the GDS.
+
+Layers of a metal change
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+In ASAP7 the cells carry their own layers up to M1: wells, implants, active, gate, the local interconnect and V0
+inside each cell, and each cell's M1 pins and wiring. Signals are routed from M2 to M7 (the flow's routing layers)
+and reach the pins through V1, and the router also draws pin-access and patch shapes on M1 beside the cells' own.
+V7, M8, V8 and M9 carry only the supply grid. A metal change in this kit may therefore touch M1 to M7 and V1 to V6,
+and the [frozen] table of revision B's sign-off configuration lists exactly those layers. The base layers, the pins
+and the outline are kept.
+
+Sign-off of revision B
+~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff/dnr_revb.toml`` includes the same limits as release 1.2's configuration and names the metal-ECO outputs,
+revision B's resynthesized netlist (equiv) and the design file of the patched copy (rtl). Its [frozen] table starts
+from release 1.2's final DEF. It is run with the layout, decks and timing groups and the equiv, rtl and frozen checks
+in a folder of its own. The function group is left out, because the locked testbench checks revision A's ID and
+IDCODE, so the verdict is PARTIAL. The crossings check is not run: its table names registers, and in the final
+netlist the two new registers carry the names of the spare flops that hold them.

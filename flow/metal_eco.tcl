@@ -33,6 +33,15 @@ source $env(FASTROUTE_TCL)
 source flow/global_route.tcl
 global_route -start_incremental
 
+# spare, tie and revision cells and their nets are dont_touch, which the database enforces on connections too, so
+# the flag is lifted around each edit and set back
+proc with_touch {object script} {
+    set held [$object isDoNotTouch]
+    if {$held} { $object setDoNotTouch false }
+    uplevel 1 $script
+    if {$held} { $object setDoNotTouch true }
+}
+
 # connection edits
 set touched [dict create]
 set created {}
@@ -57,7 +66,7 @@ while {[gets $file line] >= 0} {
             set net [$iterm getNet]
             if {$net ne "NULL"} {
                 dict set touched [$net getName] $net
-                $iterm disconnect
+                with_touch [dict get $insts $inst_name] { with_touch $net { $iterm disconnect } }
             }
         }
         connect {
@@ -68,7 +77,7 @@ while {[gets $file line] >= 0} {
             if {$iterm eq "NULL"} { error "no pin $pin on $inst_name" }
             if {[$iterm getNet] ne "NULL"} { error "$inst_name/$pin is still connected" }
             set net [dict get $nets $net_name]
-            $iterm connect $net
+            with_touch [dict get $insts $inst_name] { with_touch $net { $iterm connect $net } }
             dict set touched [$net getName] $net
         }
         default { error "unread edit: $line" }

@@ -10,6 +10,7 @@ placed on the nearest free spares.
 """
 
 import argparse
+import fnmatch
 import gzip
 import hashlib
 import math
@@ -235,7 +236,9 @@ class Netlist:
                     raise SystemExit(f"unread statement in {path}: {statement[:120]}")
                 instance = Instance(normal(found.group(2)), found.group(1))
                 instance.pins = split_connections(found.group(3))
-                self.instances[instance.name] = instance
+                # fill, decap and tap cells have no signal pins
+                if instance.pins:
+                    self.instances[instance.name] = instance
 
     def index(self, cells):
         self.cells = cells
@@ -494,6 +497,7 @@ def main():
     parser.add_argument("--revised", required=True, help="revision B's synthesized netlist")
     parser.add_argument("--liberty", nargs="+", required=True)
     parser.add_argument("--constant", nargs="*", default=["scan_en=0"], help="input ports held, PORT=0|1")
+    parser.add_argument("--skip", nargs="*", default=[], help="ports that the layout adds or rewires, as patterns")
     parser.add_argument("--edits", required=True)
     parser.add_argument("--report", required=True)
     arguments = parser.parse_args()
@@ -605,6 +609,8 @@ def main():
                 for bit, net in enumerate(nets):
                     result[(name, pin, bit)] = net
         for port in netlist.outputs:
+            if any(fnmatch.fnmatchcase(port, pattern) for pattern in arguments.skip):
+                continue
             result[("port", port, 0)] = port
         return result
 
