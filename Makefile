@@ -432,3 +432,34 @@ revision-b-sim:
 revision-b-regression:
 	NETLIST_SIM=$(CURDIR)/$(NETLIST_SIM) scripts/netlist_regression $(REVISION_B_SIM_NETLIST) $(CURDIR)/$(REVISION_B_SIM)/regression
 	cat $(REVISION_B_SIM)/regression/summary.txt
+
+# the flow's own timing of a database, each mode and corner in a session of its own on OpenROAD's extraction of its
+# DEF, as the ECO stage reports it; once for release 1.2's final database and once for the metal ECO's
+METAL_ECO_TIMING_DB ?= $(METAL_ECO_RESULTS)/6_final.odb
+METAL_ECO_TIMING_DEF ?= $(METAL_ECO_RESULTS)/6_final.def
+METAL_ECO_TIMING_NAME ?= after
+METAL_ECO_TIMING_VARIANT = $(METAL_ECO_VARIANT)_timing_$(METAL_ECO_TIMING_NAME)
+METAL_ECO_TIMING_LOGS = $(ORFS_WORK)/logs/asap7/$(TOP)/$(METAL_ECO_TIMING_VARIANT)
+METAL_ECO_TIMING_SPEF = $(CURDIR)/$(METAL_ECO)/timing_$(METAL_ECO_TIMING_NAME).spef
+
+.PHONY: metal-eco-timing
+
+metal-eco-timing: $(ECO_CLOCK_GATE_LIBS)
+	mkdir -p $(METAL_ECO_TIMING_LOGS)
+	EXTRACT_DEF=$(abspath $(METAL_ECO_TIMING_DEF)) EXTRACT_SPEF=$(METAL_ECO_TIMING_SPEF) EXTRACT_PLATFORM=$(PLATFORM_DIR) \
+		$(VIEWER) -no_init flow/extract.tcl > $(METAL_ECO_TIMING_LOGS)/extract.log 2>&1 \
+		|| { tail -20 $(METAL_ECO_TIMING_LOGS)/extract.log; exit 1; }
+	echo $(ECO_CASES) | tr ' ' '\n' | xargs -P 4 -I CASE sh -c 'mode=$${1%_*}; corner=$${1#*_}; \
+		$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_VARIANT=$(METAL_ECO_TIMING_VARIANT) $(ORFS_SETTINGS) \
+		ECO_LIBERTY=$(CURDIR)/$(ECO_LIBERTY) NUM_CORES=1 run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_5_eco_report_$$1 \
+		ECO_STEP=report ECO_MODES=$$mode ECO_CORNER=$$corner ECO_INPUT=$(abspath $(METAL_ECO_TIMING_DB)) \
+		ECO_SPEF=$(METAL_ECO_TIMING_SPEF) > /dev/null' - CASE
+	python3 flow/eco_timing.py $(METAL_ECO_TIMING_LOGS) $(ECO_MODES) > $(METAL_ECO)/timing_$(METAL_ECO_TIMING_NAME).txt; \
+		status=$$?; cat $(METAL_ECO)/timing_$(METAL_ECO_TIMING_NAME).txt; exit $$status
+
+# the metal ECO's netlist against revision B's RTL, a full proof beside sign-off's checks
+REVISION_B_EQUIV_NETLIST ?= $(METAL_ECO)/final/$(TOP).v
+
+.PHONY: revision-b-equiv
+revision-b-equiv: $(REVISION_B_NETLIST)
+	EQUIV_THREADS=$(THREADS) $(EQUIV_RUN) $(REVISION_B_EQUIV_NETLIST) $(REVISION_B)/synth/stages $(METAL_ECO)/equiv $(REVISION_B_FILES)

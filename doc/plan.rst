@@ -658,7 +658,8 @@ buffers before a register, takes the new net.
 
 ``flow/metal_eco.tcl`` applies the edits by connection alone, checks that no cell was added, removed, moved,
 resized or swapped (fill and taps included), destroys the wires of every touched net, and routes them
-incrementally. The database is written as the fill stage of a flow variant of its own, so that the flow's final
+incrementally. A net that carries the name of a cell (the spare tie nets of release 1.2) is renamed with a suffix,
+since sign-off's netlist reader keeps cells and nets in one name space; names are no part of the masks. The database is written as the fill stage of a flow variant of its own, so that the flow's final
 report and stream give the DEF, the netlist and the GDS.
 
 Layers of a metal change

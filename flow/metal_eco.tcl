@@ -135,4 +135,16 @@ dict for {name net} $touched {
     puts [format "metal_eco touched %s length %.2f um" [plain $name] $length]
 }
 
+# a net named as a cell stops the netlist readers that keep both in one name space, sign-off's among them, so such
+# nets take a suffix; names are no part of the masks
+set renamed 0
+foreach net [$block getNets] {
+    set name [$net getName]
+    if {[dict exists $insts [plain $name]] && ![$net isSpecial]} {
+        $net rename ${name}_net
+        incr renamed
+    }
+}
+puts "metal_eco renamed_nets $renamed"
+
 write_db $env(METAL_ECO_OUTPUT)

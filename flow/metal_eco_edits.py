@@ -1,13 +1,4 @@
 #!/usr/bin/env python3
-"""Edit list of the metal-only ECO.
-
-Revision B's resynthesized netlist is compared with the layout's netlist by random simulation of their
-combinational logic, with registers, macros and ports as shared inputs. Revision bits whose load moved between the
-tie cells become connection edits on the revision cells. Every register of revision B that is new, and every
-register input or output port whose function changed, is rebuilt from revision B's cone: the cone is cut at each net
-that equals, or is the complement of, a net of the layout, and its gates are remapped onto the spare types and
-placed on the nearest free spares.
-"""
 
 import argparse
 import fnmatch
@@ -908,11 +899,12 @@ def main():
                 place = places.get(name)
                 if place:
                     joined.append((distance(place[:2], point), name))
-        if joined:
-            nearest = min(joined)
-            say(f"{spare_name} | {gate['type']} | {point[0]:.2f} {point[1]:.2f} | {nearest[1]} | {nearest[0]:.2f}")
-        else:
-            say(f"{spare_name} | {gate['type']} | {point[0]:.2f} {point[1]:.2f} | spares only | -")
+        if not joined:
+            # a spare between spares: the nearest spare it connects to
+            neighbours = [signal[1] for signal in gate["inputs"] if signal[0] in ("gate", "flop")] + fanout[index]
+            joined = [(distance(assigned[other][1], point), assigned[other][0]) for other in neighbours if other in assigned]
+        nearest = min(joined)
+        say(f"{spare_name} | {gate['type']} | {point[0]:.2f} {point[1]:.2f} | {nearest[1]} | {nearest[0]:.2f}")
     with open(arguments.report, "w") as out:
         out.write("\n".join(report) + "\n")
 
