@@ -398,8 +398,11 @@ $(METAL_ECO)/edits.txt: $(REVISION_B_NETLIST) $(METAL_ECO_START) $(METAL_ECO_BAS
 # the database is written as the fill stage of the variant, so that the flow's final report and stream follow unchanged
 metal-eco: $(METAL_ECO)/edits.txt
 	mkdir -p $(METAL_ECO_RESULTS) $(METAL_ECO_LOGS)
+	$(ORFS_METAL_ECO) run RUN_SCRIPT=flow/metal_eco.tcl RUN_LOG_NAME_STEM=6_metal_eco_start METAL_ECO_STEP=start \
+		METAL_ECO_INPUT=$(METAL_ECO_START) METAL_ECO_START_DEF=$(CURDIR)/$(METAL_ECO)/start.def > /dev/null \
+		|| { tail -30 $(METAL_ECO_LOGS)/6_metal_eco_start.log; exit 1; }
 	start=$$(date +%s); \
-	$(ORFS_METAL_ECO) run RUN_SCRIPT=flow/metal_eco.tcl RUN_LOG_NAME_STEM=6_metal_eco METAL_ECO_INPUT=$(METAL_ECO_START) \
+	$(ORFS_METAL_ECO) run RUN_SCRIPT=flow/metal_eco.tcl RUN_LOG_NAME_STEM=6_metal_eco METAL_ECO_STEP=edit METAL_ECO_INPUT=$(METAL_ECO_START) \
 		METAL_ECO_EDITS=$(CURDIR)/$(METAL_ECO)/edits.txt METAL_ECO_OUTPUT=$(METAL_ECO_RESULTS)/6_1_fill.odb.new > /dev/null \
 		|| { tail -30 $(METAL_ECO_LOGS)/6_metal_eco.log; exit 1; }; \
 	echo "metal_eco route took $$(( $$(date +%s) - start )) s"

@@ -669,8 +669,9 @@ In ASAP7 the cells carry their own layers up to M1: wells, implants, active, gat
 inside each cell, and each cell's M1 pins and wiring. Signals are routed from M2 to M7 (the flow's routing layers)
 and reach the pins through V1, and the router also draws pin-access and patch shapes on M1 beside the cells' own.
 V7, M8, V8 and M9 carry only the supply grid. A metal change in this kit may therefore touch M1 to M7 and V1 to V6,
-and the [frozen] table of revision B's sign-off configuration lists exactly those layers. The base layers, the pins
-and the outline are kept.
+and nothing below them. The [frozen] table of revision B's sign-off configuration keeps the base layers (the same
+cells in the same places, fill and taps included), the pins and the outline, and lists V7, M8, V8 and M9 as layers
+that stay unchanged.
 
 Sign-off of revision B
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -15,6 +15,29 @@ foreach net [$block getNets] {
     dict set nets [plain [$net getName]] $net
 }
 
+# a net named as a cell stops the netlist readers that keep both in one name space, sign-off's among them, so such
+# nets take a suffix; names are no part of the masks
+proc rename_clashing_nets {block insts} {
+    set renamed 0
+    foreach net [$block getNets] {
+        set name [$net getName]
+        if {[dict exists $insts [plain $name]] && ![$net isSpecial]} {
+            $net rename ${name}_net
+            incr renamed
+        }
+    }
+    puts "metal_eco renamed_nets $renamed"
+}
+
+# the start as sign-off's [frozen] table reads it: the final report's DEF, with the same names as the ECO's
+if {$env(METAL_ECO_STEP) eq "start"} {
+    rename_clashing_nets $block $insts
+    source $env(SCRIPTS_DIR)/deleteRoutingObstructions.tcl
+    deleteRoutingObstructions
+    write_def $env(METAL_ECO_START_DEF)
+    exit
+}
+
 proc cell_state {block} {
     set state [dict create]
     foreach inst [$block getInsts] {
@@ -135,16 +158,6 @@ dict for {name net} $touched {
     puts [format "metal_eco touched %s length %.2f um" [plain $name] $length]
 }
 
-# a net named as a cell stops the netlist readers that keep both in one name space, sign-off's among them, so such
-# nets take a suffix; names are no part of the masks
-set renamed 0
-foreach net [$block getNets] {
-    set name [$net getName]
-    if {[dict exists $insts [plain $name]] && ![$net isSpecial]} {
-        $net rename ${name}_net
-        incr renamed
-    }
-}
-puts "metal_eco renamed_nets $renamed"
+rename_clashing_nets $block $insts
 
 write_db $env(METAL_ECO_OUTPUT)

@@ -2,21 +2,22 @@ include = ["signoff/dnr.limits.toml", "flow/power_sources.toml"]
 design = "build/dnr/metal_eco/revision_b/design.json"
 patience = 12
 
-# release 1.2's final DEF, from its own build when -D names none
+# release 1.2's final database as the metal ECO starts from it, written as a DEF with the ECO's net names
 [vars]
-release = "build/dnr/final/dnr.def"
+release = "build/dnr/metal_eco/start.def"
 
 [files]
 synth = "build/dnr/metal_eco/revision_b/synth/dnr.v"
 def = "build/dnr/metal_eco/final/dnr.def"
 gds = "build/dnr/metal_eco/final/dnr.gds"
 
-# the rehearsal changes connections only: cells, fill and taps stay, and so do the supply layers above M7
+# the rehearsal changes connections only: cells, fill and taps stay, and so do the supply layers above M7, listed
+# under layers
 [frozen]
 start = "$release"
 keep = ["base_layers", "pins", "outline"]
-layers = ["M1", "V1", "M2", "V2", "M3", "V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7"]
-reason = "revision B is a metal-only change of release 1.2: the cells' own layers stay, and signals are routed on M1 to M7"
+layers = ["V7", "M8", "V8", "M9"]
+reason = "revision B is a metal-only change of release 1.2: the cells' own layers stay, signals are routed again on M1 to M7 and V1 to V6, and the supply layers above M7 stay"
 
 [[macro]]
 name = "fakeram_256x128"
