@@ -1,15 +1,17 @@
 include = ["signoff/dnr.limits.toml", "flow/power_sources.toml"]
-design = "build/dnr/metal_eco/revision_b/design.json"
+design = "$eco/revision_b/design.json"
 patience = 12
 
-# release 1.2's final database as the metal ECO starts from it, written as a DEF with the ECO's net names
+# the metal ECO's folder, and release 1.2's final database as the ECO starts from it, written as a DEF with the
+# ECO's net names
 [vars]
+eco = "build/dnr/metal_eco"
 release = "build/dnr/metal_eco/start.def"
 
 [files]
-synth = "build/dnr/metal_eco/revision_b/synth/dnr.v"
-def = "build/dnr/metal_eco/final/dnr.def"
-gds = "build/dnr/metal_eco/final/dnr.gds"
+synth = "$eco/revision_b/synth/dnr.v"
+def = "$eco/final/dnr.def"
+gds = "$eco/final/dnr.gds"
 
 # the rehearsal changes connections only: cells, fill and taps stay, and so do the supply layers above M7, listed
 # under layers
