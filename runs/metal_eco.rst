@@ -1,18 +1,17 @@
 Metal-only ECO rehearsal (revision B)
 =====================================
 
-Revision B (doc/plan.rst, Metal-only ECO rehearsal) was made from a database of release 1.2 by connection edits
-alone. The start was the ECO stage's last database of the release 1.2 build with spares
-(``results/asap7/dnr/base_eco/5_route.odb``, the database that the flow's final report turns into
-``6_final.odb``), copied before that build was started again; the final database of release 1.2 did not exist yet.
+Revision B (doc/plan.rst, Metal-only ECO rehearsal) was made from release 1.2's final database by connection edits
+alone. The start was the final database of the release 1.2 build with spare and revision cells, as handed over at
+16:47 (``base_eco/6_final.odb``; final DEF md5 592cb0cd...), copied to the build folder of the rehearsal, which
+was ``build/rel12`` (``make ... BUILD=build/rel12 METAL_ECO_START=...``). All steps ran on two to four threads.
 This record gives the edits, the spares used, each step with its verdict and time, and the timing before and after.
-All steps ran on 4 threads.
 
 Edits
 -----
 
-``make metal-eco`` compared revision B's synthesized netlist (``make revision-b``, 16 s) with the netlist of the
-start and found four revision bits to move and three ends whose function changed:
+``make metal-eco`` compared revision B's synthesized netlist (``make revision-b``) with the netlist of the start.
+It found four revision bits to move and three ends whose function changed:
 
 .. list-table::
    :header-rows: 1
@@ -27,167 +26,282 @@ start and found four revision bits to move and three ends whose function changed
      - IDCODE bit 28 from u_high to u_low, bit 29 from u_low to u_high
      - revision cells
    * - new register ``u_core.u_status.stat_out_ready`` (clk)
-     - m_axis_tready loaded at each snapshot
-     - spare_c015_sdfh_1 and its enable
+     - m_axis_tready, loaded at each snapshot
+     - spare_c014_sdfh_1 and the gates of its enable
    * - new register ``u_regs.out_ready_copy`` (hclk)
-     - the clk register's bit taken behind the synchronized request, cleared by hresetn
-     - spare_c005_sdfh_0, its enable and reset
+     - the clk register's bit, taken behind the synchronized request and cleared by hresetn
+     - spare_c005_sdfh_1 and the gates of its enable and reset
    * - port hrdata[0]
-     - the bank's read data OR the copy at byte offset 0x068
+     - the bank's read data, or the copy at byte offset 0x068
      - the decode of the offset and the OR, ahead of the port's output buffer (output638)
 
-The cones of revision B held 10 cells (AND4, AO21, two AO32, three INV, NOR2, OR3, OR4) past the nets that the
-layout already has. Remapped onto the spare types they took 24 gates (11 nand2, 6 nor2, 6 inv, 1 aoi21) and the
-two flops, 26 spare cells in 6 clusters. The edit list holds 160 lines: 26 new nets, 56 disconnections and 78
-connections. Each spare and the nearest cell of the logic it joins, or for a spare between spares the nearest spare
-it connects to:
+Past the nets that the layout already has, revision B's cones held 10 cells (AND4, AO21, two AO32, three INV, NOR2,
+OR3, OR4). Remapped onto the spare types they took 24 gates (11 nand2, 6 nor2, 6 inv and 1 aoi21) and the two
+flops, 26 spare cells in 7 clusters. A cluster holds two spares of each gate type, so the eleven nand2 gates came
+from six clusters 15 to 30 um apart. The edit list has 160 lines: 26 new nets, 56 disconnections and 78
+connections. Each spare with the nearest cell of the logic it joins, or, for a spare between spares, the nearest
+spare it connects to:
 
 .. list-table::
    :header-rows: 1
 
    * - spare
+     - type
      - place (um)
      - joins
      - distance (um)
-   * - spare_c005_sdfh_0
-     - 163.51, 1.35
-     - clkbuf_leaf_7_hclk (hclk leaf)
-     - 8.15
-   * - spare_c015_sdfh_1
-     - 148.34, 16.20
-     - clkbuf_leaf_175_clk (clk leaf)
-     - 7.18
+   * - spare_c004_nand2_1
+     - nand2
+     - 131.44, 1.08
+     - spare_c014_nand2_0
+     - 29.86
    * - spare_c005_aoi21_0
+     - aoi21
      - 165.40, 1.08
-     - _4712_ (the bank's read data, bit 0)
-     - 11.88
-   * - spare_c005_inv_1
-     - 163.89, 1.08
-     - output638 (hrdata[0] output buffer)
-     - 13.12
-   * - spare_c005_nand2_0, spare_c005_nand2_1
-     - 164.11 and 164.43, 1.08
-     - _3923_, _3926_
-     - 15.50, 11.88
-   * - spare_c005_nor2_0, spare_c005_nor2_1
-     - 164.75 and 165.08, 1.08
-     - u_regs._2414_, u_regs._2413_
-     - 4.10, 4.32
+     - _4712_
+     - 12.42
    * - spare_c005_inv_0
+     - inv
      - 163.67, 1.08
      - spare_c005_nor2_1
      - 1.40
-   * - spare_c015_nand2_0, spare_c015_nand2_1
-     - 146.45 and 146.77, 15.93
-     - u_core.u_status._0709_, u_core.u_status._0708_
-     - 9.83, 9.18
-   * - spare_c015_inv_0
+   * - spare_c005_inv_1
+     - inv
+     - 163.89, 1.08
+     - output638
+     - 13.39
+   * - spare_c005_nand2_0
+     - nand2
+     - 164.11, 1.08
+     - _3923_
+     - 15.44
+   * - spare_c005_nand2_1
+     - nand2
+     - 164.43, 1.08
+     - _3926_
+     - 12.04
+   * - spare_c005_nor2_0
+     - nor2
+     - 164.75, 1.08
+     - u_regs._2414_
+     - 3.78
+   * - spare_c005_nor2_1
+     - nor2
+     - 165.08, 1.08
+     - u_regs._2413_
+     - 4.48
+   * - spare_c005_sdfh_1
+     - sdfh
+     - 164.86, 1.35
+     - clkbuf_leaf_17_hclk
+     - 8.48
+   * - spare_c006_nand2_0
+     - nand2
+     - 196.34, 1.08
+     - spare_c015_nand2_1
+     - 30.24
+   * - spare_c014_inv_0
+     - inv
      - 146.02, 15.93
-     - spare_c015_nand2_0
-     - 0.43
-   * - spare_c015_inv_1
+     - spare_c014_nand2_1
+     - 0.76
+   * - spare_c014_inv_1
+     - inv
      - 146.23, 15.93
-     - spare_c005_sdfh_0
-     - 31.86
-   * - spare_c016_nand2_0
+     - spare_c014_nand2_0
+     - 0.22
+   * - spare_c014_nand2_0
+     - nand2
+     - 146.45, 15.93
+     - u_core.u_status._0709_
+     - 10.69
+   * - spare_c014_nand2_1
+     - nand2
+     - 146.77, 15.93
+     - u_core.u_status._0708_
+     - 9.83
+   * - spare_c014_sdfh_1
+     - sdfh
+     - 148.34, 16.20
+     - clkbuf_leaf_108_clk
+     - 3.83
+   * - spare_c015_inv_0
+     - inv
+     - 180.20, 15.93
+     - spare_c015_nand2_1
+     - 0.76
+   * - spare_c015_nand2_0
+     - nand2
      - 180.63, 15.93
-     - rebuffer4995
-     - 16.90
-   * - spare_c016_nor2_0, spare_c016_nor2_1
-     - 181.28 and 181.60, 15.93
-     - _3922_, _3924_
-     - 16.69, 17.28
-   * - spare_c016_nand2_1
+     - rebuffer4287
+     - 19.71
+   * - spare_c015_nand2_1
+     - nand2
      - 180.95, 15.93
-     - spare_c016_nor2_0
-     - 0.32
-   * - spare_c025_nand2_1
+     - rebuffer4933
+     - 22.95
+   * - spare_c015_nor2_0
+     - nor2
+     - 181.28, 15.93
+     - _3922_
+     - 17.23
+   * - spare_c015_nor2_1
+     - nor2
+     - 181.60, 15.93
+     - _3924_
+     - 16.52
+   * - spare_c024_nand2_1
+     - nand2
      - 131.44, 30.78
      - u_core.u_status._0708_
-     - 39.37
-   * - spare_c025_inv_1
-     - 130.90, 30.78
-     - spare_c025_nand2_1
-     - 0.54
-   * - spare_c026_nand2_0, spare_c026_nand2_1
-     - 164.11 and 164.43, 30.78
-     - rebuffer4996, rebuffer4375
-     - 24.73, 24.25
-   * - spare_c026_nor2_1
-     - 165.08, 30.78
-     - u_regs._2410_
-     - 29.75
-   * - spare_c026_inv_0
+     - 40.01
+   * - spare_c025_inv_0
+     - inv
      - 163.67, 30.78
-     - spare_c026_nand2_0
+     - spare_c025_nand2_0
      - 0.43
-   * - spare_c026_nor2_0
+   * - spare_c025_nand2_0
+     - nand2
+     - 164.11, 30.78
+     - rebuffer4934
+     - 30.02
+   * - spare_c025_nand2_1
+     - nand2
+     - 164.43, 30.78
+     - spare_c025_nor2_1
+     - 0.65
+   * - spare_c025_nor2_0
+     - nor2
      - 164.75, 30.78
      - spare_c005_nand2_1
      - 30.02
-   * - spare_c004_nand2_0, spare_c004_nand2_1
-     - 131.11 and 131.44, 1.08
-     - spare_c005_sdfh_0, spare_c015_nand2_0
-     - 32.67, 29.86
+   * - spare_c025_nor2_1
+     - nor2
+     - 165.08, 30.78
+     - u_regs._2410_
+     - 29.97
 
-A cluster holds two spares of each gate type, so the eleven nand2 gates came from six clusters 15 to 30 um apart,
-and most new nets run between neighbouring clusters.
+The two flops sit 8.48 um (hclk) and 3.83 um (clk) from the drivers of the clock leaves that they joined.
 
 Routing
 -------
 
-The edits and the incremental route took 4 s; no cell was added, removed, moved, resized or swapped (262,230 cells
-compared before and after, fill and taps included), and the detailed router ended with no violation. Besides the
-26 new nets, 36 nets were routed again: the four loaded revision nets and the four open outputs they left, nine
-spare tie nets, the two clock leaves, the old read data of hrdata[0] and 16 nets that the new gates read. Sign-off's
-frozen check counted 65 nets rerouted. 336 spare tie nets, which carried their tie cell's name, were
-renamed with the suffix ``_net``. The new nets and their routed length (673 um in all):
+The edits and the incremental route took 5 s. No cell was added, removed, moved, resized or swapped (262,142 cells
+compared before and after, fill and taps included), and the detailed router ended with no violation. Besides the 26
+new nets, 37 nets were routed again: the four loaded revision nets and the four outputs that they left, ten spare
+tie nets, the two clock leaves, the old read data of hrdata[0] (net638) and 16 nets that the new gates read. The new nets and their routed length, 615
+um in all:
 
 .. list-table::
    :header-rows: 1
 
    * - net
+     - pins
      - length (um)
-   * - eco_spare_c016_nand2_0, eco_spare_c026_nand2_1
-     - 64.71, 63.38
-   * - eco_spare_c015_inv_1
-     - 51.51
-   * - eco_spare_c005_sdfh_0, eco_spare_c015_inv_0, eco_spare_c004_nand2_0, eco_spare_c005_inv_0
-     - 33.97, 32.94, 32.88, 32.70
-   * - eco_spare_c004_nand2_1, eco_spare_c005_nor2_0, eco_spare_c016_nor2_1, eco_spare_c026_nor2_1
-     - 31.93, 31.54, 31.52, 31.05
-   * - eco_spare_c016_nand2_1, eco_spare_c025_inv_1, eco_spare_c015_nand2_1, eco_spare_c005_nand2_0
-     - 30.85, 30.83, 30.31, 30.23
-   * - eco_spare_c026_nor2_0, eco_spare_c015_nand2_0, eco_spare_c005_nand2_1
-     - 30.21, 29.86, 29.74
+   * - eco_spare_c025_inv_0
+     - spare_c025_inv_0/Y, spare_c015_nand2_0/B
+     - 33.02
+   * - eco_spare_c005_inv_0
+     - spare_c005_inv_0/Y, spare_c015_nor2_1/B
+     - 32.94
+   * - eco_spare_c014_inv_1
+     - spare_c014_inv_1/Y, spare_c014_nand2_0/A, spare_c025_nand2_0/A
+     - 32.65
+   * - eco_spare_c006_nand2_0
+     - spare_c005_sdfh_1/D, spare_c006_nand2_0/Y
+     - 32.49
+   * - eco_spare_c015_nor2_0
+     - spare_c015_nor2_0/Y, spare_c025_nand2_1/B
+     - 32.07
+   * - eco_spare_c015_inv_0
+     - spare_c015_inv_0/Y, spare_c005_nand2_1/A, spare_c015_nand2_1/A
+     - 31.97
+   * - eco_spare_c004_nand2_1
+     - spare_c014_sdfh_1/D, spare_c004_nand2_1/Y
+     - 31.97
+   * - eco_spare_c015_nand2_0
+     - spare_c015_nand2_0/Y, spare_c006_nand2_0/A
+     - 31.42
+   * - eco_spare_c015_nor2_1
+     - spare_c015_nor2_1/Y, spare_c005_aoi21_0/A1
+     - 31.37
+   * - eco_spare_c025_nor2_1
+     - spare_c025_nor2_1/Y, spare_c005_nand2_0/B
+     - 30.91
+   * - eco_spare_c015_nand2_1
+     - spare_c015_nand2_1/Y, spare_c006_nand2_0/B
+     - 30.76
+   * - eco_spare_c025_nor2_0
+     - spare_c025_nor2_0/Y, spare_c005_aoi21_0/A2
+     - 30.63
+   * - eco_spare_c005_nor2_0
+     - spare_c005_nor2_0/Y, spare_c025_nand2_1/A
+     - 30.59
+   * - eco_spare_c005_nand2_0
+     - spare_c005_nand2_0/Y, spare_c025_nor2_0/B
+     - 30.52
+   * - eco_spare_c005_nand2_1
+     - spare_c005_nand2_1/Y, spare_c025_nor2_0/A
+     - 30.36
+   * - eco_spare_c014_nand2_1
+     - spare_c014_nand2_1/Y, spare_c004_nand2_1/A
+     - 30.28
+   * - eco_spare_c014_nand2_0
+     - spare_c014_nand2_0/Y, spare_c004_nand2_1/B
+     - 30.05
+   * - eco_spare_c005_sdfh_1
+     - spare_c005_sdfh_1/QN, spare_c015_inv_0/A
+     - 29.47
+   * - eco_spare_c024_nand2_1
+     - spare_c024_nand2_1/Y, spare_c014_inv_0/A
+     - 29.28
    * - eco_spare_c005_inv_1
-     - 13.18
-   * - eco_spare_c015_sdfh_1, eco_spare_c005_nor2_1, eco_spare_c005_aoi21_0
-     - 4.00, 1.67, 1.51
-   * - eco_spare_c026_inv_0, eco_spare_c025_nand2_1, eco_spare_c026_nand2_0, eco_spare_c016_nor2_0
-     - 0.86, 0.81, 0.70, 0.38
+     - spare_c005_inv_1/Y, output638/A
+     - 13.51
+   * - eco_spare_c014_sdfh_1
+     - spare_c014_sdfh_1/QN, spare_c014_inv_1/A
+     - 3.60
+   * - eco_spare_c005_nor2_1
+     - spare_c005_nor2_1/Y, spare_c005_inv_0/A
+     - 1.67
+   * - eco_spare_c005_aoi21_0
+     - spare_c005_aoi21_0/Y, spare_c005_inv_1/A
+     - 1.51
+   * - eco_spare_c014_inv_0
+     - spare_c014_inv_0/Y, spare_c014_nand2_1/B
+     - 0.86
+   * - eco_spare_c025_nand2_0
+     - spare_c025_nand2_0/Y, spare_c025_inv_0/A
+     - 0.81
+   * - eco_spare_c025_nand2_1
+     - spare_c025_nand2_1/Y, spare_c025_nor2_1/B
+     - 0.59
 
 Timing
 ------
 
-The flow's own timing (``make metal-eco-timing``, each mode and corner in a session of its own on OpenROAD's
-extraction of the DEF, 103 s) before the edits, as the build's ECO stage reported it on the start, and after them:
+The flow's own timing (``make metal-eco-timing``: each mode and corner in a session of its own on OpenROAD's
+extraction of the DEF) of the start and of the result:
 
 .. list-table::
    :header-rows: 1
 
    * - mode
-     - setup at SS before / after (ps)
-     - hold at FF before / after (ps)
+     - setup at SS, before and after (ps)
+     - hold at FF, before and after (ps)
    * - func, mbist
-     - +12.0 / +12.0
-     - +10.9 / +10.9
+     - +46.6, +42.0
+     - +15.0, +15.0
    * - shift, capture
-     - +1492.9 / +1493.6
-     - +10.9 / +10.9
+     - +1522.6, +1519.9
+     - +15.0, +15.0
 
-No slew or capacitance limit was broken before or after. The new paths are short beside the block's worst ones, so
-the worst setup and hold did not move.
+No slew or capacitance limit was broken before or after. Worst hold is unchanged at both corners, and so is setup
+at FF (+167.0 ps). The worst func setup path after the ECO runs from m_axis_tready through its buffer chain to
+``u_core.u_input.credit[4]``, 41.98 ps. The generator had connected the sample's nand2 (spare_c024_nand2_1) to
+net34380, the last net of that chain, because it was the nearest net of equal value, so the chain took one more
+load and about 30 um of wire. A choice of source net that avoids the critical path (the generator does not time
+its candidates) would keep these 4.6 ps.
 
 Steps
 -----
@@ -198,38 +312,33 @@ Steps
    * - step
      - verdict
      - time
-   * - ``make revision-b``: patch applied to a copy of rtl/, synthesis
+   * - ``make revision-b``: change file applied to a copy of rtl/, synthesis of the copy
      - done
      - 16 s
-   * - edit list (flow/metal_eco_edits.py)
-     - 160 edits, 26 spares, 4 revision cells
-     - 64 s
-   * - ``make metal-eco``: edits, incremental route, final report, GDS
-     - no cell changed, no router violation
-     - 94 s with the edit list
+   * - ``make metal-eco``: edit list, edits, incremental route, final report and GDS
+     - 160 edits; no cell changed; no router violation
+     - 117 s (edit list about 65 s, edits and route 5 s)
    * - ``make revision-b-sim`` on the ECO's final netlist
      - pass: IDCODE 0x2D0E1001, ID 0x444E5202, REHEARSAL follows m_axis_tready (0, 1, 0, and 1 after a bank reset)
      - 2 s
-   * - ``make revision-b-sim`` on revision A's synthesized netlist
-     - fails as it must, 5 errors (IDCODE, ID twice, REHEARSAL twice)
+   * - ``make revision-b-sim`` on release 1.2's final netlist (revision A)
+     - fails as it must, 5 errors: IDCODE, ID twice, REHEARSAL twice
      - 1 s
-   * - ``make revision-b-regression`` (the locked testbench, 12 runs)
-     - 8 runs pass, 4 fail on the ID and IDCODE lines below alone
-     - 110 s
-   * - sign-off, frozen
-     - pass, 7 of 7 items
-     - 149 s
-   * - sign-off, equiv
-     - pass, 6 of 6 items
-     - 298 s
-
+   * - ``make revision-b-regression``: the locked testbench, 12 runs
+     - 8 runs pass; smoke, resets, mbist and ahb fail on the ID and IDCODE lines below alone
+     - 121 s
+   * - ``make metal-eco-timing``, before and after
+     - see Timing
+     - 104 s, 98 s
+   * - sign-off, frozen (own folder)
+     - pass, 7 of 7 items: base layers, pins, outline, and V7, M8, V8, M9 unchanged
+     - 172 s
+SIGNOFF_ROWS
 Regression
 ----------
 
 The locked testbench checks revision A's ID (0x444E5201) and IDCODE (0x1D0E1001), so on revision B these lines
-fail, and no other line does. The REHEARSAL register is never read by it.
-
-::
+fail. No other line fails, and the testbench never reads the REHEARSAL register::
 
     smoke   [48000] ERROR (smoke) ID: register 0x000 reads 0x444e5202, expected 0x444e5201 under mask 0xffffffff
     resets  [2968000] ERROR (hresetn alone mid-traffic) read in the first cycle after hresetn returned 0x444e5202
@@ -240,8 +349,20 @@ fail, and no other line does. The REHEARSAL register is never read by it.
     mbist   [5212000] ERROR (tap) IDCODE after Test-Logic-Reset by tms: IDCODE reads 0x2d0e1001
     mbist   [6752000] ERROR (tap pause states) IDCODE reads 0x2d0e1001 when shifted with pauses
     ahb     [48000] ERROR (reset values) ID: register 0x000 reads 0x444e5202, expected 0x444e5201 under mask 0xffffffff
-    ahb     [873000] ERROR (read and write) ID after a write: register 0x000 reads 0x444e5202, expected 0x444e5201 ...
+    ahb     [873000] ERROR (read and write) ID after a write: register 0x000 reads 0x444e5202, expected 0x444e5201 under
+            mask 0xffffffff
     ahb     [1173000] ERROR (transfer sizes) byte read of ID returned 0x444e5202
 
-Each failing run also ends with its ``BENCH FAIL`` line and the bench's ``$error``. The same lines, and no others,
-fail on revision B's synthesized netlist.
+Each failing run also ends with its ``BENCH FAIL`` line and the testbench's ``$error``. The same lines, and no
+others, fail on revision B's synthesized netlist.
+
+Dry run
+-------
+
+Before release 1.2's final database existed, the whole chain ran on a copy of the ECO stage's last database of an
+earlier build with spares (``base_eco/5_route.odb``, later rebuilt). It took the same 160 edits on 26 spares and
+left the flow's timing unchanged there (func SS setup +12.0 ps, FF hold +10.9 ps, before and after). Sign-off on
+that result, in folders of its own: frozen 7 of 7 items passed (149 s), equiv 6 of 6 (298 s), rtl 7 of 7 (1581 s,
+1,473 of 66,806 compare points on random cycles), lvs 7 of 7 (230 s). That run also found that the tie nets of
+that build carried their tie cells' names, which sign-off's netlist reader refuses; the ECO renames such nets, and
+release 1.2's final database has none.
