@@ -149,8 +149,10 @@ for chain in range(CHAIN_COUNT):
     elements.reverse()
     chains.append((chain, elements, inversions))
 
-# every scan flop on a chain, chains balanced, a lockup wherever the clock changes
-missing = scan_flops - set(seen)
+# every scan flop on a chain but those the list leaves off by design (spares), chains balanced, a lockup wherever
+# the clock changes
+missing = {name for name in scan_flops - set(seen)
+           if not any(fnmatch.fnmatchcase(name, pattern) for pattern in excluded)}
 if missing:
     errors.append(f"{len(missing)} scan flops are on no chain, e.g. {sorted(missing)[:3]}")
 lengths = [sum(kind == "flop" for kind, *_ in elements) for _, elements, _ in chains]
