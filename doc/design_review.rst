@@ -289,3 +289,11 @@ again. Each names the check or run record that covers it.
      - The check sets aside only spare flops whose clock pin is tied low by a tie cell, counts them, and fails on
        any other unclocked pin.
      - make check-placed (in CI)
+   * - 6
+     - On the first layout with spares the chains' order left u_mbist.u_req_sync.stage1 as the last clk flop of
+       chain 12, so the synchronizer's first stage also fed the chain's lockup latch (sign-off, crossings check).
+       The stitch's rule covered the chains' ends only.
+     - serious
+     - The post-route ECO swaps such a stage with the flop that shifts into it (flow/chain_ends.tcl). Made at the
+       clock tree, the same edit moved the whole repair by 60 ps, so it is made on the routed database.
+     - sign-off, crossings check; make scan-shift

@@ -420,7 +420,9 @@ after global placement, in vertical stripes of the logic band, from scan_in on t
 balanced to within 10 flops. A DLLx1 lockup latch on the launching clock is inserted where a chain passes between clk
 and hclk. Once the clock tree is built, each run of flops that shift directly into one another is reordered by leaf
 clock net, keeping its first scan input and its last flop, so that few shifts cross from one leaf of the tree to
-another and need a hold delay. Clock gates (``clock_gate`` on ICGx1_ASAP7_75t_R, sized up in the layout) take scan_en
+another and need a hold delay. A synchronizer's first stage must feed its second stage alone, so where the order
+leaves one right before a lockup latch or a chain's port buffer, the post-route ECO swaps it with the flop that
+shifts into it (``flow/chain_ends.tcl``). Clock gates (``clock_gate`` on ICGx1_ASAP7_75t_R, sized up in the layout) take scan_en
 as their test enable.
 
 The TAP and MBIST are described in the interface specification. March C- runs on all twelve macros at once on clk:
