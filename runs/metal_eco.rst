@@ -333,7 +333,35 @@ Steps
    * - sign-off, frozen (own folder)
      - pass, 7 of 7 items: base layers, pins, outline, and V7, M8, V8, M9 unchanged
      - 172 s
-SIGNOFF_ROWS
+   * - sign-off, equiv against revision B's synthesized netlist (own folder)
+     - pass, 6 of 6 items, with scan_en = 0 and the scan outputs left out
+     - 378 s
+   * - sign-off, rtl against revision B's RTL (patched copy), with the timing group in one folder
+     - pass, 7 of 7 items; 1,473 of 66,806 compare points rest on 20,000 random cycles, as the check notes
+     - 1911 s
+   * - sign-off, timing group, same folder as rtl
+     - parasitics 3 of 3, electrical 25 of 25, slack 96 of 96 (every mode at SS and FF), corners 17 of 17 passed;
+       clocks, sdc, constrained and exceptions had not reported when this record was written
+     - 2450 s so far
+
+Sign-off of revision B
+----------------------
+
+``signoff/dnr_revb.toml`` was run with ``-D eco=build/rel12/metal_eco -D release=build/rel12/metal_eco/start.def``
+in folders of its own: ``--only frozen,equiv`` (build/signoff/rel12_logic, SIGNOFF PARTIAL, 2 passed) and
+``--only timing,rtl`` (build/signoff/rel12_timing). The verdict is PARTIAL. These checks did not run on the ECO's
+result:
+
+- the function group (design, bench, coverage, mutants, gatesim), left out because the locked testbench checks
+  revision A's ID and IDCODE; the regression above runs that testbench at gate level instead;
+- the layout group (placement, macros, grid, routing, antenna, power, ir) and the decks group (drc, lvs). A run of
+  both was started and stopped after five minutes, with only antenna reported (not applicable, the kit has no
+  antenna rules): on the dry run these groups had held 15.4 GB at their peak, over the 12 GB allowed for this work,
+  and the machine then had 6 GB free. On the dry run's result placement, grid and lvs passed; its routing and drc
+  checks were stopped unfinished for the same reason;
+- size, structure and crossings of the logic group, and the project group. Crossings names registers, and the two
+  new registers carry the spare flops' names in the final netlist.
+
 Regression
 ----------
 
