@@ -16,4 +16,9 @@ for arg in "$@"; do
     esac
 done
 
-exec poppy sim -f "$files" --top "$top" --threads "$threads" --build-threads "$threads" "$@"
+# modules that a file list leaves out are taken from rtl/ (the revision cells' module) and from the kit's cells of
+# the RVT SIMPLE group (their tie cells)
+root=$(cd "$(dirname "$0")/.." && pwd)
+cells=${CELL_MODELS:-/opt/orfs/flow/platforms/asap7/verilog/stdcell}/asap7sc7p5t_SIMPLE_RVT_TT_201020.v
+exec poppy sim -f "$files" -y "$root/rtl" +libext+.v -v "$cells" --top "$top" --threads "$threads" \
+    --build-threads "$threads" "$@"
