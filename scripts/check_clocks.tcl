@@ -130,10 +130,21 @@ set reached {}
 # the database escapes brackets in names, the timer does not
 foreach clock $clocks { foreach sink $sinks($clock) { dict set reached [string map {\\ ""} [lindex $sink 0]] 1 } }
 set unreached {}
+set spare_clocks 0
 foreach pin [all_registers -clock_pins] {
     set name [string map {\\ ""} [get_full_name $pin]]
-    if {![dict exists $reached $name]} { lappend unreached $name }
+    if {[dict exists $reached $name]} continue
+    # a spare flop's clock is tied low until a metal change joins it to a leaf of the tree
+    if {[regexp {^spare_c\d+_sdfh_\d+/CLK$} $name]} {
+        set driver [lindex [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] 0]
+        if {$driver ne "" && [string match TIELO* [get_property [get_cells -of_objects $driver] ref_name]]} {
+            incr spare_clocks
+            continue
+        }
+    }
+    lappend unreached $name
 }
+if {$spare_clocks} { puts "note: $spare_clocks spare flops with their clock tied low set aside" }
 if {[llength $unreached]} {
     fail "[llength $unreached] register clock pins are not reached from a clock port, e.g. [lrange $unreached 0 2]"
 }
