@@ -590,7 +590,8 @@ A fix after first silicon is made in the metal layers, so it can use only cells 
 therefore holds 80 clusters of spare cells, 1,360 cells and 320 tie cells in all (213.5 um2, 1.2% of the
 standard-cell area). They are created by ``flow/spares.tcl`` after the timing-driven global placement and the
 placement repair, at the free sites nearest their grid points, and are placed FIRM before legalization, which moves
-the logic off their sites. Placed ahead of global placement, as fixed cells, they left the setup of the same netlist about
+the logic off their sites. Counted as the outline is counted (cells, taps and macros over the core less the
+keep-out), the first build of release 1.2 (commit 9766c83) is at 61.30% without the spares and 61.68% with them. Placed ahead of global placement, as fixed cells, they left the setup of the same netlist about
 20 ps worse after the global-route repair (run record Layout of release 1.2).
 
 The mix follows the netlist and the fixes it is likely to need. In release 1.1.2's final netlist, inverters (29,714),
