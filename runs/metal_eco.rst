@@ -2,10 +2,11 @@ Metal-only ECO rehearsal (revision B)
 =====================================
 
 Revision B (doc/plan.rst, Metal-only ECO rehearsal) was made from release 1.2's final database by connection edits
-alone. The start was the final database of the release 1.2 build with spare and revision cells, as handed over at
-16:47 (``base_eco/6_final.odb``; final DEF md5 592cb0cd...), copied to the build folder of the rehearsal, which
-was ``build/rel12`` (``make ... BUILD=build/rel12 METAL_ECO_START=...``). All steps ran on two to four threads.
-This record gives the edits, the spares used, each step with its verdict and time, and the timing before and after.
+alone. The steps below ran in the clone of release 1.2's first build (commit 9766c83, final DEF md5 f51cd6d6...),
+whose layout the release build repeats (runs/release.rst), with ``make metal-eco`` and the targets after it on two to
+four threads. An earlier run of the same steps on a build before the chain-end swap (final DEF md5 592cb0cd...)
+chose the same 160 edits, spares and wire lengths. This record gives the edits, the spares used, each step with its
+verdict and time, and the timing before and after.
 
 Edits
 -----
@@ -186,7 +187,7 @@ The two flops sit 8.48 um (hclk) and 3.83 um (clk) from the drivers of the clock
 Routing
 -------
 
-The edits and the incremental route took 5 s. No cell was added, removed, moved, resized or swapped (262,142 cells
+The edits and the incremental route took 8 s. No cell was added, removed, moved, resized or swapped (262,142 cells
 compared before and after, fill and taps included), and the detailed router ended with no violation. Besides the 26
 new nets, 37 nets were routed again: the four loaded revision nets and the four outputs that they left, ten spare
 tie nets, the two clock leaves, the old read data of hrdata[0] (net638) and 16 nets that the new gates read. The new nets and their routed length, 615
@@ -290,18 +291,18 @@ extraction of the DEF) of the start and of the result:
      - setup at SS, before and after (ps)
      - hold at FF, before and after (ps)
    * - func, mbist
-     - +46.6, +42.0
+     - +46.7, +40.3
      - +15.0, +15.0
    * - shift, capture
-     - +1522.6, +1519.9
+     - +1518.3, +1516.6
      - +15.0, +15.0
 
 No slew or capacitance limit was broken before or after. Worst hold is unchanged at both corners, and so is setup
-at FF (+167.0 ps). The worst func setup path after the ECO runs from m_axis_tready through its buffer chain to
-``u_core.u_input.credit[4]``, 41.98 ps. The generator had connected the sample's nand2 (spare_c024_nand2_1) to
+at FF (+167.0 ps). On the earlier run the worst func setup path after the ECO ran from m_axis_tready through its
+buffer chain to ``u_core.u_input.credit[4]``: the generator had connected the sample's nand2 (spare_c024_nand2_1) to
 net34380, the last net of that chain, because it was the nearest net of equal value, so the chain took one more
-load and about 30 um of wire. A choice of source net that avoids the critical path (the generator does not time
-its candidates) would keep these 4.6 ps.
+load and about 30 um of wire. This run makes the same edit. A choice of source net that avoids the critical path
+(the generator does not time its candidates) would keep these 6.4 ps.
 
 Steps
 -----
@@ -312,55 +313,66 @@ Steps
    * - step
      - verdict
      - time
-   * - ``make revision-b``: change file applied to a copy of rtl/, synthesis of the copy
-     - done
-     - 16 s
-   * - ``make metal-eco``: edit list, edits, incremental route, final report and GDS
-     - 160 edits; no cell changed; no router violation
-     - 117 s (edit list about 65 s, edits and route 5 s)
+   * - ``make metal-eco``: change file applied to a copy of rtl/ and synthesized (``make revision-b``), edit list,
+       edits, incremental route, final report and GDS
+     - 160 edits; no cell added, removed, moved, resized or swapped (262,142 cells compared); no router violation
+     - 132 s (edits and route 8 s)
    * - ``make revision-b-sim`` on the ECO's final netlist
      - pass: IDCODE 0x2D0E1001, ID 0x444E5202, REHEARSAL follows m_axis_tready (0, 1, 0, and 1 after a bank reset)
-     - 2 s
+     - 4 s
    * - ``make revision-b-sim`` on release 1.2's final netlist (revision A)
      - fails as it must, 5 errors: IDCODE, ID twice, REHEARSAL twice
-     - 1 s
+     - 2 s
    * - ``make revision-b-regression``: the locked testbench, 12 runs
      - 8 runs pass; smoke, resets, mbist and ahb fail on the ID and IDCODE lines below alone
-     - 121 s
-   * - ``make metal-eco-timing``, before and after
-     - see Timing
-     - 104 s, 98 s
-   * - sign-off, frozen (own folder)
-     - pass, 7 of 7 items: base layers, pins, outline, and V7, M8, V8, M9 unchanged
-     - 172 s
-   * - sign-off, equiv against revision B's synthesized netlist (own folder)
-     - pass, 6 of 6 items, with scan_en = 0 and the scan outputs left out
-     - 378 s
-   * - sign-off, rtl against revision B's RTL (patched copy), with the timing group in one folder
-     - pass, 7 of 7 items; 1,473 of 66,806 compare points rest on 20,000 random cycles, as the check notes
-     - 1911 s
-   * - sign-off, timing group, same folder as rtl
-     - parasitics 3 of 3, electrical 25 of 25, slack 96 of 96 (every mode at SS and FF), corners 17 of 17 passed;
-       clocks, sdc, constrained and exceptions had not reported when this record was written
-     - 2450 s so far
+     - 165 s
+   * - ``make metal-eco-timing`` of the ECO's result
+     - see Timing; before is the release build's own ECO report
+     - 111 s
+   * - sign-off of revision B: frozen, equiv, rtl, layout, decks and timing groups in one folder, three jobs
+     - stopped after 26 min with frozen, placement, grid, macros, lvs and equiv passed (antenna not applicable); see
+       Sign-off of revision B
+     - 26 min
 
 Sign-off of revision B
 ----------------------
 
-``signoff/dnr_revb.toml`` was run with ``-D eco=build/rel12/metal_eco -D release=build/rel12/metal_eco/start.def``
-in folders of its own: ``--only frozen,equiv`` (build/signoff/rel12_logic, SIGNOFF PARTIAL, 2 passed) and
-``--only timing,rtl`` (build/signoff/rel12_timing). The verdict is PARTIAL. These checks did not run on the ECO's
-result:
+``signoff/dnr_revb.toml`` includes release 1.2's limits, takes revision B's patched RTL and resynthesized netlist,
+and freezes release 1.2's final database (written as ``start.def`` by the ECO's first session) with base layers,
+pins, outline and the layers V7, M8, V8 and M9 kept. It was run on the result above with ``--only
+frozen,equiv,rtl,layout,decks,timing -j 3`` in a folder of its own (build/signoff/revb). These checks passed before
+the run was stopped at 26 minutes, to leave memory to release 1.2's two sign-off runs:
 
-- the function group (design, bench, coverage, mutants, gatesim), left out because the locked testbench checks
-  revision A's ID and IDCODE; the regression above runs that testbench at gate level instead;
-- the layout group (placement, macros, grid, routing, antenna, power, ir) and the decks group (drc, lvs). A run of
-  both was started and stopped after five minutes, with only antenna reported (not applicable, the kit has no
-  antenna rules): on the dry run these groups had held 15.4 GB at their peak, over the 12 GB allowed for this work,
-  and the machine then had 6 GB free. On the dry run's result placement, grid and lvs passed; its routing and drc
-  checks were stopped unfinished for the same reason;
-- size, structure and crossings of the logic group, and the project group. Crossings names registers, and the two
-  new registers carry the spare flops' names in the final netlist.
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - verdict
+     - time
+   * - frozen
+     - pass, 7 of 7 items: base layers, pins, outline, and V7, M8, V8, M9 unchanged
+     - 310 s
+   * - equiv, against revision B's synthesized netlist
+     - pass, 6 of 6 items, with scan_en = 0 and the scan outputs left out
+     - 1594 s
+   * - placement, grid, macros (layout group)
+     - pass, 4 of 4, 7 of 7 and 7 of 7 items
+     - 57 s, 83 s, 426 s
+   * - lvs (decks group)
+     - pass, 7 of 7 items
+     - 490 s
+   * - antenna
+     - not applicable, the kit has no antenna rules
+     - 0 s
+
+The rtl check, routing, power and ir of the layout group, drc of the decks group and the timing group did not finish
+on this result. On the earlier run of the same edits (final DEF md5 592cb0cd..., before the chain-end swap) they
+ran in part: rtl passed 7 of 7 items against revision B's RTL (1,473 of 66,806 compare points on 20,000 random
+cycles, 1911 s), and of the timing group parasitics 3 of 3, electrical 25 of 25, slack 96 of 96 (every mode at SS
+and FF) and corners 17 of 17 passed, while clocks, sdc, constrained and exceptions had not reported. The function
+group (design, bench, coverage, mutants, gatesim) was left out, because the locked testbench checks revision A's ID
+and IDCODE; the regression below runs that testbench at gate level instead. The verdict of revision B is therefore
+PARTIAL, and the checks named here as not finished are open.
 
 Regression
 ----------

@@ -270,3 +270,24 @@ area with macros and taps, as the flow reports it.
      - 0 (router), deck passed
      - 35,081
      - release.rst
+   * - release 1.2 trials 1, 0, V1, V2, T3, T4, A2, C2, C3, C4 (spares, revision cells, repair price, clock advance,
+       chain ends)
+     - working tree of 8597a49 to c2a8905
+     - clock tree to final, each as far as it read well
+     - -6.4 to +46.7 routed or final (flow, func SS)
+     - 0.0 after the ECO
+     - +9.4 to +15.0 (flow, FF)
+     - not taken
+     - not taken
+     - not taken
+     - layout_1_2.rst
+   * - release 1.2 (make signoff --record, then --release and make views)
+     - 3c74ba9 (RTL with revision cells)
+     - final, sign-off
+     - +47.4 sign-off (func, SS)
+     - 0.0
+     - +15.0 sign-off (every mode, FF)
+     - 1 track with free tracks
+     - 0 (router), deck passed
+     - 35,303
+     - release.rst, layout_1_2.rst, metal_eco.rst
