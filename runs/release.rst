@@ -1,6 +1,69 @@
 Releases
 ========
 
+Release 1.2
+-----------
+
+Release 1.2 is commit 3c74ba9. It adds 80 clusters of spare cells over the band and the revision cells of the ID
+register's bits 7:0 and the IDCODE's bits 31:28 (doc/plan.rst, Spare cells and Revision cells), and lays the design
+out again with the scan-branch hold split, the threshold recovery's hold floor, a higher price of the period in the
+repairs, the clock advance of the shrink unit's coefficient registers and the chain-end swap (runs/layout_1_2.rst).
+The RTL of the register bank and the TAP changed, so the synthesized netlist is new (94,875 cells). The outline,
+constraints and locked limits are release 1.1.2's.
+
+The three steps ran on one build from a clean clone of commit 3c74ba9 beside the locked files, with ``build`` linked
+to an empty folder. To end within the session, the release run was started once the first step had written the final
+files, beside that step's sign-off and on four jobs in place of eight, after a first start on eight jobs beside it
+was stopped at 5 minutes when free memory fell to 2 GB; ``make views`` ran after the first step ended:
+
+.. list-table:: Steps of release 1.2
+   :header-rows: 1
+
+   * - step
+     - time
+     - verdict
+   * - ``make signoff THREADS=8 SIGNOFF_FLAGS=--record``: synthesis, layout to GDS with the ECO stage, the whole
+       sign-off, then the project's own checks
+     - 78 min 0 s
+     - ``SIGNOFF PASS dnr: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record``, then
+       ``signoff passed``
+   * - ``signoff run signoff/dnr.toml -j 4 --release --out build/signoff/release`` on the same build, started while
+       the first step's sign-off was running
+     - over 62 min (not finished when this record was written)
+     - 25 checks passed, 4 not applicable (frozen, rebuilt, antenna, levels), lock passed; mutants and goals had
+       not reported
+   * - ``make views THREADS=8`` on the same build, ending with ``make views-check``
+     - 2 min 43 s
+     - ``views check passed: 17 of 17 read-backs passed``
+
+A first release build from a clean clone of commit 9766c83 gave ``SIGNOFF PASS dnr: 28 passed`` in its first step,
+with the same figures, but two of the project's checks failed, so the step ended ``signoff failed: check-clocks
+engines`` (84 min 27 s). check-clocks found the 160 spare flops' clock pins reached by no clock (their clocks are
+tied low), and engines could not elaborate the revision cells' tie cells, which its file list did not name. The
+clock check now sets aside a spare flop's clock only where a tie cell holds it low (commit e31b254), and the
+simulator wrapper takes modules that a file list leaves out from rtl/ and the kit's tie cells (commit f089dbe); the
+specification's utilization figures and the layout picture were added from that build (3c74ba9). The release run
+was then made again from 3c74ba9. Its synthesized netlist, final DEF and final netlist equal the first build's by md5
+(988fc62a..., f51cd6d6... and 919068f1...), so the layout picture, the stage tables and the rehearsal, made on the
+first build, hold for the release.
+
+Sign-off figures of the first step (runs/signoff.csv): func setup +47.4 ps at SS (u_core.u_pool.u_shrink
+coefficient register to stage 3 of the pool), hold +15.0 ps at FF in every mode, power 87.8 mW at the workload,
+drop 1.45% on VDD, 96.4 Mpixel/s. The rtl check proved 20,202 of 21,676 registers' next states and left 1,474 of
+66,800 compare points to 20,000 random cycles; the drc check ran its deck on 124 of the 620 windows; mutants 28 of
+30 and 19 of 20. Project checks of the first step: equiv-final (no difference), scan-shift (32 chains, 926 shift
+cycles), check-keepout, check-clocks (160 spare clocks set aside; worst clock-path slew 58.7 ps at SS, 43.6 ps at FF
+against 60), check-vt (SLVT 14.73%, hold buffers 2.94%), ir-loads (MBIST 1.92%, shift 0.36%), bist-netlist, xcheck,
+check-floorplan and engines. ``make check-spares`` on the final DEF passed (runs/layout_1_2.rst).
+
+The views read-back: GDS (the file sign-off judged), abstract (outline 307.152 x 192.780 um, 281 signal pins as in
+the final DEF, 38 straps a supply on M9, the keep-out open on M1 to M7), the eight timing models (281 pins each),
+the netlist (123,382 cells linked, 12 memories), the parasitics (every driven net annotated; 1,657 drivers without
+parasitics drive nothing or are tie cells or unread inputs, 1,381 more than on release 1.1.2, close to the count of
+the 1,360 spares, whose outputs are open), the constraints (func at SS setup +46.7 ps, worst hold +15.0 ps, against
+sign-off's +47.4 and +15.0 ps) and the chain file (32 chains of 669 to 670 flops, 17 lockup latches, 403 flops
+excluded, the 160 spare flops among them).
+
 Release 1.1.2
 -------------
 

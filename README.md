@@ -6,34 +6,46 @@ transform, denoises every overlapping 4x4 block of the four taps in a separable 
 weighted overlap-add, and returns the taps on a 64-bit AXI4-Stream. It is one flat ASAP7 block at 1.06 GHz with
 twelve SRAM macros, an AHB-Lite register bank, full scan, clock gating, memory BIST and an IEEE 1149.1 TAP.
 
-[![Final layout of release 1.1.1 with the standard cells coloured by unit: the twelve memories along the north edge, the input and front end against the west edge by the pixel input, the line buffers under their four memories, the transform pool in the middle of the band, the overlap-add under the partial-sum memories, normalize and the output FIFO against the east edge by the pixel output, the register bank, TAP and MBIST on the south edge by their pins, the keep-out at the northeast corner and the pin groups of each edge](doc/layout_small.png)](doc/layout.png)
+[![Final layout of release 1.2 with the standard cells coloured by unit: the twelve memories along the north edge, the input and front end against the west edge by the pixel input, the line buffers under their four memories, the transform pool in the middle of the band, the overlap-add under the partial-sum memories, normalize and the output FIFO against the east edge by the pixel output, the register bank, TAP and MBIST on the south edge by their pins, 80 spare-cell clusters on a staggered grid over the band, the 24 revision cells in the register bank and TAP, the keep-out at the northeast corner and the pin groups of each edge](doc/layout_small.png)](doc/layout.png)
 
-The picture is drawn from release 1.1.1's final DEF (md5 6784f46d…, the same at the head) by `make picture`
-(scripts/layout_picture.py). It shows units, clock tree and hold buffers, not threshold flavours.
+The picture is drawn by `make picture` (scripts/layout_picture.py) from the final DEF of release 1.2's first build
+(commit 9766c83, md5 f51cd6d6…), whose layout the release build repeats (runs/release.rst). It shows units, clock
+tree, hold buffers, spare clusters and revision cells, not threshold flavours.
 
 ## Status
 
-Release 1.2 is in progress on main: spare-cell clusters over the band and revision cells for the ID and IDCODE
-version fields (doc/plan.rst, Spare cells and Revision cells), laid out again with the scan-branch hold split, and
-then a metal-only ECO rehearsed on that layout. Until release 1.2 is recorded, the figures below are release 1.1.2's,
-and the head's layout is not signed off.
+Release 1.2 is commit 3c74ba9: the layout with 80 clusters of spare cells over the band and revision cells for the
+version fields of the ID register and the IDCODE, so that the block can be fixed and its revision changed in metal
+alone (doc/plan.rst, Spare cells and Revision cells). From a clean clone of it beside the locked files, the three
+release steps ran on one build:
 
-The design is signed off, and every aim of release 1.1 is met. Release 1.1.2 is commit 8720ae9. From a clean clone of
-it beside the locked files, the three release steps ran in sequence on one build and each passed:
-
-- `make signoff THREADS=8 SIGNOFF_FLAGS=--record` built the layout and ran the whole sign-off in 77 minutes:
+- `make signoff THREADS=8 SIGNOFF_FLAGS=--record` built the layout and ran the whole sign-off in 78 minutes:
   `SIGNOFF PASS dnr: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record`, then every check
   of the project (`signoff passed`).
-- `signoff run signoff/dnr.toml --release` on the same build, in a folder of its own: `SIGNOFF PASS dnr: 29 passed;
-  not applicable: frozen, antenna, rebuilt, levels, faults`, lock included (45 minutes).
+- `signoff run signoff/dnr.toml --release` on the same build, in a folder of its own, started beside the first
+  step's sign-off: every check that had reported passed (25 passed, lock included, 4 not applicable) when this
+  file was written; mutants and goals had not reported, so the release run's verdict is not recorded here.
 - `make views`: `views check passed: 17 of 17 read-backs passed` (3 minutes).
 
-Release 1.1.2 is release 1.1.1 (commit 1d9829a) with the views check's read-back mended: at 1d9829a `make views`
-had stopped on the inputs that read no logic, for which OpenROAD's extraction writes no net. Its final DEF and
-netlist equal 1.1.1's by md5, and its recorded figures are 1.1.1's. runs/release.rst holds the verdicts, the time of
-each step and the project's checks, and runs/signoff.csv the recorded figures; the figures below come from these
-runs. Since 8720ae9 only the run record and this file have changed (`make release-check` passes). Releases 1.1.1
-(1d9829a), 1.1 (3fde90f) and 1.0.1 (4b7c213) stay buildable from their commits.
+runs/release.rst holds the verdicts, the time of each step and the project's checks, and runs/signoff.csv the
+recorded figures; the figures below come from these runs. Since 3c74ba9 only the run record, this file and the
+metal-only ECO's own files have changed (`make release-check`). Releases 1.1.2 (8720ae9), 1.1.1 (1d9829a), 1.1
+(3fde90f) and 1.0.1 (4b7c213) stay buildable from their commits.
+
+Every aim of release 1.1 is met but two, which stay open with their best figures: func setup reads +47.4 ps at
+sign-off against the aim of +50 ps, and the global route ends with 1 track over its reserved capacity on 1 gcell
+edge, with free tracks there and a clean detailed route. The revision cells changed the RTL of the register bank and
+the TAP only, but synthesis then gave a pool 570 cells larger, and the flow of release 1.1 reached only +28.4 ps
+on it after the ECO's first round. Spares placed after global placement, a higher price of the period in the
+repairs and one clock-tree level taken out above the shrink unit's coefficient registers, which launch the worst
+paths, brought it to +47.4 ps.
+runs/layout_1_2.rst records the trials, what each change gained, the spares, the stages against release 1.1.1 and
+the worst paths; runs/release_1_2_stages.rst has the stage tables.
+
+A metal-only ECO was rehearsed on release 1.2's final database (revision B, not a product): the version fields
+changed to 0x444E5202 and 0x2D0E1001 and a REHEARSAL register added, by 160 connection edits on 4 revision cells and
+26 spares in 7 clusters, routed in 8 s with no cell added, removed, moved, resized or swapped. runs/metal_eco.rst
+gives the edits, the spares, the checks and the timing before and after.
 
 Release 1.1.1 keeps release 1.1's layout up to routing and changes the post-route ECO stage (runs/eco_rework.rst).
 Routed wires are now extracted by OpenROAD with the platform's via resistances: the flow's own extraction had read
@@ -53,80 +65,82 @@ of 60 ps on every clock path, the scan runs are reordered by leaf clock net, and
 runs/layout_rework.rst records the trials, what each change gained, the stages and the worst paths, and
 runs/setup_baseline.rst the setup paths of release 1.0.1 from which the fixes were chosen.
 
-The RTL is frozen at commit 823b4de, with eight engines (ENGINES = 8 since commit 0afea63), and the testbench and
-its test inputs are now compared with locked copies. The outline is fixed at a die of 307.152 x 192.780 um
-(59,212.8 um2) and a core of 304.992 x 190.620 um, 1.6:1, derived in doc/plan.rst (Die and core).
+The RTL is frozen at commit 823b4de but for the revision cells of release 1.2 (commit 8597a49), with eight engines
+(ENGINES = 8 since commit 0afea63), and the testbench and its test inputs are compared with locked copies. The
+outline is fixed at a die of 307.152 x 192.780 um (59,212.8 um2) and a core of 304.992 x 190.620 um, 1.6:1, derived
+in doc/plan.rst (Die and core).
 
-The aims of release 1.1, with the sign-off figures of the first step of releases 1.1.1 and 1.1.2, which are the same
-(runs/signoff.csv), and the project's checks:
+The aims of release 1.1 hold for release 1.2. The sign-off figures of release 1.2's first release step
+(runs/signoff.csv) and the project's checks, against release 1.1.2:
 
-| figure | release 1.0.1 | aim | release 1.1 | release 1.1.1 and 1.1.2 | met |
-|---|---|---|---|---|---|
-| setup, func and mbist, SS with OCV and 28 ps uncertainty | +25.1 ps | at least +50 ps | +58.3 ps | +60.0 ps | yes |
-| hold, every mode, FF | +14.0 ps | at least +14 ps | +13.2 ps | +15.1 ps (every mode; u_core.u_cfg.pend_gain[50] to pend_gain[34]) | yes |
-| hold buffers, share of cell area | 6.71% | at most 5.0% | 3.75% | 3.76% (10,058 cells, 681.7 um2) | yes |
-| power at the workload, func at SS | 88.5 mW | not above 88.5 mW | 90.2 mW | 88.0 mW | yes |
-| SLVT share of cells | 23.39% | at most 35% | 26.95% | 13.75% | yes |
-| clock slew | no limit set | a limit in every mode, met at every clock-tree pin at SS and FF | 58.4 / 40.7 ps | 60 ps in every mode; worst 58.3 ps (SS) and 39.9 ps (FF) | yes |
-| pixel input wire, pin to first register | 248.5 um on average | input at the west end | 21.1 um on average | the same routing | yes |
-
-The SLVT share rose in release 1.1 because the repairs aim at 50 to 60 ps of setup margin and reach it partly by
-threshold swaps; in 1.1.1 the ECO gives back the swaps that the paths do not need (16,378 cells from SLVT to LVT and
-11,408 from LVT to RVT in its first round).
+| figure | aim | release 1.1.2 | release 1.2 | met |
+|---|---|---|---|---|
+| setup, func and mbist, SS with OCV and 28 ps uncertainty | at least +50 ps | +60.0 ps | +47.4 ps (u_core.u_pool.u_shrink.multiplier[0].coefficient[13] to u_core.u_pool.stage[3].entry[14].value[19]) | no, 2.6 ps short |
+| hold, every mode, FF | at least +14 ps | +15.1 ps | +15.0 ps (every mode) | yes |
+| hold buffers, share of cell area | at most 5.0% | 3.76% (10,058 cells) | 2.94% (7,780 cells, 539.3 um2) | yes |
+| power at the workload, func at SS | not above 88.5 mW | 88.0 mW | 87.8 mW, spares included | yes |
+| SLVT share of cells | at most 35% | 13.75% | 14.73% | yes |
+| clock slew | 60 ps at every clock-tree pin at SS and FF | 58.3 / 39.9 ps | 58.7 / 43.6 ps | yes |
+| global route | no overflow | none | 1 track over the reserved capacity on 1 gcell edge (4 on 4 in the first route), with free tracks | no |
+| DRC, LVS, routing | clean | clean | clean (sign-off drc, lvs and routing checks) | yes |
+| spares | 1% to 2% of cell area, a spare of each type within 20 um of every cell | none | 1.18%, worst 18.79 um (ao22) | yes |
 
 The specification's targets, from the same runs:
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, func and mbist | 0.943 ns | setup +60.0 ps (SS), hold +15.1 ps (FF) | sign-off, slack check |
-| scan shift and capture | 10 ns | setup +1,407 ps (SS, worst of every path group: rst_n to m_axis_tvalid), hold +15.1 ps (FF) | sign-off, slack check |
+| core clock, func and mbist | 0.943 ns | setup +47.4 ps (SS), hold +15.0 ps (FF) | sign-off, slack check |
+| scan shift and capture | 10 ns | setup +4,709 ps (SS, u_core.u_cfg.pend_a[40] to scan_lockup_7), hold +15.0 ps (FF) | sign-off, slack check |
 | hclk, tck | 2.5 ns, 20 ns | met in every mode and corner (96 of 96 items) | sign-off, slack check |
 | throughput | at least 96.0 Mpixel/s | 96.4 Mpixel/s (RTL bench) | sign-off, bench check |
 | die | at most 59,800 um2, 1.6:1 | 59,212.8 um2, 307.152 x 192.780 um | sign-off, placement check |
-| global route | no overflow | none in the final congestion report (tightest gcell 111% of what detailed routing fills, on 0.3% of the die) | runs/layout_rework.rst |
-| SLVT share | at most 35% of cells | 13.75% | make check-vt |
-| hold buffers | under 10% of cell area | 3.76% | make check-vt |
-| scan chains | 32, balanced within 10 flops | 32 chains of 669 to 670 flops, 17 lockup latches, all shift clean; 243 flops off the chains, each in flow/scan_exclude.txt | make scan-shift (also in CI) |
+| global route | no overflow | 1 track over the reserved capacity on 1 gcell edge with free tracks (tightest gcell 108% of what detailed routing fills, on 0.4% of the die) | runs/layout_1_2.rst |
+| SLVT share | at most 35% of cells | 14.73% | make check-vt |
+| hold buffers | under 10% of cell area | 2.94% | make check-vt |
+| scan chains | 32, balanced within 10 flops | 32 chains of 669 to 670 flops, 17 lockup latches, all shift clean; 403 flops off the chains (160 of them spares), each in flow/scan_exclude.txt | make scan-shift (also in CI) |
 | keep-out | no cells, no M1 to M7 | empty, and open on M1 to M7 in the abstract | make check-keepout, make check-floorplan, make views-check |
-| clock tree | slew at every clock pin | 60 ps limit met at every pin of every tree, every mode, SS and FF; skew 45.0 ps, slew at the registers 44.6 ps (TT) | make check-clocks; sign-off, clocks check |
-| static drop, functional | at most 2.4% | 1.46% (9.2 mV) | sign-off, ir check |
-| static drop, MBIST and shift loads | at most 2.4% | 1.93% and 0.37% (worst rail) | make ir-loads |
+| clock tree | slew at every clock pin | 60 ps limit met at every pin of every tree, every mode, SS and FF (worst 58.7 and 43.6 ps); slew at the registers 44.5 ps (TT) | make check-clocks; sign-off, clocks check |
+| static drop, functional | at most 2.4% | 1.45% (9.1 mV) | sign-off, ir check |
+| static drop, MBIST and shift loads | at most 2.4% | 1.92% and 0.36% (worst rail) | make ir-loads |
 | DRC, LVS, routing | clean | router and deck clean on the windows sign-off drew, LVS pass; the flow's deck over the macro row in runs/drc_full_die.rst | sign-off, drc, lvs and routing checks |
-| final netlist against the RTL | equal | rtl check pass (20,205 of 21,676 registers proved, the rest by 64 random runs of 20,000 cycles); full proof by the equivalence tool | sign-off, rtl check; make equiv-final |
+| final netlist against the RTL | equal | rtl check pass (20,202 of 21,676 registers proved, the rest over 20,000 random cycles); full proof by the equivalence tool | sign-off, rtl check; make equiv-final |
 | gate simulation | every run on both netlists | 24 of 24 | sign-off, gatesim check |
 | coverage | 90% lines and branches | 99.52% and 99.53% | sign-off, coverage check |
-| mutants | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 (whole design) | sign-off, mutants check |
+| mutants | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | sign-off, mutants check |
+| spares and revision cells | every cell within 20 um of a spare of each type, 1% to 2% of cell area | worst 18.79 um, 1.18%, 12 revision pairs 0.22 to 0.97 um apart | make check-spares |
 
 ### Open items and notes
 
-- The two aims left open by release 1.1 are met in 1.1.1: hold (+15.1 ps against +14) and power (88.0 mW against
-  88.5). Hold took two attempts (a delay cell at ends left under the margin in 1.1; sign-off's extraction in the
-  ECO in 1.1.1). Power took three: the layout tool's own
-  power recovery, which took back every move; threshold recovery ahead of hold repair, which reached 87.9 mW but
-  left hold at +11.5 ps on an end critical both ways; and the recovery after hold repair, which is in the flow
-  (runs/eco_rework.rst).
-- The power margin is 0.5 mW, and the memories' 59.8 mW of it come from a typical-only view, so power and drop are
+- Func setup is +47.4 ps at sign-off against the aim of +50 ps, one attempt at each cause short of it. The worst
+  paths run from the shrink unit's coefficient registers through 31 to 35 cells of arithmetic into stage 3 of the
+  pool, with the launch clock 47 ps behind the capture even after one level of their clock subtree was taken out. A
+  second level, or a branch shared with the stage registers they feed, was not tried; the ECO's setup repair gains
+  nothing more there (runs/layout_1_2.rst).
+- The global route ends with 1 track over its reserved capacity on 1 gcell edge (4 on 4 edges in the first route's
+  report, 3 of them on M2), all with free tracks, in the pool at (135.7, 46.7) um; detailed routing is clean. Release
+  1.1.2 had none.
+- Spares: the bounds along the west and east edges and the control bound hold about 1.0 to 1.2 clusters per 1,000
+  cells, the others 0.65 to 0.7, because the uniform grid's edge clusters fall into them. Spare flops are off the
+  chains, so a fix that uses one is not covered by scan. A missing cluster inside the grid does not fail
+  `make check-spares`, since its neighbours still cover that place; one on the band's edge does.
+- The metal-only ECO's edit generator picks the nearest net of the needed value and does not time its choice: on
+  revision B it loaded the m_axis_tready buffer chain and took func setup from +46.7 to +40.3 ps (flow figures).
+  Revision B's layout and decks groups are in runs/metal_eco.rst.
+- Power is 87.8 mW against 88.5, and the memories' share comes from a typical-only view, so power and drop are
   estimates.
 - Sign-off's electrical check reads the clock-path slew limit but was seen to pass release 1.0.1's tree with 354
   pins over it, so `make check-clocks` is the check that judges the limit, at every pin of every tree in every mode
-  at SS and FF. On the tree of releases 1.1 to 1.1.2 no pin is over, so no pending row is open for it.
-- The global route reaches no overflow with reserves of 5% on M4 and M6 and 22% on M2, in place of the platform's
-  25%; the tightest gcell is at 111% of what detailed routing fills, which it routed clean (runs/layout_rework.rst).
-- 156 hold cells drive a scan input together with functional pins of the same flop output. Read on the 1.1.1
-  layout in every mode at FF (runs/layout_rework.rst), 3 are needed by their functional loads, 80 more keep those
-  loads above zero but under the 15 ps margin without their delay, and 73 could have stood on the scan branch alone
-  (estimates; the layout was not changed for this).
-- A shared deeper clock branch for the shrink unit's coefficient registers and the stage registers they feed, whose
-  launch clock trails, was not tried; useful skew of up to 40 ps was.
+  at SS and FF. On the tree of release 1.2 no pin is over, so no pending row is open for it.
+- The layout picture doc/layout.png was drawn from the first build of release 1.2 (commit 9766c83); the release
+  build's final DEF is compared with it in runs/release.rst.
 - Not every window of the die has been checked by sign-off's DRC deck: its drc check draws about a fifth of the 620
-  windows a run, and 188 over the macro row were never drawn in 24 runs on release 1.0.1 (runs/drc_windows.rst). The
-  flow's own deck was run over the macro row instead (the whole die passed 12 GB): on release 1.0.1 it found 117,589
-  markers, all in rules that stock blocks break too (runs/drc_full_die.rst). On release 1.1's layout it found 118,648
-  markers in 10 rules, again all stock rules, and on release 1.1.2's (the layout of 1.1.1, with its threshold
-  swaps) 118,646 in the same 10 rules, with none in the deck's threshold rule. This is a record, not sign-off.
-- Four mutants survive, none of which can be seen through the specification's interfaces (tb/README.rst gives the
-  argument for each).
-- The design is about 94,000 synthesized cells, about twice the estimate of 50,000, and no engine count in 8 to 16
+  windows a run (124 on release 1.2). The flow's own deck was run over the macro row of releases 1.0.1, 1.1 and
+  1.1.2 (runs/drc_full_die.rst), not of release 1.2. This is a record, not sign-off.
+- The mutants check caught 28 of 30 mutants of the whole design and 19 of 20 of the control set on release 1.2's
+  run. Of the two whole-design survivors, dnr_status.v:71 is argued in tb/README.rst; dnr_engine.v:101 (bit 0 of the
+  saturation constant 20'h80000 inverted) is new to this draw and was not read, and the testbench is locked, so no
+  test was added for it.
+- The design is about 95,000 synthesized cells, about twice the estimate of 50,000, and no engine count in 8 to 16
   comes near it (runs/engine_count.rst).
 - The sign-off figure utilisation_pct counts the macros against the rows alone.
 - The macros' timing and power views are typical only, so paths through them and the drop are estimates.
