@@ -29,9 +29,8 @@ was stopped at 5 minutes when free memory fell to 2 GB; ``make views`` ran after
        ``signoff passed``
    * - ``signoff run signoff/dnr.toml -j 4 --release --out build/signoff/release`` on the same build, started while
        the first step's sign-off was running
-     - over 62 min (not finished when this record was written)
-     - 25 checks passed, 4 not applicable (frozen, rebuilt, antenna, levels), lock passed; mutants and goals had
-       not reported
+     - 64 min 33 s
+     - ``SIGNOFF PASS dnr: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`` (lock passed)
    * - ``make views THREADS=8`` on the same build, ending with ``make views-check``
      - 2 min 43 s
      - ``views check passed: 17 of 17 read-backs passed``

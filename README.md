@@ -23,8 +23,8 @@ release steps ran on one build:
   `SIGNOFF PASS dnr: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record`, then every check
   of the project (`signoff passed`).
 - `signoff run signoff/dnr.toml --release` on the same build, in a folder of its own, started beside the first
-  step's sign-off: every check that had reported passed (25 passed, lock included, 4 not applicable) when this
-  file was written; mutants and goals had not reported, so the release run's verdict is not recorded here.
+  step's sign-off: `SIGNOFF PASS dnr: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`, lock
+  included (65 minutes on four jobs).
 - `make views`: `views check passed: 17 of 17 read-backs passed` (3 minutes).
 
 runs/release.rst holds the verdicts, the time of each step and the project's checks, and runs/signoff.csv the
