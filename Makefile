@@ -38,7 +38,7 @@ CTS_DEF = $(BUILD)/cts/$(TOP).def
 
 synth: $(NETLIST)
 
-$(NETLIST): $(RTL_FILES) $(wildcard constraints/*.sdc) $(SYNTH_SCRIPT_FILE)
+$(NETLIST): $(RTL_FILES) $(wildcard constraints/*.sdc constraints/grade/*.sdc) $(SYNTH_SCRIPT_FILE)
 	mkdir -p $(dir $@)
 	DNR_TOP=$(TOP) DNR_RTL="$(RTL_FILES)" DNR_SDC=$(SDC) DNR_OUT=$(dir $@) DNR_THREADS=$(THREADS) DNR_EFFORT=$(SYNTH_EFFORT) \
 	PLATFORM_DIR=$(PLATFORM_DIR) $(SYNTH) $(SYNTH_SCRIPT_FILE) > $(BUILD)/synth/synth.log 2>&1 \
@@ -109,7 +109,7 @@ $(ECO_LIBERTY)/%.lib: $(PLATFORM_DIR)/lib/NLDM/%.lib
 # the stage is made again when its inputs change in content, not in date
 ECO_INPUTS = $(ORFS_RESULTS)/5_route.odb $(ORFS_RESULTS)/5_route.sdc flow/eco.tcl flow/eco_timing.py flow/config.mk \
 	flow/extract.tcl flow/extract_rc.tcl flow/vt_recover.tcl flow/clock_slew.tcl flow/global_route.tcl flow/final_rc.tcl \
-	flow/scan_hold_split.tcl flow/chain_ends.tcl $(wildcard constraints/*.sdc) $(ECO_CLOCK_GATE_LIBS)
+	flow/scan_hold_split.tcl flow/chain_ends.tcl $(wildcard constraints/*.sdc constraints/grade/*.sdc) $(ECO_CLOCK_GATE_LIBS)
 
 $(ECO)/inputs.sha1: FORCE $(ECO_CLOCK_GATE_LIBS)
 	mkdir -p $(ECO)

@@ -1,10 +1,9 @@
 # from, to and the faster period
 if {$::sdc_mode in {func mbist}} {
-    set crossings {
-        clk hclk 943  hclk clk 943
-        clk tck 943   tck clk 943
-        hclk tck 2500 tck hclk 2500
-    }
+    set crossings [list \
+        clk hclk $::sdc_clk_period  hclk clk $::sdc_clk_period \
+        clk tck $::sdc_clk_period   tck clk $::sdc_clk_period \
+        hclk tck 2500 tck hclk 2500]
 } else {
     set crossings {
         clk tck 10000  tck clk 10000
@@ -25,7 +24,7 @@ foreach {from to limit} $crossings {
 if {$::sdc_mode in {func mbist}} {
     set clk_reset_flops [get_cells -hierarchical -filter $register_filter u_clk_reset.*]
     # rst_n is asserted asynchronously and released through its synchronizer
-    set_max_delay 943 -ignore_clock_latency -from [get_ports rst_n] -to $clk_reset_flops
+    set_max_delay $::sdc_clk_period -ignore_clock_latency -from [get_ports rst_n] -to $clk_reset_flops
     # no hold relation to clk for the same reason
     set_false_path -hold -from [get_ports rst_n]
 } else {

@@ -24,7 +24,7 @@ $(REVISION_B)/design.json: design.json eco/revision_b.patch $(RTL_FILES)
 		design["files"] = [sys.argv[1] + "/" + name for name in design["files"]]; \
 		json.dump(design, open(sys.argv[2], "w"), indent=2)' $(REVISION_B) $@
 
-$(REVISION_B_NETLIST): $(REVISION_B)/design.json $(wildcard constraints/*.sdc) $(SYNTH_SCRIPT_FILE)
+$(REVISION_B_NETLIST): $(REVISION_B)/design.json $(wildcard constraints/*.sdc constraints/grade/*.sdc) $(SYNTH_SCRIPT_FILE)
 	mkdir -p $(dir $@)
 	DNR_TOP=$(TOP) DNR_RTL="$(REVISION_B_FILES)" DNR_SDC=$(SDC) DNR_OUT=$(dir $@) DNR_THREADS=$(THREADS) \
 	DNR_EFFORT=$(SYNTH_EFFORT) PLATFORM_DIR=$(PLATFORM_DIR) $(SYNTH) $(SYNTH_SCRIPT_FILE) > $(dir $@)synth.log 2>&1 \

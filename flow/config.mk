@@ -68,8 +68,10 @@ export POST_CTS_TCL = flow/cts.tcl
 export CLOCK_EARLY_REGISTERS = u_core.u_pool.u_shrink.multiplier*coefficient*
 export HOLD_SLACK_MARGIN = 15
 export HOLD_CELLS = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
-# repairs at placement and behind the tree aim at the setup margin, and hold repair keeps it on the paths it touches
-export SETUP_SLACK_MARGIN = 50
+# repairs at placement and behind the tree aim at the setup margin, and hold repair keeps it on the paths it touches.
+# The flow times the speed grade, whose period is 50 ps shorter than the product's, so the product's aim of 50 ps
+# is a margin of 0 here.
+export SETUP_SLACK_MARGIN = 0
 
 # global route
 export PRE_GLOBAL_ROUTE_TCL = flow/global_route.tcl
@@ -82,16 +84,17 @@ export PWR_NETS_VOLTAGES =
 export GND_NETS_VOLTAGES =
 export PRE_FINAL_REPORT_TCL = flow/final_rc.tcl
 
-# post-route ECO
-export ECO_SETUP_MARGIN = 60
+# post-route ECO: it times every mode at the speed grade, as the stages before it do
+export ECO_CONSTRAINTS = constraints/grade
+export ECO_SETUP_MARGIN = 10
 export ECO_HOLD_MARGIN = 15
 # the rounds in which setup slack over ECO_RECOVER_MARGIN in every mode goes to power (higher thresholds,
 # flow/vt_recover.tcl); empty keeps it
 export ECO_RECOVER_ROUNDS = 1
-export ECO_RECOVER_MARGIN = 60
+export ECO_RECOVER_MARGIN = 10
 # 1: registers may change threshold too (latches and clock gates stay, their other flavours under dont_use)
 export ECO_RECOVER_SEQUENTIAL = 1
 # hold repair may spend setup slack down to the release's aim and a little over it, not to the setup repair's margin
-export ECO_HOLD_SETUP_MARGIN = 52
+export ECO_HOLD_SETUP_MARGIN = 2
 export ECO_SLEW_MARGIN = 5
 export ECO_CAP_MARGIN = 5

@@ -40,7 +40,7 @@ proc time_modes {spef} {
         foreach corner $::corners {
             define_scene ${mode}_$corner -mode $mode -liberty $::libraries($corner) -spef rc
         }
-        read_sdc -mode $mode constraints/$mode.sdc
+        read_sdc -mode $mode $::env(ECO_CONSTRAINTS)/$mode.sdc
         set_propagated_clock [all_clocks]
     }
 }

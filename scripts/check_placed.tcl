@@ -23,7 +23,7 @@ foreach query {get_ports get_pins get_cells get_nets get_clocks get_lib_cells} {
         return $found
     }]
 }
-read_sdc constraints/$mode.sdc
+read_sdc [expr {[info exists env(CONSTRAINTS)] ? $env(CONSTRAINTS) : "constraints"}]/$mode.sdc
 foreach query {get_ports get_pins get_cells get_nets get_clocks get_lib_cells} {
     rename $query {}
     rename unchecked_$query $query

@@ -14,7 +14,7 @@ if {[info exists env(REPORT_TREE)]} {
     set ::clock_tree_built 1
     set clocks "propagated clocks"
 }
-read_sdc constraints/$env(REPORT_MODE).sdc
+read_sdc [expr {[info exists env(CONSTRAINTS)] ? $env(CONSTRAINTS) : "constraints"}]/$env(REPORT_MODE).sdc
 source $platform/setRC.tcl
 estimate_parasitics -placement
 

@@ -41,7 +41,7 @@ set spef $env(SETUP_SPEF)
 read_parasitics $spef
 
 set ::clock_tree_built 1
-read_sdc constraints/$mode.sdc
+read_sdc [expr {[info exists env(CONSTRAINTS)] ? $env(CONSTRAINTS) : "constraints"}]/$mode.sdc
 foreach clock [all_clocks] { if {![$clock is_virtual]} { set_propagated_clock $clock } }
 set_operating_conditions -analysis_type on_chip_variation
 set sta_recovery_removal_checks_enabled 1

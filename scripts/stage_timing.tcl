@@ -95,7 +95,7 @@ switch $parasitics {
 
 # before the tree the clocks stay ideal, and the port budgets count from the clock port
 set ::clock_tree_built [expr {$clocks eq "propagated"}]
-read_sdc constraints/$mode.sdc
+read_sdc [expr {[info exists env(CONSTRAINTS)] ? $env(CONSTRAINTS) : "constraints"}]/$mode.sdc
 if {$clocks eq "propagated"} { set_propagated_clock [all_clocks] }
 
 puts "stage_timing $mode $corner $parasitics $clocks setup [ps [sta::worst_slack_cmd max]]\

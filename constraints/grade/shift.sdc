@@ -1,0 +1,2 @@
+source constraints/grade/period.sdc
+source constraints/shift.sdc
