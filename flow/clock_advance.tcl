@@ -17,6 +17,7 @@ proc drives_buffers_only {inst} {
 
 # buffers on the registers' clock paths, up to the gate
 set path_buffers {}
+set gates {}
 set registers 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -30,6 +31,7 @@ foreach inst [$block getInsts] {
         dict set path_buffers [$driver getName] $driver
         set driver [clock_driver [[$driver findITerm A] getNet]]
     }
+    if {$driver ne "" && [string match ICG* [[$driver getMaster] getName]]} { dict set gates [$driver getName] $driver }
 }
 
 # a buffer whose loads are buffers that drive buffers, and whose own driver is a buffer
@@ -48,5 +50,31 @@ dict for {name buffer} $path_buffers {
     odb::dbNet_destroy $output
     incr removed
 }
+# Their clock gates also take the clock from CLOCK_EARLY_GATE_LEVELS tree levels higher. A buffer left without
+# loads goes, and so does the buffer above it if that one is left without loads in turn.
+set raised 0
+dict for {name gate} $gates {
+    set clock [$gate findITerm CLK]
+    set old [$clock getNet]
+    set net $old
+    for {set level 0} {$level < $::env(CLOCK_EARLY_GATE_LEVELS)} {incr level} {
+        set driver [clock_driver $net]
+        if {![is_clock_buffer $driver]} break
+        set net [[$driver findITerm A] getNet]
+    }
+    if {$net eq $old} continue
+    $clock disconnect
+    $clock connect $net
+    incr raised
+    while {[llength [$old getITerms]] == 1} {
+        set driver [clock_driver $old]
+        if {![is_clock_buffer $driver]} break
+        set above [[$driver findITerm A] getNet]
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $old
+        set old $above
+    }
+}
+
 if {!$registers} { error "clock_advance: no register matches $::env(CLOCK_EARLY_REGISTERS)" }
-puts "clock_advance: $registers registers, $removed clock buffers taken out above their leaves"
+puts "clock_advance: $registers registers, $removed clock buffers taken out above their leaves, [dict size $gates] clock gates, $raised raised by $::env(CLOCK_EARLY_GATE_LEVELS) levels"
