@@ -201,6 +201,7 @@ ci:
 
 ci-bench:
 	python3 model/gen_cases.py --check
+	python3 scripts/grade_design.py --check
 	signoff run signoff/dnr.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(BUILD)/ci_signoff
 
 # the final layout once there is one, with the cells coloured by unit
@@ -278,12 +279,19 @@ include verify.mk
 IR_DATABASE ?= $(FINAL_DATABASE)
 IR_NETLIST ?= $(GATE_NETLIST)
 
-.PHONY: ir-loads
+.PHONY: ir-loads ir-loads-grade
 
 ir-loads:
 	mkdir -p $(CHECKS)/ir
 	cp $(IR_DATABASE) $(CHECKS)/ir/dnr$(suffix $(IR_DATABASE))
 	LAYOUT="$(LAYOUT)" NETLIST_SIM=$(CURDIR)/$(NETLIST_SIM) scripts/ir_loads $(CHECKS)/ir/dnr$(suffix $(IR_DATABASE)) $(IR_NETLIST) $(CHECKS)/ir
+
+# the same loads at the speed grade's clock
+ir-loads-grade:
+	mkdir -p $(CHECKS)/ir_grade
+	cp $(IR_DATABASE) $(CHECKS)/ir_grade/dnr$(suffix $(IR_DATABASE))
+	CONSTRAINTS=constraints/grade LAYOUT="$(LAYOUT)" NETLIST_SIM=$(CURDIR)/$(NETLIST_SIM) \
+		scripts/ir_loads $(CHECKS)/ir_grade/dnr$(suffix $(IR_DATABASE)) $(IR_NETLIST) $(CHECKS)/ir_grade
 
 # hand-off views of the final layout; each mode's constraints and each timing view in a session of its own
 VIEWS = $(BUILD)/views
@@ -341,7 +349,7 @@ release-check:
 # from a clean checkout: the layout to GDS, then sign-off and the project's own checks, every one of them run
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv
 SIGNOFF_FLAGS ?=
-SIGNOFF_STEPS = equiv-final scan-shift check-keepout check-clocks check-vt ir-loads bist-netlist xcheck check-floorplan engines
+SIGNOFF_STEPS = equiv-final scan-shift check-keepout check-clocks check-vt ir-loads ir-loads-grade bist-netlist xcheck check-floorplan engines
 
 signoff: final
 	@failed=""; \
@@ -355,6 +363,12 @@ signoff: final
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff failed:$$failed"; exit 1; fi; \
 	echo "signoff passed"
+
+# the speed grade's sign-off of the same layout, in a folder of its own
+.PHONY: signoff-grade
+signoff-grade:
+	python3 scripts/grade_design.py --check
+	signoff run signoff/dnr_grade.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/../signoff/grade
 
 # the metal-only ECO of a later revision, which starts from the release's final database
 include eco/metal_eco.mk

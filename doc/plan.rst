@@ -714,6 +714,126 @@ Timing budget
 943 ps less 28 ps of setup uncertainty, 81 ps for the scan flop's clock to output (SDFHx1 LVT at SS, derated), 25
 ps of setup and 10 ps of clock OCV leaves 799 ps derated, so about 760 ps of logic per stage before the 5% derate.
 
+Speed grade
+-----------
+
+The speed grade is the same block, on the same outline, with the same memories and pins, closed with clk at 0.893 ns
+(1.12 GHz) in func and mbist. Parts that pass the at-speed MBIST and scan test at that period serve a faster sensor.
+Every other rule of the product holds at the grade: the outline and keep-out, the pins and their edges, M8 and M9 for
+power, 32 chains balanced to within 10 flops, SLVT on at most 35% of the cells and hold buffers under 10% of the cell
+area. One layout serves both. It is closed at the grade and judged twice, against the product's constraints and
+against the grade's.
+
+.. list-table:: Clocks of the grade
+   :header-rows: 1
+
+   * - clock
+     - func, mbist
+     - shift, capture
+     - setup / hold uncertainty
+   * - clk
+     - 0.893 ns
+     - 10 ns
+     - 28 / 8 ps
+   * - hclk
+     - 2.5 ns, asynchronous to clk
+     - 10 ns, synchronous to clk
+     - 28 / 8 ps
+   * - tck
+     - 20 ns, asynchronous
+     - 20 ns
+     - 28 / 8 ps
+
+Setup is judged at SS (0.63 V, 100 C) and hold at SS and FF, with the product's OCV derates. The crossings between
+clk and the other clocks are bounded by one clk period, 893 ps.
+
+The core period is set once for each configuration. The product's 943 ps stands in the clock constraints, and the
+grade's 893 ps in ``constraints/grade/period.sdc``, which the grade's mode constraints (``constraints/grade/``) read
+ahead of the product's. The two sets differ in nothing else. The grade's design description for sign-off
+(``design_grade.json``) is written from the product's by ``scripts/grade_design.py``, which takes the period from the
+same file, and CI fails when the two disagree.
+
+Ports
+~~~~~
+
+The port budgets are the product's, in nanoseconds, since the sensor receiver and the fabric are as far away at
+either grade. The part of the period that they leave inside the block shrinks by 50 ps at the pixel ports:
+
+.. list-table:: Port budgets at 0.893 ns
+   :header-rows: 1
+
+   * - ports
+     - budget outside the block
+     - left inside at 0.943 ns
+     - left inside at 0.893 ns
+   * - pixel input (s_axis_tvalid, tdata, tuser, tlast), s_axis_tready
+     - 470 ps of clk
+     - 473 ps
+     - 423 ps
+   * - pixel output (m_axis_tvalid, tdata, tuser, tlast), m_axis_tready
+     - 380 ps of clk
+     - 563 ps
+     - 513 ps
+   * - AHB-Lite, irq
+     - 1.1 ns of hclk
+     - 1.4 ns
+     - 1.4 ns
+   * - scan (shift, capture)
+     - 4 ns of 10 ns
+     - 6 ns
+     - 6 ns
+   * - TAP
+     - 8 ns of tck
+     - 12 ns
+     - 12 ns
+
+Throughput and MBIST
+~~~~~~~~~~~~~~~~~~~~
+
+At one pixel every 11 cycles the grade moves 1120 / 11 = 101.8 Mpixel/s. The workload run of the testbench at
+``+period_ns=0.893`` must measure at least 101.0 Mpixel/s (FIGURE mpixels_per_s), and at least 96.0 at 0.943 ns.
+
+MBIST runs March C- on clk, so at 0.893 ns in the grade. The BIST multiplexer on every macro input and the compare of
+the read data are timed in mbist mode at that period, and a part is sorted into the grade by the at-speed MBIST and
+the scan test given in the test specification.
+
+Power at the grade
+~~~~~~~~~~~~~~~~~~
+
+The drop limit is the product's: 3% per rail at 1.25 times each load, so 2.4% at the load, for the full-rate
+functional load, the shift load at 50% toggle and MBIST on all macros at once. A macro draws in proportion to its
+clock. The locked limits count a macro at 2.0 mW at 1.06 GHz, which is 2.0 x 1120 / 1060 = 2.11 mW at 1.12 GHz,
+and the project's MBIST load counts 5.0 mW at 1.06 GHz, so 5.28 mW at the grade. The grade's sign-off includes the
+product's locked limits, whose macro figure an including configuration cannot change, so its functional drop counts
+2.0 mW a macro (0.11 mW under, 1.3 mW over all twelve). The MBIST and shift loads at the grade come from
+``make ir-loads-grade``. Power is bounded at the product's workload only (90.0 mW at SS), and the grade's is recorded.
+
+Constraints by stage
+~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - constraints
+   * - synthesis, floorplan, placement, clock tree, global and detailed route
+     - ``constraints/flow.sdc``: func at the grade's period, with the BIST select and scan_en left free
+   * - post-route ECO, threshold recovery, hold split, chain ends
+     - ``constraints/grade/``: every mode at the grade's period (ECO_CONSTRAINTS)
+   * - sign-off of the product, ``make signoff``
+     - ``constraints/``: every mode at 0.943 ns (signoff/dnr.toml)
+   * - sign-off of the grade, ``make signoff-grade``
+     - ``constraints/grade/``: every mode at 0.893 ns (signoff/dnr_grade.toml)
+   * - hand-off views
+     - both sets, each written and read back on its own
+
+The flow's setup margins fall by the 50 ps that the period lost: the repairs at placement and behind the tree aim at
+0 ps, the post-route setup repair at 10 ps, and threshold recovery takes cells with more than 10 ps of setup slack.
+Timed at the grade, these are the product's margins of 50, 60 and 60 ps. Hold margins are unchanged.
+
+893 ps less 28 ps of setup uncertainty, 81 ps for the scan flop's clock to output, 25 ps of setup and 10 ps of clock
+OCV leaves 749 ps derated, so about 713 ps of logic per stage before the 5% derate.
+
 Metal-only ECO rehearsal
 ------------------------
 

@@ -3,8 +3,9 @@
 # bump points (default flow/power_sources.toml); run from the project root
 #
 # Loads, at the slow corner (0.63 V), with sign-off's bump points:
-#   mbist  the mbist constraints (clk 943 ps, hclk 2.5 ns, tck 20 ns). Every macro draws 5 mW, the estimate for
-#          an access in every cycle, in place of its Liberty power. Every net takes the activity of a netlist
+#   mbist  the mbist constraints of CONSTRAINTS (default constraints: clk 943 ps, hclk 2.5 ns, tck 20 ns). Every
+#          macro draws 5 mW at 943 ps, the estimate for an access in every cycle, in place of its Liberty power, and
+#          5.28 mW at the speed grade's 893 ps. Every net takes the activity of a netlist
 #          simulation of March C- on all macros at once, from a random start state, so that the core's
 #          free-running logic moves as it would on silicon.
 #   shift  the shift constraints (clk and hclk at 10 ns), every net toggling in half of the cycles. A macro
@@ -35,7 +36,7 @@ if {[file extension $database] eq ".def"} {
 }
 set block [ord::get_db_block]
 
-read_sdc constraints/$load.sdc
+read_sdc [expr {[info exists env(CONSTRAINTS)] ? $env(CONSTRAINTS) : "constraints"}]/$load.sdc
 set_propagated_clock [all_clocks]
 
 # wire values of the platform; M8 and M9 have none there, so they take the extraction rules' values
@@ -67,7 +68,8 @@ if {[llength $macros] != 12} {
 }
 switch $load {
     mbist {
-        set macro_power 5.0e-3
+        # the 5 mW of a macro accessed in every cycle are those of 1.06 GHz, and scale with the clock
+        set macro_power [expr {5.0e-3 * 943.0 / [get_property [get_clocks clk] period]}]
         set activity "simulation, $env(CHECK_ACTIVITY)"
         # no global setting here, since a pin of the list would then keep the global value. Nets that the
         # simulation does not name, such as those of the clock tree, take their activity from their drivers.
