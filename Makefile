@@ -297,7 +297,10 @@ ir-loads-grade:
 VIEWS = $(BUILD)/views
 VIEW_DATABASE ?= $(ECO_RESULTS)/6_final.odb
 VIEW_MODES = func mbist shift capture
-VIEW_CASES = $(foreach mode,$(VIEW_MODES),$(mode)_slow $(mode)_fast)
+# the speed grade's views, dnr_grade_MODE_CORNER, from its own constraints in the modes that run clk at its period
+GRADE_VIEW_MODES = func mbist
+VIEW_CASES = $(foreach mode,$(VIEW_MODES),$(mode)_slow $(mode)_fast) \
+	$(foreach mode,$(GRADE_VIEW_MODES),grade_$(mode)_slow grade_$(mode)_fast)
 VIEW_SESSIONS = $(foreach case,$(VIEW_CASES),constraints_$(case) timing_$(case))
 VIEW_JOBS = 4
 VIEW_SETTINGS = VIEW_DATABASE=$(VIEW_DATABASE) VIEW_OUT=$(VIEWS) VIEW_LIBERTY=$(ECO_LIBERTY)
@@ -310,9 +313,10 @@ views: $(ECO_CLOCK_GATE_LIBS)
 	rm -rf $(VIEWS) && mkdir -p $(VIEWS)
 	$(VIEW_SETTINGS) VIEW_STEP=physical $(LAYOUT) flow/views.tcl > $(VIEWS)/physical.log 2>&1 \
 		|| { tail -20 $(VIEWS)/physical.log; exit 1; }
-	echo $(VIEW_SESSIONS) | tr ' ' '\n' | xargs -P $(VIEW_JOBS) -I CASE sh -c 'log=$(VIEWS)/$$1.log; IFS=_; set -- $$1; \
-		VIEW_STEP=$$1 VIEW_MODE=$$2 VIEW_CORNER=$$3 $(VIEW_SETTINGS) \
-		$(LAYOUT_EXE) -threads 1 -exit flow/views.tcl > "$$log" 2>&1 || { tail -20 "$$log"; exit 1; }' - CASE
+	# xargs replaces its placeholder anywhere in the command, so it is one that no name holds
+	echo $(VIEW_SESSIONS) | tr ' ' '\n' | xargs -P $(VIEW_JOBS) -I {} sh -c 'log=$(VIEWS)/$$1.log; \
+		VIEW_STEP=$${1%%_*} VIEW_CASE=$${1#*_} $(VIEW_SETTINGS) \
+		$(LAYOUT_EXE) -threads 1 -exit flow/views.tcl > "$$log" 2>&1 || { tail -20 "$$log"; exit 1; }' - {}
 	cp $(FINAL)/$(TOP).v $(FINAL)/$(TOP).gds $(VIEWS)/
 	python3 scripts/netlist_cells.py $(CELL_MODELS) $(VIEWS)/cells.v > $(VIEWS)/chains.log 2>&1
 	python3 scripts/scan_chains.py $(VIEWS)/$(TOP).v $(VIEWS)/cells.v tb/fakeram_256x128.v \
@@ -328,14 +332,14 @@ CHECK_SETTINGS = VIEW_OUT=$(VIEWS) CHECK_OUT=$(VIEWS_CHECK) VIEW_LIBERTY=$(ECO_L
 
 views-check: $(ECO_CLOCK_GATE_LIBS)
 	rm -rf $(VIEWS_CHECK) && mkdir -p $(VIEWS_CHECK)
-	echo abstract gds $(VIEW_CASES) | tr ' ' '\n' | xargs -P $(VIEW_JOBS) -I CASE sh -c 'case $$1 in \
+	echo abstract gds $(VIEW_CASES) | tr ' ' '\n' | xargs -P $(VIEW_JOBS) -I {} sh -c 'case $$1 in \
 		gds) $(PYTHON_EXE) scripts/views_gds.py $(VIEWS)/$(TOP).gds $(FINAL)/$(TOP).gds $(FINAL)/$(TOP).def \
 			> $(VIEWS_CHECK)/gds.txt 2> $(VIEWS_CHECK)/gds.log ;; \
-		abstract) $(CHECK_SETTINGS) CHECK_STEP=abstract \
+		abstract) $(CHECK_SETTINGS) CHECK_STEP=abstract CHECK_CASES="$(VIEW_CASES)" \
 			$(LAYOUT_EXE) -threads 1 -exit flow/views_check.tcl > $(VIEWS_CHECK)/abstract.log 2>&1 ;; \
-		*) $(CHECK_SETTINGS) CHECK_STEP=timing CHECK_MODE=$${1%_*} CHECK_CORNER=$${1#*_} \
+		*) $(CHECK_SETTINGS) CHECK_STEP=timing CHECK_CASE=$$1 \
 			$(LAYOUT_EXE) -threads 1 -exit flow/views_check.tcl > $(VIEWS_CHECK)/$$1.log 2>&1 ;; \
-		esac || { echo "read-back $$1 failed:"; tail -5 $(VIEWS_CHECK)/$$1.log; exit 1; }' - CASE
+		esac || { echo "read-back $$1 failed:"; tail -5 $(VIEWS_CHECK)/$$1.log; exit 1; }' - {}
 	python3 scripts/views_check.py $(VIEWS) $(VIEWS_CHECK) $(FINAL)/$(TOP).def $(ECO)/timing.txt runs/signoff.csv \
 		$(KEEPOUT_SIZE) > $(VIEWS_CHECK)/summary.txt; status=$$?; cat $(VIEWS_CHECK)/summary.txt; exit $$status
 

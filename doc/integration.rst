@@ -2,8 +2,9 @@ Integration notes
 =================
 
 Dyersburgite-DNR is delivered as one hard block, ``dnr``, for the ASAP7 kit. The final layout has eight transform
-engines, about 94,000 synthesized cells and twelve fakeram_256x128 macros, and runs clk at 1.06 GHz. The chip sees
-it through the views that ``make views`` writes into ``build/dnr/views/``.
+engines, about 94,000 synthesized cells and twelve fakeram_256x128 macros, and runs clk at 1.06 GHz, or at 1.12 GHz
+in its speed grade (section Speed grade of 1.12 GHz). The chip sees it through the views that ``make views`` writes
+into ``build/dnr/views/``.
 
 Views
 -----
@@ -38,6 +39,10 @@ does not match the layout. Every view is written from the final database of the 
      - ``write_timing_model``, one session per mode and corner, with propagated clocks and no port driver
      - layout tool: read_liberty and report_lib_cell; pins equal to the netlist's ports and the abstract's, clk, hclk
        and tck as clock pins with their insertion delay, setup and hold arcs on every input that the mode times
+   * - timing models of the speed grade
+     - dnr_grade_MODE_CORNER.lib (MODE func, mbist; CORNER slow, fast)
+     - as the product's, from ``constraints/grade/MODE.sdc``
+     - as the product's
    * - netlist
      - dnr.v
      - copy of ``final/dnr.v``
@@ -51,8 +56,12 @@ does not match the layout. Every view is written from the final database of the 
      - dnr_MODE_CORNER.sdc
      - ``constraints/MODE.sdc`` read after the parasitics and written back by ``write_sdc``, one session per mode and
        corner
-     - timer: with the netlist and parasitics, the worst setup and hold of each mode and corner equal to the ECO
-       stage's timing within 0.1 ps
+     - timer: with the netlist and parasitics, the worst setup and hold of each mode and corner against the ECO
+       stage's timing and the sign-off record, as given below
+   * - constraints of the speed grade
+     - dnr_grade_MODE_CORNER.sdc (MODE func, mbist)
+     - as the product's, from ``constraints/grade/MODE.sdc``
+     - as the product's
    * - scan chains
      - dnr.chains
      - ``scripts/scan_chains.py``, which traces the chains from scan_out back to scan_in in the final netlist
@@ -86,6 +95,14 @@ the constraints count from the register nearest the mean clock arrival, which th
 sign-off's timer choose differently: on release 1.1.1 the worst func setup read back is the output s_axis_tready at
 +57.3 ps, where sign-off's worst is +60.0 ps. The check holds the views to within 6 ps of sign-off's worst setup and
 1 ps of its hold. The bound of 1 ps on setup set for release 1.1.1 would fail there, 2.7 ps apart.
+
+The ECO stage times the speed grade. The grade's constraints are held to the stage's worst setup and hold of each
+mode and corner within 0.1 ps, and to the grade's own row of the sign-off record (configuration dnr-grade) within
+6 ps and 1 ps, with clk at the period that sign-off ran. The check fails that item while the record has no such row.
+The product's constraints are held to the stage's figures only where the grade's are the same, which is hold in
+every mode and setup in shift and capture, and otherwise to the product's sign-off record alone. The grade's setup
+plus 50 ps would not give the product's: on release 1.2's layout the worst func setup at FF is the AHB-Lite path
+from hresetn to hreadyout, +167.0 ps at either period.
 
 Each read-back was seen to fail on a copy of the views with one file cut to half its length (abstract, a timing
 model, parasitics, constraints, GDS, netlist and chain file). The obstruction read-back was seen to fail on the
@@ -201,6 +218,61 @@ driver and outputs with a 5 fF load. Minimum delays outside the block are 0 on e
 In func and mbist the scan ports are false paths, since scan_en is held low there. In the same modes rst_n is
 bounded to 0.943 ns from the port to the flops of its synchronizer, with no hold check, because the synchronizer
 samples it.
+
+Speed grade of 1.12 GHz
+-----------------------
+
+The speed grade runs clk at 0.893 ns (1.12 GHz) in func and mbist, on the product's layout, which the flow closes
+against the grade. Each of its constraints, ``constraints/grade/MODE.sdc``, sets the grade's period and then reads
+the product's ``constraints/MODE.sdc``. The two differ only in the period of clk in func and mbist and in the bounds
+that follow it, which are the crossings out of and into clk and rst_n to its synchronizer, both 0.893 ns.
+
+.. list-table:: Views that the chip reads at 1.12 GHz
+   :header-rows: 1
+
+   * - mode
+     - timing models
+     - constraints
+   * - func
+     - dnr_grade_func_slow.lib (SS), dnr_grade_func_fast.lib (FF)
+     - dnr_grade_func_slow.sdc, dnr_grade_func_fast.sdc
+   * - mbist
+     - dnr_grade_mbist_slow.lib, dnr_grade_mbist_fast.lib
+     - dnr_grade_mbist_slow.sdc, dnr_grade_mbist_fast.sdc
+   * - shift, capture
+     - the product's dnr_MODE_CORNER.lib
+     - the product's dnr_MODE_CORNER.sdc
+
+Each library is named as its file (dnr_grade_func_slow and so on) and holds the cell dnr. Shift and capture have no
+views of their own, since clk runs at 10 ns there in both. The abstract, GDS, netlist, parasitics and chain file
+serve both. Each view is written in a session of its own, like the product's. On release 1.2's layout the grade's
+timing models equal the product's but for the library name, since the period of clk enters none of their arcs, so
+the chip sets the period in its own constraints.
+
+.. list-table:: What the chip supplies at 1.12 GHz (func and mbist)
+   :header-rows: 1
+
+   * - item
+     - value
+   * - clk
+     - 0.893 ns, with 28 ps of setup and 8 ps of hold uncertainty
+   * - hclk and tck
+     - 2.5 ns and 20 ns, as in the product
+   * - pixel input
+     - 470 ps outside the block, which leaves 423 ps inside it
+   * - pixel output
+     - 380 ps outside the block, which leaves 513 ps inside it
+   * - AHB-Lite
+     - 1.1 ns at hclk 2.5 ns
+   * - TAP
+     - 8 ns at tck 20 ns
+   * - scan
+     - 4 ns in shift and capture, not timed in func and mbist
+
+The port budgets are the product's in ns, so the 50 ps that the period loses comes out of the block's share. The
+grade has no row in the sign-off record yet. Release 1.2's layout was closed at the product's period, and read with
+the grade's views its func and mbist setup at SS is -3.3 ps (``make views`` on release 1.2's build with the grade's
+views added).
 
 Outline
 -------

@@ -1,6 +1,6 @@
 # usage (env): VIEW_DATABASE final database, VIEW_OUT folder, VIEW_LIBERTY folder of the sequential libraries as
-# the ECO stage and sign-off time them; VIEW_STEP physical, or constraints or timing with VIEW_MODE and VIEW_CORNER;
-# run from the project root
+# the ECO stage and sign-off time them; VIEW_STEP physical, or constraints or timing with VIEW_CASE (MODE_CORNER for
+# the product, grade_MODE_CORNER for the speed grade); run from the project root
 set platform /opt/orfs/flow/platforms/asap7
 set out $env(VIEW_OUT)
 set step $env(VIEW_STEP)
@@ -165,8 +165,10 @@ if {$step eq "physical"} {
 
 # one mode and corner a session: a second read_sdc keeps what the first set, and a view written with several
 # corners loaded takes the slow clock to output at every corner
-set mode $env(VIEW_MODE)
-set corner $env(VIEW_CORNER)
+set case $env(VIEW_CASE)
+lassign [lrange [split $case _] end-1 end] mode corner
+# the speed grade's views from its own constraints
+set constraints [expr {[string match grade_* $case] ? "constraints/grade" : "constraints"}]
 read_corner $corner
 read_db $env(VIEW_DATABASE)
 read_spef $out/dnr.spef
@@ -174,13 +176,13 @@ set ::clock_tree_built 1
 
 # the port delays count from the register at the mean clock arrival, which is another one at each corner
 if {$step eq "constraints"} {
-    read_sdc constraints/$mode.sdc
-    write_sdc $out/dnr_${mode}_$corner.sdc
+    read_sdc $constraints/$mode.sdc
+    write_sdc $out/dnr_$case.sdc
     exit
 }
 
 # the driving cell of the ports would be counted into every arc of the view
 set ::sdc_timing_view 1
-read_sdc constraints/$mode.sdc
+read_sdc $constraints/$mode.sdc
 set_propagated_clock [all_clocks]
-write_timing_model -library_name dnr_${mode}_$corner -cell_name dnr $out/dnr_${mode}_$corner.lib
+write_timing_model -library_name dnr_$case -cell_name dnr $out/dnr_$case.lib

@@ -1,11 +1,10 @@
-# usage (env): VIEW_OUT views folder, CHECK_OUT folder of the reports, CHECK_STEP abstract or timing (with
-# CHECK_MODE, CHECK_CORNER and VIEW_LIBERTY); run from the project root
+# usage (env): VIEW_OUT views folder, CHECK_OUT folder of the reports, CHECK_STEP abstract (with CHECK_CASES, the
+# timing views' cases) or timing (with CHECK_CASE and VIEW_LIBERTY); a case is MODE_CORNER for the product and
+# grade_MODE_CORNER for the speed grade; run from the project root
 set platform /opt/orfs/flow/platforms/asap7
 set views $env(VIEW_OUT)
 set out $env(CHECK_OUT)
 set step $env(CHECK_STEP)
-set modes {func mbist shift capture}
-set corners {slow fast}
 
 proc microns {value} {
     format %.3f [expr {$value / 1000.0}]
@@ -19,18 +18,16 @@ proc box_line {kind name layer box} {
 if {$step eq "abstract"} {
     read_lef $platform/lef/asap7_tech_1x_201209.lef
     read_lef -library $views/dnr.lef
-    foreach mode $modes {
-        foreach corner $corners {
-            read_liberty $views/dnr_${mode}_$corner.lib
-            report_lib_cell dnr_${mode}_$corner/dnr > $out/model_${mode}_$corner.txt
-            set file [open $out/clocks_${mode}_$corner.txt w]
-            foreach pin [get_lib_pins dnr_${mode}_$corner/dnr/*] {
-                if {[get_property $pin is_clock]} {
-                    puts $file [get_property $pin name]
-                }
+    foreach case $env(CHECK_CASES) {
+        read_liberty $views/dnr_$case.lib
+        report_lib_cell dnr_$case/dnr > $out/model_$case.txt
+        set file [open $out/clocks_$case.txt w]
+        foreach pin [get_lib_pins dnr_$case/dnr/*] {
+            if {[get_property $pin is_clock]} {
+                puts $file [get_property $pin name]
             }
-            close $file
         }
+        close $file
     }
 
     set file [open $out/top.v w]
@@ -62,8 +59,8 @@ if {$step eq "abstract"} {
 }
 
 # netlist, parasitics and constraints of one mode and corner in the timer
-set mode $env(CHECK_MODE)
-set corner $env(CHECK_CORNER)
+set case $env(CHECK_CASE)
+set corner [lindex [split $case _] end]
 set corner_name [dict get {slow SS fast FF} $corner]
 foreach vt {L R SL} {
     read_liberty [file join $env(VIEW_LIBERTY) asap7sc7p5t_SEQ_${vt}VT_${corner_name}_nldm_220123.lib]
@@ -75,19 +72,22 @@ read_liberty $platform/lib/NLDM/fakeram_256x128.lib
 read_verilog $views/dnr.v
 link_design dnr
 read_spef $views/dnr.spef
-read_sdc $views/dnr_${mode}_$corner.sdc
+read_sdc $views/dnr_$case.sdc
 
-report_parasitic_annotation -report_unannotated > $out/annotation_${mode}_$corner.txt
-set file [open $out/annotation_${mode}_$corner.txt]
+report_parasitic_annotation -report_unannotated > $out/annotation_$case.txt
+set file [open $out/annotation_$case.txt]
 set annotation [split [read $file] \n]
 close $file
-report_checks -path_delay max -format full_clock_expanded -digits 2 > $out/setup_${mode}_$corner.txt
-report_checks -path_delay min -format full_clock_expanded -digits 2 > $out/hold_${mode}_$corner.txt
+report_checks -path_delay max -format full_clock_expanded -digits 2 > $out/setup_$case.txt
+report_checks -path_delay min -format full_clock_expanded -digits 2 > $out/hold_$case.txt
 
-set file [open $out/timing_${mode}_$corner.txt w]
+set file [open $out/timing_$case.txt w]
 puts $file "setup [format %.2f [worst_slack -max]]"
 puts $file "hold [format %.2f [worst_slack -min]]"
 puts $file "clocks [lsort [lmap clock [all_clocks] {get_name $clock}]]"
+foreach clock [all_clocks] {
+    puts $file "period [get_name $clock] [format %.1f [get_property $clock period]]"
+}
 puts $file "macros [llength [get_cells -filter {ref_name == fakeram_256x128} *]]"
 puts $file "cells [llength [get_cells *]]"
 foreach port [get_ports *] {

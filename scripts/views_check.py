@@ -11,7 +11,13 @@ keepout = float(sys.argv[6])
 
 MODES = ["func", "mbist", "shift", "capture"]
 CORNERS = ["slow", "fast"]
-CASES = [(mode, corner) for mode in MODES for corner in CORNERS]
+# the speed grade's views, named grade_MODE_CORNER, in the modes that run clk at the grade's period
+GRADE_MODES = ["func", "mbist"]
+PRODUCT = [f"{mode}_{corner}" for mode in MODES for corner in CORNERS]
+GRADE = [f"grade_{mode}_{corner}" for mode in GRADE_MODES for corner in CORNERS]
+CASES = PRODUCT + GRADE
+# the grade's scan modes are the product's, since its period reaches only func and mbist
+GRADE_SIGNOFF = GRADE + [case for case in PRODUCT if case.split("_")[0] not in GRADE_MODES]
 CHAINS = 32
 MACROS = 12
 # the views' parasitics are sign-off's extraction, but the port budgets count from the register nearest the mean clock
@@ -234,24 +240,25 @@ def check_obstructions():
 
 
 # timing models, as the layout tool reported them
-def read_model(mode, corner):
-    text = read(reports / f"model_{mode}_{corner}.txt")
+def read_model(case):
+    text = read(reports / f"model_{case}.txt")
     library = re.search(r"^Library (\S+)", text, re.M)
     pins = dict(re.findall(r"^ (\S+) (input|output|power|ground)\b", text, re.M))
     arcs = re.findall(r"^ (\S+) -> (\S+)\n  (.+)$", text, re.M)
-    clocks = read(reports / f"clocks_{mode}_{corner}.txt").split()
+    clocks = read(reports / f"clocks_{case}.txt").split()
     return library.group(1) if library else None, pins, arcs, clocks
 
 
-def read_timing(mode, corner):
-    text = read(reports / f"timing_{mode}_{corner}.txt")
+def read_timing(case):
+    text = read(reports / f"timing_{case}.txt")
     values = {}
     for key in ("setup", "hold", "macros", "cells"):
         match = re.search(rf"^{key} (\S+)$", text, re.M)
         if not match:
-            raise ValueError(f"timing_{mode}_{corner}.txt has no {key}")
+            raise ValueError(f"timing_{case}.txt has no {key}")
         values[key] = float(match.group(1))
     values["clocks"] = re.search(r"^clocks (.*)$", text, re.M).group(1).split()
+    values["periods"] = {name: float(period) for name, period in re.findall(r"^period (\S+) (\S+)$", text, re.M)}
     values["ports"] = {name: (direction, int(loads), drivers)
                        for name, direction, loads, drivers in re.findall(r"^port (\S+) (\S+) (\d+) ?(\S*)$", text, re.M)}
     values["unannotated"] = re.findall(r"^unannotated (\S+) (\S+) (\d+)$", text, re.M)
@@ -259,15 +266,15 @@ def read_timing(mode, corner):
     return values
 
 
-def sdc_statements(mode, corner):
-    text = read(views / f"dnr_{mode}_{corner}.sdc")
+def sdc_statements(case):
+    text = read(views / f"dnr_{case}.sdc")
     return [line for line in text.replace("\\\n", " ").splitlines() if line and not line.startswith("#")]
 
 
-def untimed_checks(mode, corner):
+def untimed_checks(case):
     # the checks that the mode's constraints take off each port: false paths and constants
     inputs, outputs = {}, {}
-    for statement in sdc_statements(mode, corner):
+    for statement in sdc_statements(case):
         if statement.startswith("set_case_analysis"):
             for name in re.findall(r"get_ports \{([^}]+)\}", statement):
                 inputs.setdefault(name, set()).update(("setup", "hold"))
@@ -284,14 +291,14 @@ def untimed_checks(mode, corner):
     return inputs, outputs
 
 
-def check_model(mode, corner):
+def check_model(case):
     def check():
-        library, pins, arcs, lib_clocks = read_model(mode, corner)
-        timing = read_timing(mode, corner)
+        library, pins, arcs, lib_clocks = read_model(case)
+        timing = read_timing(case)
         _, lef_pins, _, instance_pins = abstract_report()
         failures = []
-        if library != f"dnr_{mode}_{corner}":
-            failures.append(f"library {library}, not dnr_{mode}_{corner}")
+        if library != f"dnr_{case}":
+            failures.append(f"library {library}, not dnr_{case}")
         signals = {name: direction for name, direction in pins.items() if direction in ("input", "output")}
         ports = {name: direction for name, (direction, _, _) in timing["ports"].items()}
         if signals != ports:
@@ -301,7 +308,7 @@ def check_model(mode, corner):
             failures.append(f"pins differ from the abstract's: {sorted(set(signals) ^ lef_signals)[:5]}")
         if pins.get("VDD") != "power" or pins.get("VSS") != "ground":
             failures.append("no VDD power and VSS ground pins")
-        if mode == "func" and corner == "slow" and set(instance_pins) != set(signals):
+        if case == "func_slow" and set(instance_pins) != set(signals):
             failures.append("the tiny top's instance does not show the model's pins")
 
         # clock pins with their insertion delay
@@ -314,7 +321,7 @@ def check_model(mode, corner):
                 failures.append(f"clock pin {clock} has {sorted(roles)}, without its insertion delay or pulse checks")
 
         # port budgets: every input that drives logic and every output that logic drives, unless the mode leaves it out
-        untimed_inputs, untimed_outputs = untimed_checks(mode, corner)
+        untimed_inputs, untimed_outputs = untimed_checks(case)
         free_inputs = {name for name, checks in untimed_inputs.items() if checks == {"setup", "hold"}}
         free_outputs = {name for name, checks in untimed_outputs.items() if checks == {"setup", "hold"}}
         checked = 0
@@ -339,7 +346,7 @@ def check_model(mode, corner):
 
 # netlist, parasitics and constraints, as the timer read them
 def check_netlist():
-    timing = read_timing("func", "slow")
+    timing = read_timing("func_slow")
     failures = []
     if timing["macros"] != MACROS:
         failures.append(f"{timing['macros']:.0f} macros linked, not {MACROS}")
@@ -351,16 +358,17 @@ def check_netlist():
 def check_parasitics():
     failures = []
     unannotated = set()
-    for mode, corner in CASES:
-        timing = read_timing(mode, corner)
+    for case in CASES:
+        timing = read_timing(case)
+        label = case.replace("_", " ")
         if "unannotated" not in timing["annotation"]:
-            failures.append(f"{mode} {corner}: no annotation count")
+            failures.append(f"{label}: no annotation count")
         for pin, cell, loads in timing["unannotated"]:
             unannotated.add(pin)
             if int(loads) and not cell.startswith("TIE"):
-                failures.append(f"{mode} {corner}: {pin} of {cell} drives {loads} pins with no parasitics")
+                failures.append(f"{label}: {pin} of {cell} drives {loads} pins with no parasitics")
         if timing["annotation"].get("partially_unannotated"):
-            failures.append(f"{mode} {corner}: {timing['annotation']['partially_unannotated']} drivers partly annotated")
+            failures.append(f"{label}: {timing['annotation']['partially_unannotated']} drivers partly annotated")
     return failures[:10], (f"every driven net annotated at both corners from one file; {len(unannotated)} drivers "
                            "without parasitics drive nothing or are tie cells or unread inputs")
 
@@ -373,32 +381,63 @@ def read_eco_table():
     return table
 
 
-def read_signoff():
-    figures = dict(line.split(",")[1:3] for line in read(signoff_path).splitlines()[1:])
-    return float(figures["setup_slack_ns"]) * 1000, float(figures["hold_slack_ns"]) * 1000
+def read_signoff(name):
+    # the figures of one sign-off configuration, or None where the record has no row of it
+    rows = [line.split(",") for line in read(signoff_path).splitlines()[1:]]
+    figures = {figure: value for configuration, figure, value in rows if configuration == name}
+    if not figures:
+        return None
+    return tuple(float(figures[key]) * 1000 for key in ("setup_slack_ns", "hold_slack_ns", "period_ns"))
 
 
-def check_constraints():
-    failures = []
-    eco = read_eco_table()
-    rows = []
-    for mode, corner in CASES:
-        timing = read_timing(mode, corner)
-        setup, hold = eco[(mode, corner)]
-        rows.append(f"{mode} {corner} {timing['setup']:+.1f}/{timing['hold']:+.1f}")
-        if abs(timing["setup"] - setup) > 0.1 or abs(timing["hold"] - hold) > 0.1:
-            failures.append(f"{mode} {corner}: setup {timing['setup']:+.2f} ps and hold {timing['hold']:+.2f} ps, "
-                            f"where the ECO stage timed {setup:+.1f} and {hold:+.1f}")
-    signoff_setup, signoff_hold = read_signoff()
-    worst_setup = min(read_timing(mode, "slow")["setup"] for mode in MODES)
-    worst_hold = min(read_timing(mode, corner)["hold"] for mode, corner in CASES)
-    if abs(worst_setup - signoff_setup) > SIGNOFF_SETUP_MARGIN or abs(worst_hold - signoff_hold) > SIGNOFF_HOLD_MARGIN:
-        failures.append(f"worst setup {worst_setup:+.1f} ps and hold {worst_hold:+.1f} ps, where sign-off read "
-                        f"{signoff_setup:+.1f} and {signoff_hold:+.1f}")
-    func = read_timing("func", "slow")
-    detail = (f"func at SS setup {func['setup']:+.1f} ps, hold {func['hold']:+.1f} ps; worst hold {worst_hold:+.1f} ps; "
-              f"sign-off {signoff_setup:+.1f} and {signoff_hold:+.1f} ps; per case (setup/hold ps): {', '.join(rows)}")
-    return failures, detail
+# The ECO stage times the speed grade, whose constraints differ from the product's only in the period of clk in func
+# and mbist. The product's setup in those modes is held to its sign-off record alone: the grade's figure plus 50 ps
+# would be wrong where the worst path is of hclk or tck. Its hold, which no check across a period sets (the
+# crossings have none), and its scan modes, clk at 10 ns in both, are held to the stage's own figures.
+ECO_FIGURES = {case: ["hold"] if case.split("_")[0] in GRADE_MODES else ["setup", "hold"] for case in PRODUCT}
+ECO_FIGURES.update({case: ["setup", "hold"] for case in GRADE})
+
+
+def check_eco(cases):
+    def check():
+        eco = read_eco_table()
+        failures = []
+        rows = []
+        for case in cases:
+            timing = read_timing(case)
+            expected = dict(zip(["setup", "hold"], eco[tuple(case.split("_")[-2:])]))
+            label = case.replace("_", " ")
+            rows.append(f"{label} " + " ".join(f"{figure} {timing[figure]:+.1f}" for figure in ECO_FIGURES[case]))
+            for figure in ECO_FIGURES[case]:
+                if abs(timing[figure] - expected[figure]) > 0.1:
+                    failures.append(f"{label}: {figure} {timing[figure]:+.2f} ps, where the ECO stage timed "
+                                    f"{expected[figure]:+.1f}")
+        return failures, f"within 0.1 ps of the ECO stage (ps): {', '.join(rows)}"
+    return check
+
+
+def check_signoff(name, cases):
+    def check():
+        period = read_timing(cases[0])["periods"].get("clk")
+        if period is None:
+            raise ValueError(f"timing_{cases[0]}.txt has no period of clk")
+        worst_setup = min(read_timing(case)["setup"] for case in cases if case.endswith("_slow"))
+        worst_hold = min(read_timing(case)["hold"] for case in cases)
+        detail = f"{name}: clk {period:g} ps, worst setup {worst_setup:+.1f} ps and hold {worst_hold:+.1f} ps"
+        figures = read_signoff(name)
+        if figures is None:
+            return [f"the sign-off record has no row of the configuration {name}, so these views are not compared "
+                    "with sign-off"], detail
+        signoff_setup, signoff_hold, signoff_period = figures
+        failures = []
+        if abs(period - signoff_period) > 0.05:
+            failures.append(f"clk at {period:g} ps in {cases[0].replace('_', ' ')}, where sign-off ran it at "
+                            f"{signoff_period:g}")
+        if abs(worst_setup - signoff_setup) > SIGNOFF_SETUP_MARGIN or abs(worst_hold - signoff_hold) > SIGNOFF_HOLD_MARGIN:
+            failures.append(f"worst setup {worst_setup:+.1f} ps and hold {worst_hold:+.1f} ps, where sign-off read "
+                            f"{signoff_setup:+.1f} and {signoff_hold:+.1f}")
+        return failures, f"{detail}, where sign-off read {signoff_setup:+.1f} and {signoff_hold:+.1f}"
+    return check
 
 
 # scan chain definition
@@ -464,11 +503,14 @@ run("LEF", "outline", check_outline)
 run("LEF", "pins", check_pins)
 run("LEF", "supply", check_supply)
 run("LEF", "obstructions", check_obstructions)
-for mode, corner in CASES:
-    run("Liberty", f"{mode} {corner}", check_model(mode, corner))
+for case in CASES:
+    run("Liberty", case.replace("_", " "), check_model(case))
 run("netlist", "timer link", check_netlist)
 run("SPEF", "timer", check_parasitics)
-run("SDC", "timer", check_constraints)
+run("SDC", "ECO stage", check_eco(PRODUCT))
+run("SDC", "sign-off", check_signoff("dnr", PRODUCT))
+run("SDC", "grade ECO stage", check_eco(GRADE))
+run("SDC", "grade sign-off", check_signoff("dnr-grade", GRADE_SIGNOFF))
 run("chains", "netlist", check_chains)
 
 failed = 0

@@ -167,9 +167,11 @@ and the netlist, which are copies of `final/`. No view is committed.
 | GDS, merged and filled, the one sign-off judged | `dnr.gds` | KLayout |
 | abstract: outline, pins, M9 straps as supply pins, obstructions on M1 to M8 except the keep-out, which is open on M1 to M7 and obstructed on M8 only over the five M8 straps | `dnr.lef` | the layout tool |
 | timing models for func, mbist, shift and capture at SS and FF | `dnr_MODE_CORNER.lib` | the layout tool |
+| timing models of the 1.12 GHz speed grade for func and mbist at SS and FF | `dnr_grade_MODE_CORNER.lib` | the layout tool |
 | final netlist with the macros as instances | `dnr.v` | the timer, linked |
 | parasitics, one extraction for both corners (the kit's rules hold one model) | `dnr.spef` | the timer |
 | constraints of each mode as the chip applies them | `dnr_MODE_CORNER.sdc` | the timer, with the netlist and parasitics |
+| constraints of the speed grade for func and mbist | `dnr_grade_MODE_CORNER.sdc` | the timer, with the netlist and parasitics |
 | scan chains: ports, length, ordered flops, lockup latches, flops left off with the reason | `dnr.chains` | checked against the netlist |
 
 doc/integration.rst (Views) gives the details and the timing that the read-back gives.
