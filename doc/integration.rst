@@ -225,7 +225,8 @@ Speed grade of 1.12 GHz
 The speed grade runs clk at 0.893 ns (1.12 GHz) in func and mbist, on the product's layout, which the flow closes
 against the grade. Each of its constraints, ``constraints/grade/MODE.sdc``, sets the grade's period and then reads
 the product's ``constraints/MODE.sdc``. The two differ only in the period of clk in func and mbist and in the bounds
-that follow it, which are the crossings out of and into clk and rst_n to its synchronizer, both 0.893 ns.
+that follow it, which are the crossings out of and into clk and rst_n to its synchronizer, both 0.893 ns. The
+specification gives the grade's rules and budgets (doc/plan.rst, section Speed grade).
 
 .. list-table:: Views that the chip reads at 1.12 GHz
    :header-rows: 1
@@ -246,8 +247,8 @@ that follow it, which are the crossings out of and into clk and rst_n to its syn
 Each library is named as its file (dnr_grade_func_slow and so on) and holds the cell dnr. Shift and capture have no
 views of their own, since clk runs at 10 ns there in both. The abstract, GDS, netlist, parasitics and chain file
 serve both. Each view is written in a session of its own, like the product's. On release 1.2's layout the grade's
-timing models equal the product's but for the library name, since the period of clk enters none of their arcs, so
-the chip sets the period in its own constraints.
+timing models equal the product's but for the library name, since the period of clk enters none of their arcs. The
+period comes from the constraints.
 
 .. list-table:: What the chip supplies at 1.12 GHz (func and mbist)
    :header-rows: 1

@@ -158,9 +158,9 @@ The specification's targets, from the same runs:
 ## Hand-off views
 
 `make views` writes the hand-off views into `views/` of the build folder (`build/dnr/views/`) and ends with `make
-views-check`, which reads each one back with the tool that uses it (about 2.5 minutes on four threads). They come
-from the final database of the post-route ECO stage (`orfs/results/asap7/dnr/base_eco/6_final.odb`), except the GDS
-and the netlist, which are copies of `final/`. No view is committed.
+views-check`, which reads each one back with the tool that uses it (4 minutes in all on four jobs, on release 1.2's
+build). They come from the final database of the post-route ECO stage (`orfs/results/asap7/dnr/base_eco/6_final.odb`),
+except the GDS and the netlist, which are copies of `final/`. No view is committed.
 
 | view | file | read back by |
 |---|---|---|
