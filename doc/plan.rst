@@ -769,8 +769,12 @@ layout (or its complement, behind a spare inverter). Nets with fewer than 64 one
 not taken as matches, since a rare event could hide a difference. The cone's gates are remapped onto the spare types
 by their function (synthesis maps to other cells than the spares hold), each on the nearest free spare of its type
 to the logic it joins, and a new flop takes the nearest leaf net of the clock tree that drives revision B's
-registers of the same clock. An end that moves keeps its buffers: a port's output buffer, or the first of a chain of
-buffers before a register, takes the new net.
+registers of the same clock. Among the layout's nets of a needed value, a new load goes to the nearest whose worst
+setup slack at the start, less the delay that the pin and its wire add at the driver, keeps the post-route ECO's
+setup margin; the slack comes from a timing session of the start under the flow's constraints at the slow corner.
+A gate that no such net can feed from its spare moves to the free spare nearest the source's driver, where one fits.
+An end that moves keeps its buffers: a port's output buffer, or the first of a chain of buffers before a register,
+takes the new net.
 
 ``flow/metal_eco.tcl`` applies the edits by connection alone, checks that no cell was added, removed, moved,
 resized or swapped (fill and taps included), destroys the wires of every touched net, and routes them

@@ -32,10 +32,33 @@ $(REVISION_B_NETLIST): $(REVISION_B)/design.json $(wildcard constraints/*.sdc co
 
 revision-b: $(REVISION_B_NETLIST)
 
-$(METAL_ECO)/edits.txt: $(REVISION_B_NETLIST) $(METAL_ECO_START) $(METAL_ECO_BASE_NETLIST) flow/metal_eco_edits.py
+# OpenROAD's extraction of a routed DEF, as the post-route ECO extracts: DEF, SPEF, log
+metal_eco_extract = EXTRACT_DEF=$(abspath $(1)) EXTRACT_SPEF=$(abspath $(2)) EXTRACT_PLATFORM=$(PLATFORM_DIR) \
+	$(VIEWER) -no_init flow/extract.tcl > $(3) 2>&1 || { tail -20 $(3); exit 1; }
+# a timing session of the post-route ECO's script on a database, one corner a session
+METAL_ECO_SESSION = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile $(ORFS_SETTINGS) ECO_LIBERTY=$(CURDIR)/$(ECO_LIBERTY) \
+	NUM_CORES=1 run RUN_SCRIPT=flow/eco.tcl
+
+# the setup slack through each net of the start, under the flow's constraints at the slow corner, by which the edit
+# list picks among the nets that carry a needed signal
+METAL_ECO_START_SPEF = $(METAL_ECO)/start.spef
+METAL_ECO_NET_SLACK = $(METAL_ECO)/start_net_slack.txt
+
+$(METAL_ECO_START_SPEF): $(METAL_ECO_START)
+	mkdir -p $(METAL_ECO)
+	$(call metal_eco_extract,$(METAL_ECO_START_DIR)6_final.def,$@.new,$(METAL_ECO)/start_extract.log)
+	mv $@.new $@
+
+$(METAL_ECO_NET_SLACK): $(METAL_ECO_START_SPEF) flow/eco.tcl $(ECO_CLOCK_GATE_LIBS)
+	$(METAL_ECO_SESSION) FLOW_VARIANT=$(METAL_ECO_VARIANT) RUN_LOG_NAME_STEM=6_metal_eco_net_slack ECO_STEP=net_slack \
+		ECO_MODES="$(ECO_MODES)" ECO_CORNER=slow ECO_INPUT=$(abspath $(METAL_ECO_START)) ECO_SPEF=$(CURDIR)/$< \
+		ECO_NET_SLACK=$(CURDIR)/$@ > /dev/null || { tail -30 $(METAL_ECO_LOGS)/6_metal_eco_net_slack.log; exit 1; }
+
+$(METAL_ECO)/edits.txt: $(REVISION_B_NETLIST) $(METAL_ECO_START) $(METAL_ECO_BASE_NETLIST) $(METAL_ECO_NET_SLACK) \
+		flow/metal_eco_edits.py
 	python3 flow/metal_eco_edits.py --layout $(METAL_ECO_START_DIR)6_final.v --def $(METAL_ECO_START_DIR)6_final.def \
 		--base $(METAL_ECO_BASE_NETLIST) --revised $(REVISION_B_NETLIST) --liberty $(METAL_ECO_LIBERTY) --skip "scan_out*" \
-		--edits $@.new --report $(METAL_ECO)/edits_report.txt
+		--net-slack $(METAL_ECO_NET_SLACK) --edits $@.new --report $(METAL_ECO)/edits_report.txt
 	mv $@.new $@
 
 # the database is written as the fill stage of the variant, so that the flow's final report and stream follow unchanged
@@ -79,28 +102,37 @@ revision-b-regression:
 	NETLIST_SIM=$(CURDIR)/$(NETLIST_SIM) scripts/netlist_regression $(REVISION_B_SIM_NETLIST) $(CURDIR)/$(REVISION_B_SIM)/regression
 	cat $(REVISION_B_SIM)/regression/summary.txt
 
-# the flow's own timing of a database, each mode and corner in a session of its own on OpenROAD's extraction of its
-# DEF, as the ECO stage reports it; once for release 1.2's final database and once for the metal ECO's
+# the flow's own timing of a database on OpenROAD's extraction of its DEF, at the product's and at the speed grade's
+# constraints, in one session a corner; once for release 1.2's final database and once for the metal ECO's. The
+# grade's constraints differ from the product's in the core clock of func and mbist alone, so shift and capture,
+# which run on the tester's clocks, are timed once. A session of six modes takes some 11 GB, so the two corners run
+# one after the other.
 METAL_ECO_TIMING_DB ?= $(METAL_ECO_RESULTS)/6_final.odb
 METAL_ECO_TIMING_DEF ?= $(METAL_ECO_RESULTS)/6_final.def
 METAL_ECO_TIMING_NAME ?= after
+METAL_ECO_TIMING_SETS = product grade
+METAL_ECO_CONSTRAINTS_product = constraints
+METAL_ECO_MODES_product = $(ECO_MODES)
+METAL_ECO_CONSTRAINTS_grade = constraints/grade
+METAL_ECO_MODES_grade = func mbist
+METAL_ECO_TIMING_CASES = $(foreach set,$(METAL_ECO_TIMING_SETS),$(set) $(METAL_ECO_CONSTRAINTS_$(set)) {$(METAL_ECO_MODES_$(set))})
 METAL_ECO_TIMING_VARIANT = $(METAL_ECO_VARIANT)_timing_$(METAL_ECO_TIMING_NAME)
 METAL_ECO_TIMING_LOGS = $(ORFS_WORK)/logs/asap7/$(TOP)/$(METAL_ECO_TIMING_VARIANT)
-METAL_ECO_TIMING_SPEF = $(CURDIR)/$(METAL_ECO)/timing_$(METAL_ECO_TIMING_NAME).spef
+METAL_ECO_TIMING_SPEF = $(METAL_ECO)/timing_$(METAL_ECO_TIMING_NAME).spef
 
 .PHONY: metal-eco-timing
 
 metal-eco-timing: $(ECO_CLOCK_GATE_LIBS)
 	mkdir -p $(METAL_ECO_TIMING_LOGS)
-	EXTRACT_DEF=$(abspath $(METAL_ECO_TIMING_DEF)) EXTRACT_SPEF=$(METAL_ECO_TIMING_SPEF) EXTRACT_PLATFORM=$(PLATFORM_DIR) \
-		$(VIEWER) -no_init flow/extract.tcl > $(METAL_ECO_TIMING_LOGS)/extract.log 2>&1 \
-		|| { tail -20 $(METAL_ECO_TIMING_LOGS)/extract.log; exit 1; }
-	echo $(ECO_CASES) | tr ' ' '\n' | xargs -P 4 -I CASE sh -c 'mode=$${1%_*}; corner=$${1#*_}; \
-		$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_VARIANT=$(METAL_ECO_TIMING_VARIANT) $(ORFS_SETTINGS) \
-		ECO_LIBERTY=$(CURDIR)/$(ECO_LIBERTY) NUM_CORES=1 run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_5_eco_report_$$1 \
-		ECO_STEP=report ECO_MODES=$$mode ECO_CORNER=$$corner ECO_INPUT=$(abspath $(METAL_ECO_TIMING_DB)) \
-		ECO_SPEF=$(METAL_ECO_TIMING_SPEF) > /dev/null' - CASE
-	python3 flow/eco_timing.py $(METAL_ECO_TIMING_LOGS) $(ECO_MODES) > $(METAL_ECO)/timing_$(METAL_ECO_TIMING_NAME).txt; \
+	rm -f $(METAL_ECO_TIMING_LOGS)/5_5_eco_report_*.log
+	$(call metal_eco_extract,$(METAL_ECO_TIMING_DEF),$(METAL_ECO_TIMING_SPEF),$(METAL_ECO_TIMING_LOGS)/extract.log)
+	for corner in $(ECO_CORNERS); do \
+		$(METAL_ECO_SESSION) FLOW_VARIANT=$(METAL_ECO_TIMING_VARIANT) RUN_LOG_NAME_STEM=5_5_eco_report_$$corner \
+			ECO_STEP=report ECO_MODES="$(ECO_MODES)" ECO_CORNER=$$corner ECO_REPORT_CONSTRAINTS="$(METAL_ECO_TIMING_CASES)" \
+			ECO_INPUT=$(abspath $(METAL_ECO_TIMING_DB)) ECO_SPEF=$(abspath $(METAL_ECO_TIMING_SPEF)) > /dev/null || exit 1; \
+	done
+	python3 flow/eco_timing.py $(METAL_ECO_TIMING_LOGS) $(foreach set,$(METAL_ECO_TIMING_SETS),\
+		$(addprefix $(set)_,$(METAL_ECO_MODES_$(set)))) > $(METAL_ECO)/timing_$(METAL_ECO_TIMING_NAME).txt; \
 		status=$$?; cat $(METAL_ECO)/timing_$(METAL_ECO_TIMING_NAME).txt; exit $$status
 
 # the metal ECO's netlist against revision B's RTL, a full proof beside sign-off's checks

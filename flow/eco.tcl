@@ -4,13 +4,24 @@ set step $env(ECO_STEP)
 set spef $env(ECO_SPEF)
 
 # a repair round times every mode at both corners in one session, so hold repair in one mode sees the setup
-# slack of the others; a report times one mode and corner a session, as sign-off does
-if {$step eq "report"} {
-    set modes $env(ECO_MODES)
+# slack of the others; a report times one corner a session, one mode as sign-off does or several
+set modes $env(ECO_MODES)
+if {$step in {report net_slack}} {
     set corners [list $env(ECO_CORNER)]
 } else {
-    set modes $env(ECO_MODES)
     set corners {slow fast}
+}
+# a report may time modes under several sets of constraints, as NAME FOLDER MODES triples; its modes are then
+# NAME_MODE
+set constraint_sets [list {} $env(ECO_CONSTRAINTS) $modes]
+if {$step eq "report" && [info exists env(ECO_REPORT_CONSTRAINTS)] && $env(ECO_REPORT_CONSTRAINTS) ne ""} {
+    set constraint_sets $env(ECO_REPORT_CONSTRAINTS)
+}
+set timed_modes {}
+foreach {name folder set_modes} $constraint_sets {
+    foreach mode $set_modes {
+        lappend timed_modes [expr {$name eq "" ? $mode : "${name}_$mode"}] $folder/$mode.sdc
+    }
 }
 foreach corner $corners {
     set libraries($corner) {}
@@ -35,12 +46,12 @@ proc ps {seconds} { format %.1f [expr {$seconds * 1e12}] }
 proc time_modes {spef} {
     read_spef -name rc $spef
     set ::clock_tree_built 1
-    foreach mode $::modes {
+    foreach {mode constraints} $::timed_modes {
         set_mode $mode
         foreach corner $::corners {
             define_scene ${mode}_$corner -mode $mode -liberty $::libraries($corner) -spef rc
         }
-        read_sdc -mode $mode $::env(ECO_CONSTRAINTS)/$mode.sdc
+        read_sdc -mode $mode $constraints
         set_propagated_clock [all_clocks]
     }
 }
@@ -51,7 +62,7 @@ proc extract {spef} {
 }
 
 proc report_modes {label} {
-    foreach mode $::modes {
+    foreach {mode constraints} $::timed_modes {
         foreach corner $::corners {
             set scene [sta::find_scene ${mode}_$corner]
             puts "eco_timing $label $mode $corner setup [ps [sta::worst_slack_scene $scene max]]\
@@ -59,7 +70,7 @@ proc report_modes {label} {
         }
     }
     puts "eco_timing $label tns setup [ps [sta::total_negative_slack_cmd max]] hold [ps [sta::total_negative_slack_cmd min]]"
-    puts "eco_limits $label [join $::modes +] slew [sta::max_slew_violation_count]\
+    puts "eco_limits $label [join [dict keys $::timed_modes] +] slew [sta::max_slew_violation_count]\
  capacitance [sta::max_capacitance_violation_count]"
 }
 
@@ -71,6 +82,41 @@ if {$step eq "report"} {
     report_checks -path_delay max -group_path_count 1 -fields {slew capacitance}
     report_checks -path_delay min -group_path_count 1 -fields {slew capacitance}
     report_check_types -max_slew -max_capacitance -violators
+    exit
+}
+
+# the worst setup slack through each net, at its driver, over the modes at the corner: the metal ECO's edit list
+# hangs new loads on nets with room for them
+if {$step eq "net_slack"} {
+    time_modes $spef
+    set out [open $env(ECO_NET_SLACK).new w]
+    # the signal wire capacitance of the platform's RC settings, F/m, written in fF/um
+    set wire [expr {[est::wire_signal_capacitance [sta::find_scene [lindex $timed_modes 0]_$env(ECO_CORNER)]] * 1e9}]
+    puts $out "net_slack margin $env(ECO_SETUP_MARGIN) constraints $env(ECO_CONSTRAINTS) modes [join $modes +]\
+ corner $env(ECO_CORNER) wire_capacitance [format %.4f $wire]"
+    set written 0
+    foreach net [get_nets *] {
+        set drivers [sta::net_driver_pins $net]
+        if {[llength $drivers] != 1} continue
+        set driver [lindex $drivers 0]
+        set slack [get_property $driver slack_max]
+        if {[string is double -strict $slack] && abs([sta::time_ui_sta $slack]) < 1e-6} {
+            set slack [ps [sta::time_ui_sta $slack]]
+        } else {
+            set slack none
+        }
+        if {[get_property $driver is_port]} {
+            set cell "port -"
+        } else {
+            set cell "[get_property [get_property $driver instance] ref_name] [get_property $driver name]"
+        }
+        puts $out "[string map {\\ ""} [get_full_name $net]] $cell $slack"
+        incr written
+    }
+    close $out
+    if {$written == 0} { error "no net was timed" }
+    file rename -force $env(ECO_NET_SLACK).new $env(ECO_NET_SLACK)
+    puts "eco_net_slack $written nets"
     exit
 }
 

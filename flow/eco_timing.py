@@ -8,27 +8,39 @@ corners = ["slow", "fast"]
 timing = re.compile(r"^eco_timing final (\S+) (\S+) setup (\S+) hold (\S+)$")
 limits = re.compile(r"^eco_limits final (\S+) slew (\d+) capacitance (\d+)$")
 
-print(f"{'mode':8} {'corner':6} {'setup ps':>9} {'hold ps':>9} {'slew':>5} {'cap':>5}")
+# a report session times one corner, in one mode or several; its limits count over all that it timed
+found = {}
+for log in sorted(logs.glob("5_5_eco_report_*.log")):
+    timed = []
+    counts = None
+    for line in log.read_text().splitlines():
+        match = timing.match(line)
+        if match:
+            key = (match.group(1), match.group(2))
+            if key in found:
+                sys.exit(f"FAIL {key[0]} {key[1]}: reported twice, the second time in {log}")
+            found[key] = {"setup": float(match.group(3)), "hold": float(match.group(4))}
+            timed.append(key)
+        match = limits.match(line)
+        if match:
+            counts = (match.group(1).split("+"), int(match.group(2)), int(match.group(3)))
+    for key in timed:
+        if counts and key[0] in counts[0]:
+            found[key]["slew"], found[key]["cap"] = counts[1], counts[2]
+
+width = max(len(mode) for mode in modes + ["mode"])
+print(f"{'mode':{width}} {'corner':6} {'setup ps':>9} {'hold ps':>9} {'slew':>5} {'cap':>5}")
 failed = []
 for mode in modes:
     for corner in corners:
-        log = logs / f"5_5_eco_report_{mode}_{corner}.log"
-        found = {}
-        if log.exists():
-            for line in log.read_text().splitlines():
-                match = timing.match(line)
-                if match and match.group(1) == mode and match.group(2) == corner:
-                    found["setup"], found["hold"] = float(match.group(3)), float(match.group(4))
-                match = limits.match(line)
-                if match and match.group(1) == mode:
-                    found["slew"], found["cap"] = int(match.group(2)), int(match.group(3))
-        if len(found) < 4:
-            failed.append(f"{mode} {corner}: no complete report in {log}")
+        report = found.get((mode, corner), {})
+        if len(report) < 4:
+            failed.append(f"{mode} {corner}: no complete report in {logs}")
             continue
-        print(f"{mode:8} {corner:6} {found['setup']:9.1f} {found['hold']:9.1f} {found['slew']:5} {found['cap']:5}")
-        if found["setup"] < 0 or found["hold"] < 0:
+        print(f"{mode:{width}} {corner:6} {report['setup']:9.1f} {report['hold']:9.1f} {report['slew']:5} {report['cap']:5}")
+        if report["setup"] < 0 or report["hold"] < 0:
             failed.append(f"{mode} {corner}: negative slack")
-        if found["slew"] or found["cap"]:
+        if report["slew"] or report["cap"]:
             failed.append(f"{mode} {corner}: slew or capacitance limits broken")
 
 for reason in failed:

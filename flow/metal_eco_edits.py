@@ -38,6 +38,10 @@ class Cell:
         self.name = name
         self.direction = {}
         self.function = {}
+        self.capacitance = {}
+        # delay added by a load at each output, ps per fF: the steepest of its delay tables over the two lightest
+        # loads, at the middle input slew
+        self.drive = {}
         self.sequential = False
         self.clock_gate = False
 
@@ -45,13 +49,34 @@ class Cell:
         return [pin for pin, way in self.direction.items() if way == "output"]
 
 
+def table_slope(loads, rows):
+    row = rows[len(rows) // 2]
+    return (row[1] - row[0]) / (loads[1] - loads[0])
+
+
 def read_liberty(paths):
     cells = {}
     for path in paths:
         cell = None
         pin = None
+        table = None
         for line in open_text(path):
             line = line.strip()
+            if table is not None:
+                if line.startswith("index_2"):
+                    table["loads"] = [float(value) for value in re.findall(r"[-\d.eE]+", line.split("(", 1)[1])]
+                elif line.startswith("values") or "rows" in table:
+                    rows = table.setdefault("rows", [])
+                    rows += [[float(value) for value in row.split(",")] for row in re.findall(r'"([^"]*)"', line)]
+                    if line.endswith(");"):
+                        if len(table.get("loads", [])) > 1 and rows:
+                            slope = table_slope(table["loads"], rows)
+                            cell.drive[pin] = max(cell.drive.get(pin, 0.0), slope)
+                        table = None
+                continue
+            if cell is not None and pin and re.match(r"cell_(rise|fall)\s*\(", line):
+                table = {}
+                continue
             found = re.match(r"cell\s*\(\s*\"?([\w.]+)\"?\s*\)", line)
             if found:
                 cell = cells.setdefault(found.group(1), Cell(found.group(1)))
@@ -69,6 +94,10 @@ def read_liberty(paths):
             found = re.match(r"function\s*:\s*\"(.*)\"", line)
             if found and pin:
                 cell.function[pin] = found.group(1)
+                continue
+            found = re.match(r"capacitance\s*:\s*([\d.eE+-]+)", line)
+            if found and pin:
+                cell.capacitance[pin] = float(found.group(1))
                 continue
             if re.match(r"(ff|latch|statetable)\s*\(", line):
                 cell.sequential = True
@@ -362,6 +391,44 @@ def distance(first, second):
     return abs(first[0] - second[0]) + abs(first[1] - second[1])
 
 
+class NetSlack:
+    """The start's setup slack through each net at its driver, from the layout tool's timing of the start."""
+
+    def __init__(self, path):
+        self.nets = {}
+        lines = open(path).read().splitlines()
+        found = re.match(r"net_slack margin (\S+) constraints (\S+) modes (\S+) corner (\S+) wire_capacitance (\S+)$",
+                         lines[0] if lines else "")
+        if not found:
+            raise SystemExit(f"{path}: no net_slack header")
+        self.margin = float(found.group(1))
+        self.constraints = found.group(2)
+        self.wire_capacitance = float(found.group(5))
+        for line in lines[1:]:
+            words = line.split()
+            if len(words) != 4:
+                raise SystemExit(f"{path}: unread line {line}")
+            net, cell, pin, slack = words
+            self.nets[net] = (cell, pin, None if slack == "none" else float(slack))
+        if not self.nets:
+            raise SystemExit(f"{path}: no net")
+
+    def room(self, net, cells, load_pin, length):
+        """Slack over the margin left once the net drives one more pin over a wire of the given length, in ps."""
+        if net not in self.nets:
+            raise SystemExit(f"net {net} was not timed at the start")
+        cell, pin, slack = self.nets[net]
+        if slack is None:
+            return math.inf
+        load = load_pin + self.wire_capacitance * length
+        drive = cells[cell].drive.get(pin) if cell in cells else None
+        # a port's driver is the constraints' and a macro's table is not read: the cost is unknown, so such a net
+        # ranks after every net with room
+        if drive is None:
+            return -math.inf
+        return slack - self.margin - drive * load
+
+
 # cone remapping onto the spare types
 
 class Builder:
@@ -489,6 +556,9 @@ def main():
     parser.add_argument("--liberty", nargs="+", required=True)
     parser.add_argument("--constant", nargs="*", default=["scan_en=0"], help="input ports held, PORT=0|1")
     parser.add_argument("--skip", nargs="*", default=[], help="ports that the layout adds or rewires, as patterns")
+    parser.add_argument("--net-slack", required=True, help="setup slack through each net of the layout, from its timing")
+    parser.add_argument("--reach", type=float, default=30.0,
+                        help="how much farther than the nearest a source net may be, to leave a critical one (um)")
     parser.add_argument("--edits", required=True)
     parser.add_argument("--report", required=True)
     arguments = parser.parse_args()
@@ -500,6 +570,7 @@ def main():
     for netlist in (layout, base, revised):
         netlist.index(cells)
     places = read_def_places(arguments.def_file)
+    net_slack = NetSlack(arguments.net_slack)
     constants = {}
     for item in arguments.constant:
         port, value = item.split("=")
@@ -798,6 +869,64 @@ def main():
             return distance(place, point) if place else math.inf
         return min(candidates, key=key)
 
+    # the same, among nets whose driver keeps the setup margin with the new pin and its wire; where none within
+    # reach of the nearest does, the one that loses least. The room is None for a source that is not placed.
+    def timed_choice(candidates, point, load):
+        nearest = pick(candidates, point)
+        if net_place(nearest) is None:
+            return nearest, None
+        reach = distance(net_place(nearest), point) + arguments.reach
+        near = [(distance(net_place(net), point), net) for net in candidates if net_place(net)]
+        near = sorted((length, net) for length, net in near if length <= reach)
+        rooms = {net: net_slack.room(net, cells, load, length) for length, net in near}
+        fitting = [(length, net) for length, net in near if rooms[net] >= 0]
+        net = fitting[0][1] if fitting else max(near, key=lambda item: (rooms[item[1]], -item[0]))[1]
+        return net, rooms[net]
+
+    def pick_timed(candidates, point, load):
+        net, room = timed_choice(candidates, point, load)
+        nearest = pick(candidates, point)
+        if net != nearest:
+            length = distance(net_place(nearest), point)
+            say(f"source {net} for {nearest}: {distance(net_place(net), point):.2f} um against {length:.2f}, "
+                f"room {room:.1f} ps against {net_slack.room(nearest, cells, load, length):.1f}")
+        return net
+
+    def pin_load(instance, pin):
+        return cells[layout.instances[instance].cell].capacitance[pin]
+
+    say(f"source nets weighed by the start's setup slack under {net_slack.constraints}, margin {net_slack.margin:g} ps,"
+        f" reach {arguments.reach:g} um")
+
+    def net_inputs(index):
+        gate = builder.gates[index]
+        pins = ["D"] if gate["type"] == "sdfh" else SPARE_PINS[gate["type"]][0]
+        return [(pin, signal) for pin, signal in zip(pins, gate["inputs"]) if signal[0] == "net"]
+
+    def worst_room(index, spare):
+        rooms = []
+        for pin, signal in net_inputs(index):
+            net, room = timed_choice(signal[1], spare[1], pin_load(spare[0], pin))
+            if room is not None:
+                rooms.append((room, net))
+        return min(rooms) if rooms else (math.inf, None)
+
+    # a gate that no source can feed from its spare within the margin moves to the free spare of its type nearest
+    # the worst source's driver, if every net that it reads keeps the margin there. Its own new wires grow, on
+    # paths that only the timing after the ECO checks.
+    for index in sorted(assigned):
+        room, net = worst_room(index, assigned[index])
+        free = [spare for spare in spares[builder.gates[index]["type"]] if spare[0] not in taken]
+        if room >= 0 or not free:
+            continue
+        spare = min(free, key=lambda spare: (distance(spare[1], net_place(net)), spare[0]))
+        moved, _ = worst_room(index, spare)
+        if moved >= 0:
+            say(f"reader of {net}: {assigned[index][0]} to {spare[0]}, room {room:.1f} to {moved:.1f} ps")
+            taken.discard(assigned[index][0])
+            taken.add(spare[0])
+            assigned[index] = spare
+
     new_net = {index: f"eco_{assigned[index][0]}" for index in used_gates}
     tie_nets = {}
     for index in used_gates:
@@ -813,14 +942,15 @@ def main():
             pins = list(zip(SPARE_PINS[kind][0], gate["inputs"]))
         for pin, signal in pins:
             if signal[0] == "net":
-                net = pick(signal[1], point)
+                net = pick_timed(signal[1], point, pin_load(spare_name, pin))
             else:
                 net = new_net[signal[1]]
             edits.append(("disconnect", spare_name, pin, None))
             edits.append(("connect", spare_name, pin, net))
             gate.setdefault("nets", {})[pin] = net
         if kind == "sdfh":
-            # the clock: the leaf net of the same clock that is nearest, from a register that revision B clocks alike
+            # the clock: the leaf net of the same clock that is nearest, from a register that revision B clocks alike;
+            # a leaf has no data slack to weigh
             clock = gate["clock"]
             peers = [name for name, instance in revised.instances.items()
                      if cells[instance.cell].sequential and instance.pins.get("CLK", [None])[0] == clock
@@ -861,7 +991,7 @@ def main():
             net = layout_ends[key]
             target = (name, pin)
         if signal[0] == "net":
-            source = pick(signal[1], places.get(target[0], (0, 0))[:2])
+            source = pick_timed(signal[1], places.get(target[0], (0, 0))[:2], pin_load(*target))
         else:
             source = new_net[signal[1]]
         edits.append(("disconnect", target[0], target[1], None))
