@@ -304,6 +304,73 @@ net34380, the last net of that chain, because it was the nearest net of equal va
 load and about 30 um of wire. This run makes the same edit. A choice of source net that avoids the critical path
 (the generator does not time its candidates) would keep these 6.4 ps.
 
+Source nets by timing
+---------------------
+
+The generator took, for each needed signal, the nearest layout net of that value and did not time its choice. The
+gate that samples m_axis_tready landed on spare_c024_nand2_1 (131.44, 30.78 um) and read net34380, 40.6 um from its
+driver: the end of the input's chain across the core (the port at x = 307 um, input549, rebuffer773, rebuffer44605,
+then the AND3 at x = 10 um in front of ``u_core.u_input.credit[4]``). The chain carried +19.0 ps at the grade at the
+start; with the new pin and 43 um more wire on net34380 (115.5 to 158.8 um) that path lost 26 ps and became the
+worst func path.
+
+``make metal-eco`` now times the start first: OpenROAD's extraction of its DEF, then a session of the post-route
+ECO's script (step ``net_slack``) that times every mode at the slow corner under the flow's constraints (the
+grade's) and writes the worst setup slack through each net at its driver, the driver's cell and the platform's wire
+capacitance (0.1733 fF/um). The generator prices a new load as the driver's delay per fF (its steepest Liberty delay
+table over the two lightest loads, at the middle input slew) times the pin and the wire to the spare, and takes,
+among nets up to 30 um farther than the nearest, the nearest whose slack less that cost keeps the ECO's setup margin
+(10 ps at the grade); where none does, the one that loses least. A gate that no net can feed within the margin from
+its spare moves to the free spare of its type nearest the source's driver, if every net it reads fits there.
+
+The choice of source alone changed no edit: the nets of m_axis_tready's value are the port, net549 (182 um away) and
+net34380, all on the same chain at +14.5 to +19.0 ps, so no other source could keep the 6.4 ps named above. The move
+did: the sampling nand2 went to spare_c044_nand2_0 (131.11, 60.75 um), 12.7 um from rebuffer44605 (estimated room
+-4.2 to +3.9 ps), and net34380 grew by 14.5 um instead (115.5 to 129.9 um); the nand2's output to spare_c014_inv_0
+is 60.4 um, on the new path. The generator's report::
+
+    source nets weighed by the start's setup slack under constraints/grade, margin 10 ps, reach 30 um
+    reader of net34380: spare_c024_nand2_1 to spare_c044_nand2_0, room -4.2 to 3.9 ps
+
+Both runs started from release 1.2's release build (final DEF md5 f51cd6d6..., read in place) with one revision B
+netlist. Synthesized against the flow's constraints, which now carry the grade's period, revision B maps onto 28
+spares (8 inv, 11 nand2, 6 nor2, 1 aoi21, 2 sdfh) and 168 edits, where the run above had 26 and 160. The old and the
+new edit lists differ in the 7 lines of the moved nand2 alone. Each took 168 edits with no cell added, removed,
+moved, resized or swapped (262,142 cells compared), routed 65 nets, 28 of them new, in 5 to 6 s, and the detailed
+router ended with no violation (empty report). ``make revision-b-sim`` passed on both final netlists (IDCODE
+0x2D0E1001, ID 0x444E5202, REHEARSAL follows m_axis_tready).
+
+``make metal-eco-timing`` now times the product's constraints and the grade's in one session a corner, one corner
+after the other: a session of all eight modes peaked at 19 GB, so shift and capture, which run on the tester's
+clocks under both, are timed once (in a trial at FF with all eight they gave equal figures). Worst slack (ps), setup
+at SS and hold at FF, before the ECO, after it with the old generator and after it with the new:
+
+.. list-table::
+   :header-rows: 1
+
+   * - constraints, mode
+     - setup SS before, old, new
+     - hold FF before, old, new
+   * - product (0.943 ns), func and mbist
+     - +46.7, +43.1, +46.7
+     - +15.0, +15.0, +15.0
+   * - grade (0.893 ns), func and mbist
+     - -3.3, -6.9, -3.3
+     - +15.0, +15.0, +15.0
+   * - product, shift and capture
+     - +1518.3, +1523.4, +1521.6
+     - +15.0, +15.0, +15.0
+
+Setup at FF was +167.0, +167.1 and +167.1 ps for func and mbist under both, hold at SS +25.6 ps in every run, and no
+slew or capacitance limit was broken. The start's worst func path (a pool multiplier path, -3.3 ps at the grade) is
+again the worst after the new ECO. The grade fails before and after: release 1.2's layout was closed at the
+product's period, and the target exits 1 on the grade's negative slack.
+
+Not run: sign-off of revision B, the locked testbench's regression and ``make revision-b-equiv`` on either result; a
+check of the generator's delay estimate against a timing of each candidate (on net34380 it foretold about 13 ps of
+the 26 lost, so it ranks candidates and does not predict slack); grade timing of shift and capture apart from the
+product's.
+
 Steps
 -----
 

@@ -123,9 +123,9 @@ The specification's targets, from the same runs:
   cells, the others 0.65 to 0.7, because the uniform grid's edge clusters fall into them. Spare flops are off the
   chains, so a fix that uses one is not covered by scan. A missing cluster inside the grid does not fail
   `make check-spares`, since its neighbours still cover that place; one on the band's edge does.
-- The metal-only ECO's edit generator picks the nearest net of the needed value and does not time its choice: on
-  revision B it loaded the m_axis_tready buffer chain and took func setup from +46.7 to +40.3 ps (flow figures).
-  Revision B's layout and decks groups are in runs/metal_eco.rst.
+- The metal-only ECO's edit generator weighs source nets by the start's setup slack and moves a gate whose source
+  has no room next to it: on revision B func setup stays at +46.7 ps (product) and -3.3 ps (grade) in the flow,
+  against +43.1 and -6.9 with the nearest net. Revision B's layout and decks groups are in runs/metal_eco.rst.
 - Power is 87.8 mW against 88.5, and the memories' share comes from a typical-only view, so power and drop are
   estimates.
 - Sign-off's electrical check reads the clock-path slew limit but was seen to pass release 1.0.1's tree with 354
