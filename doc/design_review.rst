@@ -297,3 +297,63 @@ again. Each names the check or run record that covers it.
      - The post-route ECO swaps such a stage with the flop that shifts into it (flow/chain_ends.tcl). Made at the
        clock tree, the same edit moved the whole repair by 60 ps, so it is made on the routed database.
      - sign-off, crossings check; make scan-shift
+
+Release 1.3 review
+------------------
+
+These findings came up when release 1.2 was read again for the 1.12 GHz speed grade, and while the grade was laid
+out. Rows 1 to 5 were left open by release 1.2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - The worst func setup paths of release 1.2 launch from the shrink unit's coefficient registers, whose clock
+       arrives 47 to 48 ps after that of the stage 3 registers they feed. Their clock gate hangs four tree levels
+       below the root, and the gated subtree adds three more, so the same paths miss the speed grade by 2.6 ps.
+     - serious
+     - The clock advance also raises the coefficient registers' clock gate by two tree levels after the tree is
+       built (CLOCK_EARLY_GATE_LEVELS), and takes out the buffers that this leaves without loads.
+     - sign-off of the grade (slack check); run record Layout of release 1.3
+   * - 2
+     - The metal-only ECO's edit generator chose the nearest net of the needed value without timing, so a new
+       load fell on a path under the ECO's margin (func setup +46.7 to +40.3 ps on release 1.2).
+     - minor
+     - The generator prices each candidate net's new load against the setup slack at its driver and takes the
+       nearest that keeps the ECO's margin. A gate that no net can feed within the margin moves to the free spare
+       nearest its source's driver. Revision B on release 1.2 then kept func setup at +46.7 ps.
+     - make metal-eco-timing; run record Metal-only ECO rehearsal (Source nets by timing)
+   * - 3
+     - The mutant drawn in dnr_engine.v:101 survived release 1.2's sign-off. Its report names the negative
+       saturation constant, but the mutated cell sets the positive saturation of one engine lane to zero.
+     - minor
+     - No written engine output reaches either saturation limit, so no port can tell the mutant apart. The bound
+       is computed by model/saturation_margin.py, and the design keeps the saturation that the specification
+       gives.
+     - testbench notes, Saturation of the engine
+   * - 4
+     - The views check read the sign-off record without its configuration's name, so a second configuration's
+       row could have stood in for the product's.
+     - minor
+     - Each set of views is compared with its own configuration's row of the record, and fails where there is
+       none. The product's func and mbist setup are compared with the sign-off record only, since the ECO stage
+       times the grade.
+     - make views-check
+   * - 5
+     - The grade's sign-off includes the product's locked limits, whose macro power (2.0 mW at 1.06 GHz) an
+       including configuration cannot raise to the 2.11 mW of 1.12 GHz.
+     - minor
+     - The grade's functional drop counts 2.0 mW a macro (1.3 mW under over all twelve). The MBIST load at the
+       grade counts 5.28 mW a macro (make ir-loads-grade).
+     - make ir-loads-grade; specification, Speed grade
+   * - 6
+     - Three post-route ECOs side by side (about 15 GB each) ran the machine out of memory, and one was killed.
+     - minor
+     - ECOs run one or two at a time, and a sign-off never beside two.
+     - run record Layout of release 1.3

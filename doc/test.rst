@@ -179,6 +179,30 @@ cycle. With an idle core, the first access came 169 clk cycles after the MBIST_R
 set 7 cycles after the last access, so done was reached about 5,300 clk cycles (5.0 us) after the update. The wait in the
 sequence above covers an idle core only. Pixel traffic adds the time that the core takes to drain.
 
+Sorting into the speed grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The 1.12 GHz speed grade (specification, Speed grade) is sorted by the MBIST run with clk at 0.893 ns. A part
+belongs to the grade when, with clk at 0.893 ns and the supply at its minimum, the MBIST sequence above reports pass
+on all twelve macros. The run then takes the same 5,126 cycles from the first access to done, about 4.6 us at 0.893
+ns, and the wait in Run-Test/Idle stays at 250 tck cycles or more. The BIST multiplexer on every macro input and the
+compare of the read data are timed in mbist mode at 0.893 ns by the grade's sign-off, so a part that fails only at
+0.893 ns is a product part at 0.943 ns and not a reject. Scan shift and capture run at 10 ns in both grades, so they
+test the logic but do not sort it by speed.
+
+.. list-table:: MBIST runs for sorting
+   :header-rows: 1
+
+   * - run
+     - clk period
+     - passes
+   * - product
+     - 0.943 ns
+     - the part is a product part
+   * - grade
+     - 0.893 ns
+     - the part is sorted into the 1.12 GHz grade
+
 Result register
 ~~~~~~~~~~~~~~~
 

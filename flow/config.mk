@@ -66,8 +66,9 @@ export PRE_CTS_TCL = flow/pre_cts.tcl
 export POST_CTS_TCL = flow/cts.tcl
 # registers clocked one tree level earlier (flow/clock_advance.tcl)
 export CLOCK_EARLY_REGISTERS = u_core.u_pool.u_shrink.multiplier*coefficient*
-# levels of the tree by which the clock gates of those registers are raised
-export CLOCK_EARLY_GATE_LEVELS = 0
+# levels of the tree by which the clock gates of those registers are raised: two take their launch to about the
+# clock arrival of the stage 3 registers that they feed
+export CLOCK_EARLY_GATE_LEVELS = 2
 export HOLD_SLACK_MARGIN = 15
 export HOLD_CELLS = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
 # repairs at placement and behind the tree aim at the setup margin, and hold repair keeps it on the paths it touches.

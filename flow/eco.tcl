@@ -243,7 +243,7 @@ dict for {name net} $touched {
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
 
-global_route -end_incremental
+global_route -end_incremental -congestion_report_file $env(REPORTS_DIR)/congestion_eco_$env(ECO_ROUND).rpt
 detailed_route -output_drc $env(REPORTS_DIR)/5_4_eco_$env(ECO_ROUND)_drc.rpt -droute_end_iter 64 -verbose 1
 
 filler_placement $env(FILL_CELLS)
