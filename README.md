@@ -14,6 +14,11 @@ tree, hold buffers, spare clusters and revision cells, not threshold flavours.
 
 ## Status
 
+Release 1.3 is in progress: the same block closed at a 1.12 GHz speed grade (clk at 0.893 ns) and signed off at
+both periods from one layout (doc/plan.rst, Speed grade). Its release build runs from commit 9c9c92b; until its
+record lands in runs/release.rst, the figures below are release 1.2's. The flow's trials at the grade are in
+runs/layout_1_3.rst.
+
 Release 1.2 is commit 3c74ba9: the layout with 80 clusters of spare cells over the band and revision cells for the
 version fields of the ID register and the IDCODE, so that the block can be fixed and its revision changed in metal
 alone (doc/plan.rst, Spare cells and Revision cells). From a clean clone of it beside the locked files, the three
