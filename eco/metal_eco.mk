@@ -1,5 +1,5 @@
 # metal-only ECO rehearsal: revision B, the change file applied to a copy of the RTL, becomes connection edits on the
-# spare and revision cells of release 1.2's final database, which is routed again in a flow variant of its own
+# spare and revision cells of the release's final database, which is routed again in a flow variant of its own
 METAL_ECO = $(BUILD)/metal_eco
 METAL_ECO_START ?= $(ECO_RESULTS)/6_final.odb
 METAL_ECO_START_DIR = $(dir $(METAL_ECO_START))
@@ -103,7 +103,7 @@ revision-b-regression:
 	cat $(REVISION_B_SIM)/regression/summary.txt
 
 # the flow's own timing of a database on OpenROAD's extraction of its DEF, at the product's and at the speed grade's
-# constraints, in one session a corner; once for release 1.2's final database and once for the metal ECO's. The
+# constraints, in one session a corner; once for the release's final database and once for the metal ECO's. The
 # grade's constraints differ from the product's in the core clock of func and mbist alone, so shift and capture,
 # which run on the tester's clocks, are timed once. A session of six modes takes some 11 GB, so the two corners run
 # one after the other.

@@ -2,7 +2,7 @@ include = ["signoff/dnr.limits.toml", "flow/power_sources.toml", "signoff/dnr.co
 design = "$eco/revision_b/design.json"
 patience = 12
 
-# the metal ECO's folder, and release 1.2's final database as the ECO starts from it, written as a DEF with the
+# the metal ECO's folder, and the release's final database as the ECO starts from it, written as a DEF with the
 # ECO's net names
 [vars]
 eco = "build/dnr/metal_eco"
@@ -19,7 +19,7 @@ gds = "$eco/final/dnr.gds"
 start = "$release"
 keep = ["base_layers", "pins", "outline"]
 layers = ["V7", "M8", "V8", "M9"]
-reason = "revision B is a metal-only change of release 1.2: the cells' own layers stay, signals are routed again on M1 to M7 and V1 to V6, and the supply layers above M7 stay"
+reason = "revision B is a metal-only change of the release (1.3): the cells' own layers stay, signals are routed again on M1 to M7 and V1 to V6, and the supply layers above M7 stay"
 
 [[macro]]
 name = "fakeram_256x128"
