@@ -8,6 +8,69 @@ four threads. An earlier run of the same steps on a build before the chain-end s
 chose the same 160 edits, spares and wire lengths. This record gives the edits, the spares used, each step with its
 verdict and time, and the timing before and after.
 
+On release 1.3
+--------------
+
+The rehearsal ran again, with the change file unchanged, on release 1.3's final database, in the clone of the
+release build (commit 9c9c92b, final DEF md5 30c35a71...), after the release's sign-off runs had ended. The edit
+generator weighs source nets by the start's setup slack at the grade (Source nets by timing, below).
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - result
+     - time
+   * - ``make metal-eco THREADS=4``: revision B's synthesis, the start's extraction and net slack, the edits and
+       the router
+     - 168 edits, 28 new nets and 65 touched, on the 4 revision cells and 28 spares (aoi21 1, inv 8, nand2 11, nor2
+       6, sdfh 2) in 7 clusters (c004, c005, c014, c015, c024, c025, c033); 264,752 cells, none differing from the
+       start; detailed route 0 violations, empty DRC report; 844 um of new wire, the longest new net 64.4 um
+     - 6 min 4 s, the route 7 s
+   * - ``make revision-b-sim``
+     - ``REVISION B PASS`` (ID 0x444e5202, REHEARSAL at 0x068)
+     - under 1 min
+   * - ``make metal-eco-timing``, before and after, product and grade constraints, one session a corner
+     - table below
+     - about 10 min each
+   * - ``signoff run signoff/dnr_revb.toml -j 8 --only logic,layout,decks,timing --out build/signoff/revb``, alone
+       but for the flow's DRC deck over the macro row
+     - REVB_VERDICT
+     - REVB_TIME
+
+.. list-table:: Timing of release 1.3 before and after revision B (flow's timer, worst of each mode, ps)
+   :header-rows: 1
+
+   * - constraints
+     - setup SS before
+     - setup SS after
+     - hold FF before
+     - hold FF after
+   * - product, func and mbist (0.943 ns)
+     - +14.0
+     - +13.8
+     - +15.0
+     - +12.2
+   * - grade, func and mbist (0.893 ns)
+     - +9.9
+     - -31.4
+     - +15.0
+     - +12.2
+   * - product, shift and capture
+     - +1464.8
+     - +1461.1
+     - +15.0
+     - +12.2
+
+The worst setup path after the edits is revision B's own: m_axis_tready, 380 ps into the clk period outside the
+block, through its input buffer chain to net558 (rebuffer558), then through four spare gates of clusters c033,
+c024, c014 and c015, about 30 um apart, into spare flop c014 sdfh_1, which samples it for the REHEARSAL register.
+The four spare gates and their wires take 243 ps, so the path keeps +13.8 ps at 0.943 ns and misses the grade
+by 31.4 ps. The generator's report gave the reader of net558 a room of -3.7 to 0.1 ps, so it knew that no net of
+that value had room. The product's worst before the edits (+14.0 ps) is hresetn to hreadyout on hclk, which the
+views check reports too (runs/release.rst). Hold at FF fell to +12.2 ps, under the margin of 15 ps, on the removal check of
+u_hclk_reset.stage2 (RESETN, asynchronous group); why the edits moved it was not traced. Revision B is a rehearsal, so no repair was made.
+
 Edits
 -----
 

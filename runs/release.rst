@@ -1,6 +1,75 @@
 Releases
 ========
 
+Release 1.3
+-----------
+
+Release 1.3 is commit 9c9c92b. It closes the design of release 1.2 at the 1.12 GHz speed grade, with clk at
+0.893 ns (doc/plan.rst, Speed grade), and signs the one layout off twice: against the product's constraints at
+0.943 ns (signoff/dnr.toml, with the lock) and against the grade's at 0.893 ns (signoff/dnr_grade.toml, named
+dnr-grade). The RTL is release 1.2's. Synthesis and every layout stage read the grade's period, and the clock gate of
+the shrink unit's coefficient registers is raised by two tree levels (runs/layout_1_3.rst). The synthesized netlist
+is new (97,312 cells). The outline and the locked limits are release 1.2's.
+
+The steps ran on one build from a clean clone of commit 9c9c92b beside the locked files, with ``build`` linked to an
+empty folder. The grade's sign-off was started once the first step had written the final files, beside that step's
+sign-off and on four jobs, and the release run once the first step's sign-off had passed, beside the grade's:
+
+.. list-table:: Steps of release 1.3
+   :header-rows: 1
+
+   * - step
+     - time
+     - verdict
+   * - ``make signoff THREADS=8 SIGNOFF_FLAGS=--record``: synthesis, layout to GDS with the ECO stage, the whole
+       sign-off, then the project's own checks
+     - 93 min 19 s (36 min to the final files)
+     - ``SIGNOFF PASS dnr: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record``, then
+       ``signoff passed``
+   * - ``make signoff-grade THREADS=4 SIGNOFF_FLAGS=--record``: ``signoff run signoff/dnr_grade.toml -j 4 --record
+       --out build/signoff/grade``, every group
+     - 76 min 28 s
+     - ``SIGNOFF PASS dnr-grade: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record``
+   * - ``signoff run signoff/dnr.toml -j 6 --release --out build/signoff/release``
+     - 60 min 49 s
+     - ``SIGNOFF PASS dnr: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`` (lock passed)
+   * - ``make views THREADS=8``, ending with ``make views-check``
+     - 4 min 54 s
+     - every view written; ``views check failed: 23 of 24 read-backs passed`` (below)
+
+The build's synthesized netlist, final DEF and final netlist equal by md5 those of trial G2 of runs/layout_1_3.rst
+(e84cbb53..., 30c35a71... and 6cf397eb...), whose layout picture is runs/layout_1_3.png.
+
+Sign-off figures of the first step at 0.943 ns (runs/signoff.csv, dnr): func setup +59.9 ps at SS, hold +15.0 ps at
+FF in every mode, power 88.3 mW at the workload, drop 1.45% on VDD, 96.4 Mpixel/s, 97,312 synthesized cells, cell
+area 18,728 um2, 1,372,335 um of wire, router and deck clean, mutants 28 of 30 and 19 of 20. Project checks of the
+first step: equiv-final (no difference), scan-shift (32 chains, 926 shift cycles), check-keepout, check-clocks (160
+spare clocks set aside; worst clock-path slew 57.9 ps at SS and 43.9 ps at FF against 60), check-vt (SLVT 11.82%,
+hold buffers 3.09%, 8,367 cells), ir-loads (MBIST 1.92%, shift 0.34% at 0.943 ns), ir-loads-grade (MBIST 2.03%
+with 5.28 mW a macro, shift 0.34% at 0.893 ns), bist-netlist, xcheck, check-floorplan and engines.
+
+Sign-off figures of the grade's run at 0.893 ns (runs/signoff.csv, dnr-grade): func setup +9.9 ps at SS, from
+u_core.u_pool.engine[1].u_engine.u[5] to u_core.u_pool.stage[2].entry[29].value[18] (the same path reads +59.9 ps in
+the first step), hold +15.0 ps at FF in every mode, 101.8 Mpixel/s
+from the workload run at 0.893 ns, power 91.7 mW at that workload (macros counted at the locked 2.0 mW each), drop
+1.50% on VDD, router and deck clean, mutants 28 of 30 and 18 of 20. Its draw of the control set counted
+sram_256x128.v:102 (LB2) as a survivor, which the first step's draw set aside by rule; both survivors of the control
+set are read in tb/README.rst.
+
+The views read-back passed 23 of 24 items: the GDS, the abstract, the twelve timing models (eight of the product,
+four of the grade), the netlist (125,868 cells linked, 12 memories), the parasitics, the chains, both comparisons
+with the ECO stage (within 0.1 ps) and the grade's comparison with sign-off (clk 893 ps, worst setup +9.8 ps and hold
++15.0 ps against sign-off's +9.9 and +15.0). The product's comparison with sign-off failed: its worst setup is +14.0
+ps, on hresetn to hreadyout, a path through the block on hclk, where sign-off's worst is +59.9 ps and sign-off reads
+that path at +64.6 ps. The layout tool's timer and sign-off's count the port budgets from different clock arrivals
+of the reference register, as runs/eco_rework.rst found on release 1.1.1, and the bound of 6 ps assumed that the worst
+paths of both lie inside the block. In release 1.2 the flow's timer read that path at +68.1 ps, but the flow now
+repairs to the grade's margins, which an hclk path does not follow. The check was not changed after the release
+commit.
+
+``make check-spares`` on the final DEF: 1,360 spares and 320 tie cells in 80 clusters, 1.15% of the cell area,
+worst distance 18.58 um (ao22), the 12 revision pairs 0.16 to 1.13 um apart.
+
 Release 1.2
 -----------
 
