@@ -40,3 +40,10 @@ sdc = ["constraints/capture.sdc"]
 [[mode]]
 name = "mbist"
 sdc = ["constraints/mbist.sdc"]
+
+# revision B's own crossing, on the spare flops that the edits used
+[[crossing]]
+scheme = "qualified"
+from = ["spare_c014_sdfh_1"]
+to = ["spare_c014_sdfh_0"]
+reason = "the REHEARSAL bit: the core's snapshot of m_axis_tready (u_core.u_status.stat_out_ready, spare flop c014 sdfh_1) is held with the status counters while the request is high, and taken in hclk behind the synchronized request (u_regs.out_ready_copy, spare flop c014 sdfh_0)"
