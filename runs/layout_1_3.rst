@@ -112,7 +112,9 @@ G0's ECO was stopped, and G1's was killed by the kernel and run again alone.
 The fastest clock
 -----------------
 
-The period less the worst func setup slack at SS, with the flow's figures for G2:
+The period less the worst func setup slack at SS, from the stage tables of the release build
+(runs/release_1_3_stages.rst, made by ``CONSTRAINTS=constraints/grade make stage-report``, each stage timed again
+in a session of its own at the grade), and from sign-off:
 
 .. list-table::
    :header-rows: 1
@@ -121,21 +123,157 @@ The period less the worst func setup slack at SS, with the flow's figures for G2
      - worst func setup at 0.893 ns
      - fastest period
      - fastest clock
-   * - tree
-     - +10.5 ps
-     - 882.5 ps
-     - 1.133 GHz
+   * - placement (ideal clocks)
+     - -17.2 ps
+     - 910.2 ps
+     - 1.099 GHz
+   * - clock tree
+     - -0.1 ps
+     - 893.1 ps
+     - 1.120 GHz
    * - global route
-     - +12.5 ps
-     - 880.5 ps
-     - 1.136 GHz
+     - -3.9 ps
+     - 896.9 ps
+     - 1.115 GHz
    * - route
      - +20.1 ps
      - 872.9 ps
      - 1.146 GHz
-   * - final
+   * - ECO round 1
+     - +6.9 ps
+     - 886.1 ps
+     - 1.129 GHz
+   * - ECO round 2 and final
+     - +9.9 ps
+     - 883.1 ps
+     - 1.132 GHz
+   * - sign-off (dnr-grade)
      - +9.9 ps
      - 883.1 ps
      - 1.132 GHz
 
-The routed figure is above the final one since the ECO's threshold recovery gives back setup over its margin.
+The routed figure is above the final one since the ECO's threshold recovery gives back setup over its margin of
+10 ps. The stage tables time each stage again on their own estimates, so the tree and the global route read 10.6 and
+16.4 ps below the figures that the flow's repairs reported there (+10.5 and +12.5 ps, in the trial table).
+
+Release 1.3 is G2: its release build repeats G2's synthesized netlist, final DEF and final netlist by md5
+(runs/release.rst). Sign-off read +9.9 ps at 0.893 ns and +59.9 ps at 0.943 ns, on
+u_core.u_pool.engine[1].u_engine.u[5] to stage[2].entry[29].value[18], a data path of the pool; the coefficient
+registers are no longer among the worst.
+
+Stages against release 1.2
+--------------------------
+
+The stage tables of both release builds (runs/release_1_2_stages.rst at 0.943 ns, runs/release_1_3_stages.rst at
+0.893 ns), with release 1.3's setup written at 0.943 ns as well (50 ps more, since every clk path and pixel port
+moves by the period):
+
+.. list-table:: Worst func setup at SS, worst hold at FF, hold buffers and routed wire (ps, um)
+   :header-rows: 1
+
+   * - stage
+     - setup 1.2 (0.943 ns)
+     - setup 1.3 (0.893 ns / 0.943 ns)
+     - hold 1.2
+     - hold 1.3
+     - hold buffers 1.2
+     - hold buffers 1.3
+     - wire 1.2
+     - wire 1.3
+   * - place
+     - -5.1
+     - -17.2 / +32.8
+     - -8.0
+     - -8.4
+     - 2
+     - 2
+     - not routed
+     - not routed
+   * - cts
+     - +21.8
+     - -0.1 / +49.9
+     - +1.3
+     - -1.1
+     - 3,616
+     - 4,490
+     - not routed
+     - not routed
+   * - grt
+     - +21.4
+     - -3.9 / +46.1
+     - +0.2
+     - -4.6
+     - 7,649
+     - 8,217
+     - 1,609,480
+     - 1,614,296
+   * - route
+     - +38.8
+     - +20.1 / +70.1
+     - +0.5
+     - -3.7
+     - 7,649
+     - 8,217
+     - 1,378,375
+     - 1,372,717
+   * - ECO round 1
+     - +46.2
+     - +6.9 / +56.9
+     - +14.6
+     - +14.3
+     - 7,771
+     - 8,351
+     - 1,379,142
+     - 1,373,803
+   * - final
+     - +46.7
+     - +9.9 / +59.9
+     - +15.0
+     - +15.0
+     - 7,780 (2.94%)
+     - 8,367 (3.09%)
+     - 1,379,101
+     - 1,373,748
+
+The new layout is 28 ps ahead after the tree and 31 ps ahead on the routed database, nearly all from the clock gate
+of the coefficient registers. It spends 587 more hold buffers (3.09% of cell area against 2.94%), 874 more behind the
+tree. Which paths took them was not read; the earlier launch of the coefficient registers shortens their hold paths
+into stage 3 and may account for part. The
+ECO's setup repair stops at its margin of 10 ps at the grade, and threshold recovery takes the routed database's
+surplus back to power.
+
+What each change gained
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - gain (flow figures at 0.893 ns)
+   * - grade's period in synthesis and layout, margins 50 ps lower (G0 against release 1.2 less 50 ps)
+     - -1.9 ps after the tree, +15.7 ps at the global route, +14.7 ps on the routed database
+   * - coefficient registers' clock gate one level higher (G1 against G0)
+     - +19.2 ps after the tree, +4.7 ps at the global route, -6.5 ps on the routed database
+   * - two levels higher (G2 against G0)
+     - +40.5 ps after the tree, +15.2 ps at the global route, +16.6 ps on the routed database; +9.9 ps after the ECO
+       against +6.7 ps for G1
+
+Global route
+------------
+
+The global-route stage of G2 ends with 1 track over its reserved capacity on 1 gcell edge (M4, in the pool at
+119.7, 44.5 um), as release 1.2's did. The ECO's incremental routes now write their congestion reports
+(congestion_eco_1.rpt and congestion_eco_2.rpt): both list 20 gcell edges 1 track over the reserved capacity, all
+with free tracks, 15 in the pool and shrink unit (x 77 to 250 um, y 34 to 56 um) and 5 at the mouth of the macro row
+near (185, 101) um. The ECO's first round reports "20 gcell edges exceed the adjusted capacity by 20 tracks; all have
+free tracks" after placing 134 hold cells and resizing 6 cells; detailed routing ends with no violation. A lower
+reserve for the ECO's incremental route, or padding at those edges, was not tried, so the aim stays open.
+
+Not done
+--------
+
+- No run tried to clear the global route's overflow.
+- G0's ECO was stopped for memory, so G0 has no final figure.
+- The hclk path from hresetn to hreadyout, which does not move with the grade, is kept by the flow's repairs at
+  the grade's margins (0 ps at the tree, 10 ps after routing) and reads +14.0 ps in the flow's timer, against +68.1
+  ps in release 1.2; sign-off reads it at +64.6 ps (runs/release.rst, views).

@@ -291,3 +291,23 @@ area with macros and taps, as the flow reports it.
      - 0 (router), deck passed
      - 35,303
      - release.rst, layout_1_2.rst, metal_eco.rst
+   * - speed grade trials G0 to G2 (layout at 0.893 ns)
+     - release 1.2's RTL, working tree of 1742574 to 9c9c92b
+     - clock tree to final, each as far as it read well
+     - -3.0 to +20.1 routed, +6.7 and +9.9 final (flow, func SS at 0.893 ns)
+     - 0.0 after the ECO
+     - +14.4 to +15.0 (flow, FF)
+     - 1 track with free tracks (global route)
+     - 0 (router)
+     - 35,673 (G2)
+     - layout_1_3.rst
+   * - release 1.3 (make signoff --record, make signoff-grade --record, --release, make views)
+     - 9c9c92b (release 1.2's RTL)
+     - final, sign-off at 0.943 and 0.893 ns
+     - +59.9 (dnr) and +9.9 (dnr-grade) sign-off (func, SS)
+     - 0.0
+     - +15.0 sign-off (every mode, FF, both)
+     - 1 track with free tracks; 20 edges of 1 track after the ECO's last incremental route
+     - 0 (router), deck passed
+     - 35,673
+     - release.rst, layout_1_3.rst, metal_eco.rst

@@ -56,8 +56,9 @@ views check of the release build fails one of its 24 read-backs (Open items).
 | DRC, LVS, routing | clean, make drc-full over the macro row recorded | clean; drc-full not run | clean (sign-off); DRC_FULL_LINE | yes |
 
 The fastest clock at which the release layout closes, the period less the worst func setup slack at SS, is 883.1 ps
-(1.132 GHz) at sign-off; runs/layout_1_3.rst gives it at each stage of the flow (882.5 ps after the tree, 880.5 ps at
-the global route, 872.9 ps on the routed database before the ECO's threshold recovery).
+(1.132 GHz) at sign-off. By stage (runs/layout_1_3.rst, from the stage tables in runs/release_1_3_stages.rst):
+910.2 ps at placement with ideal clocks, 893.1 ps after the tree, 896.9 ps at the global route, 872.9 ps on the
+routed database and 883.1 ps after the ECO, whose threshold recovery gives back setup over its margin.
 
 The specification's targets, from the same runs:
 
