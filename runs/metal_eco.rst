@@ -35,8 +35,11 @@ generator weighs source nets by the start's setup slack at the grade (Source net
      - about 10 min each
    * - ``signoff run signoff/dnr_revb.toml -j 8 --only logic,layout,decks,timing --out build/signoff/revb``, alone
        but for the flow's DRC deck over the macro row
-     - REVB_VERDICT
-     - REVB_TIME
+     - ``SIGNOFF PARTIAL dnr_revb (not signed off): 22 passed; not applicable: antenna; not run: lock, design, bench,
+       coverage, mutants, gatesim, rebuilt, levels, goals, faults, record``. Every check of the logic, layout, decks
+       and timing groups passed (size, equiv, rtl, structure, crossings, frozen, placement, macros, grid, routing,
+       power, ir, drc, lvs, corners, parasitics, slack, clocks, electrical, sdc, constrained, exceptions)
+     - 55 min 20 s
 
 .. list-table:: Timing of release 1.3 before and after revision B (flow's timer, worst of each mode, ps)
    :header-rows: 1
@@ -61,6 +64,14 @@ generator weighs source nets by the start's setup slack at the grade (Source net
      - +1461.1
      - +15.0
      - +12.2
+
+A first run of the same command had failed the crossings check on revision B's own crossing, the REHEARSAL bit
+from the clk flop that samples m_axis_tready (spare flop c014 sdfh_1) to its hclk copy (c014 sdfh_0), which
+signoff/dnr_revb.toml did not list. It was stopped after 12 minutes (size, placement, grid, structure, frozen,
+macros and lvs had passed), the crossing was listed as qualified by the status handshake, as the status counters
+are, and the run above was made again from the start, alone but for the DRC deck. Its slack check times the
+product's constraints, which revision B meets (+13.8 ps by the flow's timer); the grade's were not judged by
+sign-off for revision B.
 
 The worst setup path after the edits is revision B's own: m_axis_tready, 380 ps into the clk period outside the
 block, through its input buffer chain to net558 (rebuffer558), then through four spare gates of clusters c033,

@@ -99,7 +99,12 @@ The specification's targets, from the same runs:
   1.2 kept 50. The grade's read-back passes (+9.8 ps against +9.9). The check was left as it is, since a change to
   it after the release commit needs a new release run. An integrator timing the block with the views sees +14.0 ps
   on that path at 2.5 ns.
-- METAL_ECO_LINE
+- The metal-only ECO rehearsal (revision B) ran again on release 1.3's final database: 168 edits on the 4 revision
+  cells and 28 spares in 7 clusters, no cell changed, router clean, revision B's bench passes. Its sign-off of every
+  group but function passed every check (`SIGNOFF PARTIAL dnr_revb: 22 passed`, 55 minutes, alone but for the DRC
+  deck over the macro row), after its own crossing was listed. Revision B's new path from m_axis_tready through four
+  spares to the REHEARSAL flop keeps +13.8 ps at 0.943 ns but misses the grade by 31.4 ps, and its hold at FF falls
+  to +12.2 ps (runs/metal_eco.rst). A rehearsal is not a product, so nothing was repaired.
 - The mutant in dnr_engine.v:101 that survived release 1.2's draw is read in tb/README.rst (Saturation of the
   engine): the mutated cell sets the positive saturation of one engine lane to zero, and no written engine output
   reaches either saturation limit (model/saturation_margin.py), so no port can tell it apart and no test was added.
