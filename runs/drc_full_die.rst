@@ -424,3 +424,12 @@ Failures seen
 
 ``make drc-full`` failed on a GDS that is not one (``DRC_GDS=README.md``), at the clip and, with ``DRC_CLIP=``,
 at the deck.
+
+Run of release 1.3
+------------------
+
+``make drc-full DRC_FULL=<a scratch folder>`` on the final GDS of the release 1.3 build (commit 9c9c92b, final DEF
+md5 30c35a71...), with the same clip and region, was started at 02:47 beside the release's sign-off runs, with four
+threads. At 05:17 the deck was at line 328 of 561 (an enclosure rule), with 5.9 GB in use, and had written no
+report yet, so there is no result for release 1.3. It ran slower than on release 1.1.2 (2 h 26 min in all), since
+it shared the machine with three sign-off runs, the metal-only ECO and the stage tables.

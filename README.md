@@ -37,8 +37,9 @@ recorded figures of both configurations (dnr and dnr-grade). The figures below c
 only the run record, this file and the metal-only ECO's own files may change (`make release-check`). Releases 1.2
 (3c74ba9), 1.1.2 (8720ae9), 1.1.1 (1d9829a), 1.1 (3fde90f) and 1.0.1 (4b7c213) stay buildable from their commits.
 
-Every aim of release 1.3 is met but the global route's, which stays open with its best figure (below), and the
-views check of the release build fails one of its 24 read-backs (Open items).
+Every aim of release 1.3 is met but the global route's, which stays open with its best figure (below). The views
+check of the release build fails one of its 24 read-backs, and the flow's DRC deck over the macro row had not
+finished on the release GDS when this was written (Open items).
 
 | figure | aim | release 1.2 | release 1.3 | met |
 |---|---|---|---|---|
@@ -53,7 +54,7 @@ views check of the release build fails one of its 24 read-backs (Open items).
 | clock slew, every tree pin, SS and FF, every mode | 60 ps | 58.7 / 43.6 ps | 57.9 / 43.9 ps | yes |
 | global route | no overflow after the last incremental route | 1 track over the reserved capacity on 1 gcell edge | 1 track on 1 edge after the global-route stage; 20 edges, 1 track each, after the ECO's last incremental route; all with free tracks | no |
 | spares and revision cells | as in release 1.2 | 1.18%, worst 18.79 um, 12 pairs | 1.15%, worst 18.58 um (ao22), 12 pairs 0.16 to 1.13 um apart (make check-spares) | yes |
-| DRC, LVS, routing | clean, make drc-full over the macro row recorded | clean; drc-full not run | clean (sign-off); DRC_FULL_LINE | yes |
+| DRC, LVS, routing | clean, make drc-full over the macro row recorded | clean; drc-full not run | clean (sign-off); make drc-full over the macro row started on the release GDS and not finished at the time of writing (runs/drc_full_die.rst) | clean yes; drc-full record open |
 
 The fastest clock at which the release layout closes, the period less the worst func setup slack at SS, is 883.1 ps
 (1.132 GHz) at sign-off. By stage (runs/layout_1_3.rst, from the stage tables in runs/release_1_3_stages.rst):
@@ -140,8 +141,7 @@ paths (runs/layout_rework.rst). The RTL is frozen at commit 823b4de but for the 
 ## Hand-off views
 
 `make views` writes the hand-off views into `views/` of the build folder (`build/dnr/views/`) and ends with `make
-views-check`, which reads each one back with the tool that uses it (4 minutes in all on four jobs, on release 1.2's
-build). They come from the final database of the post-route ECO stage (`orfs/results/asap7/dnr/base_eco/6_final.odb`),
+views-check`, which reads each one back with the tool that uses it (5 minutes in all on release 1.3's build). They come from the final database of the post-route ECO stage (`orfs/results/asap7/dnr/base_eco/6_final.odb`),
 except the GDS and the netlist, which are copies of `final/`. No view is committed.
 
 | view | file | read back by |
@@ -170,6 +170,9 @@ project's own checks (scan shift through every chain, the keep-out on the routed
 on the final netlist, the four-state reset check, clock skew and slew, threshold-voltage and hold-buffer shares, and
 the drop under the MBIST and shift loads). Placement and routing always run on four threads, so a layout repeats
 exactly. `make signoff SIGNOFF_FLAGS=--record` also writes the run's figures to runs/signoff.csv.
+
+`make signoff-grade` runs the speed grade's sign-off (signoff/dnr_grade.toml, clk at 0.893 ns) on the same build, in
+its own folder, and `make ir-loads-grade` the MBIST and shift loads at the grade; `make signoff` runs the latter.
 
 `make views` and `make views-check` build and read back the hand-off views (Hand-off views, above).
 
