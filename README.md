@@ -118,7 +118,8 @@ The specification's targets, from the same runs:
 - Sign-off's electrical check reads the clock-path slew limit but was seen to pass release 1.0.1's tree with 354
   pins over it, so `make check-clocks` is the check that judges the limit. No pin of release 1.3's tree is over.
 - Sign-off's DRC deck draws about a fifth of the die's 620 windows a run; the flow's own deck over the macro row is a
-  record, not sign-off (runs/drc_full_die.rst).
+  record, not sign-off (runs/drc_full_die.rst). On release 1.3's GDS that deck was started beside the release runs
+  and had not finished when this was written, so the record for release 1.3 is open.
 - The design is about 97,000 synthesized cells, about twice the estimate of 50,000 (runs/engine_count.rst).
 - The sign-off figure utilisation_pct counts the macros against the rows alone.
 
