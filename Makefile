@@ -186,7 +186,7 @@ bumps:
 	python3 scripts/bumps.py $(FINAL)/$(TOP).def > flow/power_sources.toml
 
 # every step runs, so that one failure does not hide the others
-CI_STEPS = ci-bench place check-placed scan-shift equiv early check-floorplan
+CI_STEPS = ci-bench bank place check-placed scan-shift equiv early check-floorplan
 
 ci:
 	@failed=""; \

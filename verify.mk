@@ -1,6 +1,6 @@
 # reference model, range analysis and bench variants
 
-.PHONY: model-cases model-check model-test range engines unit
+.PHONY: model-cases model-check model-test range engines unit bank
 
 model-cases:
 	python3 model/gen_cases.py
@@ -17,11 +17,16 @@ range:
 engines:
 	BENCH_SIM=$(CURDIR)/$(BENCH_SIM) sh scripts/engines.sh
 
+# every bench runs, and the target fails at the end if any failed
+UNIT_BENCHES = run_ctl run_stream run_tap_mbist run_pool
+
 unit:
-	BENCH_SIM=$(CURDIR)/$(BENCH_SIM) sh tests/unit/run_ctl.sh
-	BENCH_SIM=$(CURDIR)/$(BENCH_SIM) sh tests/unit/run_stream.sh
-	BENCH_SIM=$(CURDIR)/$(BENCH_SIM) sh tests/unit/run_tap_mbist.sh
-	BENCH_SIM=$(CURDIR)/$(BENCH_SIM) sh tests/unit/run_pool.sh
+	@failed=""; for bench in $(UNIT_BENCHES); do \
+		BENCH_SIM=$(CURDIR)/$(BENCH_SIM) sh tests/unit/$$bench.sh || failed="$$failed $$bench"; done; \
+	if [ -n "$$failed" ]; then echo "unit failed:$$failed"; exit 1; fi
+
+bank:
+	BENCH_SIM=$(CURDIR)/$(BENCH_SIM) sh tb/unit/run_bank.sh $(CURDIR)/$(BUILD)/bank
 
 # timing of every stage database of a layout build, one mode and corner a session as sign-off times them, and the
 # stage tables of the release record; STAGE_BUILD may name a build of another release, which is only read

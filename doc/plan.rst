@@ -396,7 +396,8 @@ clocks them one level earlier. Hold repair then pads the paths they launch where
      - four-phase request and acknowledge, data held in the snapshot; the core keeps a captured set only if the
        request is still high four clk cycles after the capture
    * - status counters, clk to hclk
-     - four-phase handshake with a qualified snapshot of the counters
+     - four-phase handshake with a qualified snapshot of the counters and of the events since the snapshot before.
+       The snapshot holds still while the core is in reset
    * - MBIST request, tck to clk; done and result, clk to tck
      - four-phase handshake; the TAP holds the request until done returns, and holds done and the result
    * - test_mode, tck to clk and hclk
@@ -408,8 +409,10 @@ Every crossing is bounded by set_max_delay -ignore_clock_latency with the period
 set_false_path -hold.
 
 Each reset is asserted asynchronously and released through a synchronizer in its own domain. Scanned state is reset
-synchronously from the synchronized reset. The handshake outputs s_axis_tready, m_axis_tvalid and hreadyout are gated
-by the synchronized reset directly. The AHB address-phase capture is reset by hresetn directly (AHB-Lite releases it
+synchronously from the synchronized reset. The handshake outputs s_axis_tready and m_axis_tvalid are gated by the
+synchronized reset directly. hreadyout is low only in the data phase of a transfer that was captured while the bank
+is still held by the synchronized hresetn, and hresetn itself keeps it high from its fall, before the first hclk edge
+of the reset. The AHB address-phase capture is reset by hresetn directly (AHB-Lite releases it
 synchronously to hclk).
 
 Test

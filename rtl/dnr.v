@@ -95,7 +95,7 @@ module dnr #(
   wire [63:0]  snap_offset;
   wire         stat_req;
   wire         stat_ack;
-  wire         stat_fresh;
+  wire [4:0]   stat_events;
   wire [15:0]  stat_short_lines;
   wire [15:0]  stat_long_lines;
   wire [15:0]  stat_early_sof;
@@ -127,7 +127,7 @@ module dnr #(
     .snap_offset      (snap_offset),
     .stat_req         (stat_req),
     .stat_ack         (stat_ack),
-    .stat_fresh       (stat_fresh),
+    .stat_events      (stat_events),
     .stat_short_lines (stat_short_lines),
     .stat_long_lines  (stat_long_lines),
     .stat_early_sof   (stat_early_sof),
@@ -208,7 +208,7 @@ module dnr #(
     .snap_offset      (snap_offset),
     .stat_req         (stat_req),
     .stat_ack         (stat_ack),
-    .stat_fresh       (stat_fresh),
+    .stat_events      (stat_events),
     .stat_short_lines (stat_short_lines),
     .stat_long_lines  (stat_long_lines),
     .stat_early_sof   (stat_early_sof),

@@ -30,7 +30,7 @@ module dnr_core #(
 
   output wire          stat_req,
   input  wire          stat_ack,
-  output wire          stat_fresh,
+  output wire [4:0]    stat_events,
   output wire [15:0]   stat_short_lines,
   output wire [15:0]   stat_long_lines,
   output wire [15:0]   stat_early_sof,
@@ -353,7 +353,7 @@ module dnr_core #(
     .ev_set_taken     (set_taken),
     .stat_req         (stat_req),
     .stat_ack         (stat_ack),
-    .stat_fresh       (stat_fresh),
+    .stat_events      (stat_events),
     .stat_short_lines (stat_short_lines),
     .stat_long_lines  (stat_long_lines),
     .stat_early_sof   (stat_early_sof),

@@ -26,7 +26,7 @@ module dnr_regs (
 
   input  wire         stat_req,
   output reg          stat_ack,
-  input  wire         stat_fresh,
+  input  wire [4:0]   stat_events,
   input  wire [15:0]  stat_short_lines,
   input  wire [15:0]  stat_long_lines,
   input  wire [15:0]  stat_early_sof,
@@ -84,8 +84,9 @@ module dnr_regs (
     end
   end
 
-  // data phase waits for the bank to leave reset
-  assign hreadyout = ~hrst;
+  // Only a transfer captured after the release waits for the bank. The raw hresetn keeps
+  // hreadyout high from the fall of the reset, before its first edge clears the capture.
+  assign hreadyout = ~(dphase_valid & hrst & hresetn);
   assign hresp = 1'b0;
 
   wire write_access = dphase_valid & dphase_write & ~hrst;
@@ -345,18 +346,9 @@ module dnr_regs (
   end
 
   // interrupt sources
-  // The first snapshot after a core reset is compared with zero, because the core
-  // counters restarted there. The first one after hresetn only loads the copies.
-  wire [79:0] count_before = stat_fresh ? 80'd0 : {count_taken, count_abandoned, count_early, count_long, count_short};
-  wire [4:0]  count_changed;
-
-  assign count_changed[0] = (stat_short_lines != count_before[15:0]);
-  assign count_changed[1] = (stat_long_lines != count_before[31:16]);
-  assign count_changed[2] = (stat_early_sof != count_before[47:32]);
-  assign count_changed[3] = (stat_abandoned != count_before[63:48]);
-  assign count_changed[4] = (stat_taken != count_before[79:64]);
-
-  wire [4:0]  irq_set = (stat_take && stat_seen) ? count_changed : 5'd0;
+  // Each snapshot carries the events since the one before. The first one after hresetn
+  // only loads the copies.
+  wire [4:0]  irq_set = (stat_take && stat_seen) ? stat_events : 5'd0;
   wire [4:0]  irq_clear = (write_access && dphase_addr == ADDR_IRQ_STATUS) ? hwdata[4:0] : 5'd0;
   reg  [4:0]  irq_status;
 

@@ -10,7 +10,7 @@ module dnr_status (
 
   output reg         stat_req,
   input  wire        stat_ack,
-  output reg         stat_fresh,
+  output reg  [4:0]  stat_events,
   output reg  [15:0] stat_short_lines,
   output reg  [15:0] stat_long_lines,
   output reg  [15:0] stat_early_sof,
@@ -66,10 +66,15 @@ module dnr_status (
     end
   end
 
+  // events since the last snapshot, so that a saturated counter still raises its interrupt
+  wire [4:0] events = {ev_set_taken, ev_abandon, ev_early_sof, ev_long_line, ev_short_line};
+  reg  [4:0] pending;
+
   // snapshot handshake
+  // The snapshot holds still while the core is in reset: a take that the hclk side has
+  // started may complete during the reset, and the reset outlasts it.
   wire stat_ack_sync;
-  wire load_snapshot = ~stat_req & ~stat_ack_sync;
-  reg  sent;
+  wire load_snapshot = ~stat_req & ~stat_ack_sync & ~rst;
 
   sync_level #(.WIDTH(1)) u_ack_sync (
     .clk (clk),
@@ -89,15 +94,17 @@ module dnr_status (
 
   always @(posedge clk) begin
     if (rst) begin
-      sent <= 1'b0;
-    end else if (stat_req && stat_ack_sync) begin
-      sent <= 1'b1;
+      pending <= 5'd0;
+    end else if (load_snapshot) begin
+      pending <= events;
+    end else begin
+      pending <= pending | events;
     end
   end
 
   always @(posedge clk) begin
     if (load_snapshot) begin
-      stat_fresh <= ~sent;
+      stat_events <= pending;
       stat_short_lines <= short_lines;
       stat_long_lines <= long_lines;
       stat_early_sof <= early_sof;

@@ -81,7 +81,7 @@ reason = "configuration snapshot, held in hclk registers from the request until 
 scheme = "qualified"
 from = ["u_core.u_status.stat_*"]
 to = ["u_regs.count_*", "u_regs.irq_status"]
-reason = "status counters, held in their clk snapshot while the request is high and taken in hclk behind the synchronized request"
+reason = "status counters and their event flags, held in the clk snapshot from its load with the request until the acknowledge returns, the core reset included, and taken in hclk behind the synchronized request"
 
 [[crossing]]
 scheme = "qualified"
