@@ -33,15 +33,9 @@ switch $::sdc_mode {
         # macros belong to the bist controller
         hold_register_outputs $bist_select_registers 1
     }
-    shift {
-        # the scan chains shift
-        set_case_analysis 1 [get_ports scan_en]
-        # resets bypassed to the ports
-        hold_register_outputs $test_mode_registers 1
-    }
+    shift -
     capture {
-        # one functional capture edge
-        set_case_analysis 0 [get_ports scan_en]
+        # scan_en is left free and timed against its port budget, so both test modes time the same paths
         # resets bypassed to the ports
         hold_register_outputs $test_mode_registers 1
     }
