@@ -80,7 +80,8 @@ so each mode has one file per corner. Read at FF, the file written at SS gave 0.
 
 The timing models leave out exceptions with ``-through`` or ``-to``, so they can be tighter than the block. Inputs
 that drive no logic (haddr[1:0], htrans[0], hsize, hwdata[31:20]) and the constant hresp have no arcs. In func and
-mbist scan_in has none, and rst_n has a setup arc without a hold arc.
+mbist scan_in has none, and rst_n has a setup arc without a hold arc. In shift and capture scan_en and scan_in have
+setup and hold arcs.
 
 The chain file gives each chain as ``chain N scan_in[N] scan_out[N] FLOPS LOCKUPS POLARITY``, followed by one line
 per flop or lockup latch from scan_in on (instance, cell, clock port). The 243 flops left off the chains follow as
@@ -215,7 +216,10 @@ driver and outputs with a 5 fF load. Minimum delays outside the block are 0 on e
      - see below
      - 4 ns
 
-In func and mbist the scan ports are false paths, since scan_en is held low there. In the same modes rst_n is
+In func and mbist the scan ports are false paths, since scan_en is held low there. In shift and capture scan_en
+is a timed input like scan_in, from the port to the scan-enable pin of every scan flop and the test enable of every
+clock gate, so the chip times its scan_en tree against the block's shift and capture views
+(dnr_shift_CORNER.lib and .sdc, dnr_capture_CORNER.lib and .sdc, at SS and FF). In the same modes rst_n is
 bounded to 0.943 ns from the port to the flops of its synchronizer, with no hold check, because the synchronizer
 samples it.
 

@@ -115,7 +115,9 @@ pass the clock in every shift cycle.
      - 1
      - 1
 
-The input and output delay of the scan pins is 4 ns in both modes. Scan is entered as follows.
+The input and output delay of the scan pins is 4 ns in both modes. scan_en is timed like scan_in, to every scan flop
+and clock gate, so it may change from the clock edge up to 4 ns after it, between the last shift and the capture
+edge and back. Scan is entered as follows.
 
 #. Reset the TAP with trst_n low, or with tms high for five tck cycles, and go to Run-Test/Idle.
 #. Shift 1000 (SCAN_MODE) into the instruction register and pass through Update-IR to Run-Test/Idle. test_mode is
