@@ -249,7 +249,7 @@ except in the first data phase after hresetn is released (below). Addresses not 
      - ABANDONED
      - RO
      - 0
-     - bits 15:0, frames whose output ended short, saturating
+     - bits 15:0, frames cut short by MBIST once their first pixel had been issued, saturating
 
 irq is high while (IRQ_STATUS & IRQ_ENABLE) is not zero.
 
@@ -282,10 +282,15 @@ Committing a set
 A write of 1 to COMMIT bit 0 takes WIDTH, HEIGHT, THRESH, GAIN and OFFSET as they stand after any write in the same
 cycle, limits them (bit 0 of WIDTH is cleared and the result clamped to 8..640, HEIGHT clamped to 4..480, GAIN raised to at least
 1024), derives A_t and B_t and holds the result as the committed snapshot. The copy to the core then starts, and
-COMMIT bit 0 reads 1 until the register bank has seen the core's acknowledge. A commit while a copy is in flight is held (bit 1) and
-starts a new snapshot and copy when the first ends. A further commit while one is held only refreshes the held one,
-so the core gets the last committed values. No AHB access ever waits for the core, and writes to the writable set are
-free at any time, since the snapshot is separate.
+COMMIT bit 0 reads 1 until the register bank has seen the core's acknowledge. With hclk at 400 MHz and clk at 1.06 GHz,
+bit 0 falls 87 hclk cycles after the data phase of the write. The register bank raises its request to the core after 82
+of them, 80 of which derive A_t and B_t. The remaining 5 hclk cycles cover the handshake. The core acknowledges 7 clk
+cycles after the request is raised (two synchronizer stages, four cycles of qualification and the capture), and the
+acknowledge then passes two synchronizer stages in the register bank. The copy takes longer while the first pixel of a
+frame waits to be issued, for instance for a free tag, because the core captures no set in that time. A commit while a
+copy is in flight is held (bit 1) and starts a new snapshot and copy when the first ends. A further commit while one is
+held only refreshes the held one, so the core gets the last committed values. No AHB access ever waits for the core, and
+writes to the writable set are free at any time, since the snapshot is separate.
 
 The core takes a set from its pending set at the first pixel of a frame (doc/plan.rst, Configuration). The count in
 COMMIT bits 31:16 and IRQ_STATUS bit 4 follow each set that is taken. The counters reach the fabric clock domain as a
@@ -329,11 +334,16 @@ Reset behaviour
      - what it leaves
    * - rst_n alone
      - 8 clk cycles and 4 hclk cycles
-     - the core: input queue, slot pipeline, drain queue, output FIFO, frame position, both frame sets (they take the
-       reset values of the register bank) and the tag, event counters and the taken count of COMMIT bits 31:16,
-       MBIST controller. Output pixels in flight are lost. The first snapshot after the reset raises no interrupt
-     - the register bank and the committed snapshot. A copy in flight is taken again after the reset, since the
-       request is still high
+     - the core: input queue, slot pipeline, drain queue, output FIFO, frame position, pending set, both frame sets
+       (they take the reset values of the register bank) and the tag, event counters and the taken count of COMMIT
+       bits 31:16, MBIST controller. Output pixels in flight are lost. A set whose copy ended before the reset (COMMIT
+       bit 0 low) is not used, and the next frame takes the reset values. While rst_n is held, the hclk copies of the
+       counters and of COMMIT bits 31:16 keep their last values, unless rst_n falls while a snapshot is on its way to
+       hclk. That snapshot is still taken, and its counts are not defined. From the first snapshot after the release
+       the copies read zero. The first snapshot after the reset raises no interrupt
+     - the register bank, the committed snapshot and the TAP. A copy in flight is taken again after the reset, since
+       the request is still high. A run cut by rst_n starts again after the reset while the TAP still holds the
+       request
    * - hresetn alone
      - 4 hclk cycles and 8 clk cycles
      - the register bank, the snapshot request and the hclk copies of the counters
@@ -344,7 +354,9 @@ Reset behaviour
      - the TAP (Test-Logic-Reset, instruction IDCODE), test_mode, the MBIST request and the held MBIST result. A
        Test-Logic-Reset reached by TMS alone resets the instruction and test_mode, and keeps the request and the held
        result
-     - the core; a BIST run in progress stops and its macros return to the core when the request falls
+     - the core; a BIST run in progress stops and its macros return to the core when the request falls. If trst_n
+       comes after the clk side has seen the MBIST request and before the run starts, each frame in flight either
+       completes, or ends short and is counted in ABANDONED. Which of the two happens is free
    * - all together
      - the longest of the above
      - everything
@@ -393,11 +405,14 @@ MBIST
 -----
 
 Updating the instruction register with MBIST_RUN sets the held request, which stays set until the run's done has
-been seen by the TAP, whatever instruction follows. The clk side closes s_axis, lets the slots in flight finish and the
-output FIFO empty through normal handshakes, abandons the rest of every frame not yet emitted (each counted in
-ABANDONED), together with the beats in the input queue, and then runs March C- on all twelve macros at once. The
-memories are handed over only when every output slot has reached the FIFO, the FIFO is empty and the slot pipeline
-holds no pixel, so the last line-buffer writes are done. When it ends it returns done with the result, which
+been seen by the TAP, whatever instruction follows. The request leaves the TAP at the next rising edge of tck after the
+one that leaves Update-IR, so tck must run on after Update-IR. The clk side closes s_axis, lets the slots in flight
+finish and the output FIFO empty through normal handshakes, abandons the rest of every frame not yet emitted, together
+with the beats in the input queue, and then runs March C- on all twelve macros at once. A frame counts in ABANDONED
+once its first pixel has been issued, also when none of its pixels was emitted. A frame whose start-of-frame beat is
+still in the input queue is dropped with the queue and not counted. The memories are handed over only when every
+output slot has reached the FIFO, the FIFO is empty and the slot pipeline holds no pixel, so the last line-buffer
+writes are done. When it ends it returns done with the result, which
 the TAP holds until the next MBIST_RUN update or trst_n. An MBIST_RUN update during a run only clears the held result,
 and one made while done is still high starts the new run after done falls. A macro that did not fail reads address 0.
 tdo is 0 outside Shift-IR and Shift-DR. The request then falls, the clk side lowers done,

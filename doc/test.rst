@@ -41,7 +41,8 @@ is 0 outside Shift-IR and Shift-DR.
    * - 1001
      - MBIST_RUN
      - BYPASS
-     - requests an MBIST run at Update-IR and clears the held result
+     - requests an MBIST run and clears the held result at Update-IR. The request leaves the TAP at the next rising
+       edge of tck, so tck must run on after Update-IR
    * - 1010
      - MBIST_RESULT
      - MBIST result
@@ -154,7 +155,7 @@ until done or trst_n, so MBIST_RESULT can be loaded as soon as MBIST_RUN has pas
      - tdi 0 1 0 1
    * - wait
      - Run-Test/Idle
-     - tms 0, at least 5,300 clk cycles (5.0 us at 1.06 GHz, 250 tck cycles at 20 ns)
+     - tck running, tms 0, at least 5,300 clk cycles (5.0 us at 1.06 GHz, 250 tck cycles at 20 ns)
    * - poll done
      - Select-DR-Scan, Capture-DR, Shift-DR (1 cycle), Exit1-DR, Update-DR, Run-Test/Idle
      - repeat until tdo reads 1 in Shift-DR
