@@ -295,7 +295,8 @@ writes to the writable set are free at any time, since the snapshot is separate.
 The core takes a set from its pending set at the first pixel of a frame (doc/plan.rst, Configuration). The count in
 COMMIT bits 31:16 and IRQ_STATUS bit 4 follow each set that is taken. The counters reach the fabric clock domain as a
 snapshot that is renewed about every 15 ns, so a count or an interrupt bit follows its event by a few tens of
-nanoseconds.
+nanoseconds. Each snapshot also carries which events occurred since the one before, and an event sets its IRQ_STATUS
+bit whatever its counter reads, also once the counter has saturated at 65535.
 
 Colliding requests
 ~~~~~~~~~~~~~~~~~~
@@ -338,9 +339,9 @@ Reset behaviour
        (they take the reset values of the register bank) and the tag, event counters and the taken count of COMMIT
        bits 31:16, MBIST controller. Output pixels in flight are lost. A set whose copy ended before the reset (COMMIT
        bit 0 low) is not used, and the next frame takes the reset values. While rst_n is held, the hclk copies of the
-       counters and of COMMIT bits 31:16 keep their last values, unless rst_n falls while a snapshot is on its way to
-       hclk. That snapshot is still taken, and its counts are not defined. From the first snapshot after the release
-       the copies read zero. The first snapshot after the reset raises no interrupt
+       counters and of COMMIT bits 31:16 keep their last values. The snapshot holds still during the reset, so one
+       that is on its way to hclk when rst_n falls is taken with the counts from before the reset. From the first
+       snapshot after the release the copies read zero. The first snapshot after the reset raises no interrupt
      - the register bank, the committed snapshot and the TAP. A copy in flight is taken again after the reset, since
        the request is still high. A run cut by rst_n starts again after the reset while the TAP still holds the
        request
@@ -348,7 +349,9 @@ Reset behaviour
      - 4 hclk cycles and 8 clk cycles
      - the register bank, the snapshot request and the hclk copies of the counters
      - the core and its frame sets; the core never waits for hclk. A copy that the reset interrupts is discarded by
-       the core. No interrupt is raised by the counters after the reset until they change
+       the core. The first snapshot that the bank takes after the reset only loads the copies and raises no
+       interrupt. Each later one sets the IRQ_STATUS bits of the events that it carries, so an event that the core
+       counts during the reset can set its bit once the reset ends
    * - trst_n alone
      - 2 tck cycles and 8 clk cycles
      - the TAP (Test-Logic-Reset, instruction IDCODE), test_mode, the MBIST request and the held MBIST result. A
@@ -365,7 +368,8 @@ Reset behaviour
 After each reset ends, the first access is served normally: an s_axis beat in the first cycle that s_axis_tready is
 high, an AHB transfer in the first cycle after hresetn rises, and a TAP state change at the first tck edge. An AHB
 address phase that is accepted while the bank is still held by the synchronized hresetn is captured, and its data
-phase is extended with hreadyout low until the bank leaves reset, then carried out.
+phase is extended with hreadyout low until the bank leaves reset, then carried out. Only such a data phase has
+hreadyout low. From the fall of hresetn on, and at every hclk edge of the reset, hreadyout is high.
 
 TAP
 ---

@@ -1,5 +1,6 @@
 # metal-only ECO rehearsal: revision B, the change file applied to a copy of the RTL, becomes connection edits on the
 # spare and revision cells of the release's final database, which is routed again in a flow variant of its own
+# revision B's change file is written against the RTL of release 1.3 (commit 9c9c92b), where the rehearsal runs
 METAL_ECO = $(BUILD)/metal_eco
 METAL_ECO_START ?= $(ECO_RESULTS)/6_final.odb
 METAL_ECO_START_DIR = $(dir $(METAL_ECO_START))
