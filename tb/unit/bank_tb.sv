@@ -2,14 +2,6 @@
 
 module bank_tb;
 
-  localparam logic [11:0] A_ID         = 12'h000;
-  localparam logic [11:0] A_WIDTH      = 12'h004;
-  localparam logic [11:0] A_HEIGHT     = 12'h008;
-  localparam logic [11:0] A_COMMIT     = 12'h010;
-  localparam logic [11:0] A_IRQ_STATUS = 12'h040;
-  localparam logic [11:0] A_IRQ_ENABLE = 12'h044;
-  localparam logic [11:0] A_SHORT      = 12'h050;
-
   // clocks
   logic clk = 1'b0;
   logic hclk = 1'b0;
@@ -70,29 +62,7 @@ module bank_tb;
     .scan_en(1'b0), .scan_in(32'd0), .scan_out(scan_out)
   );
 
-  // checking
-  string test_name = "hready_reset";
-  int errors = 0;
-
-  function automatic void fail(input string message);
-    errors++;
-    if (errors <= 20)
-      $display("[%0t] FAIL %s: %s", $time, test_name, message);
-  endfunction
-
-  task automatic finish_run();
-    if (errors == 0)
-      $display("PASS %s", test_name);
-    else
-      $display("FAIL %s: %0d errors", test_name, errors);
-    $finish;
-  endtask
-
-  initial begin
-    #200ms;
-    fail("watchdog");
-    finish_run();
-  end
+  `include "bank_common.svh"
 
   // bus master: inputs change at falling edges of hclk
   logic [31:0] hrdata_seen;
@@ -127,18 +97,6 @@ module bank_tb;
     read_data = hrdata_seen;
     if (hresp_seen !== 1'b0)
       fail($sformatf("hresp %b on the transfer to 0x%03h", hresp_seen, address));
-  endtask
-
-  task automatic write_register(input logic [11:0] address, input logic [31:0] data);
-    logic [31:0] unused;
-    transfer(1'b1, address, data, unused);
-  endtask
-
-  task automatic expect_read(input logic [11:0] address, input logic [31:0] value, input string what);
-    logic [31:0] data;
-    transfer(1'b0, address, 32'h0, data);
-    if (data !== value)
-      fail($sformatf("%s reads 0x%08h, expected 0x%08h", what, data, value));
   endtask
 
   // resets of at least 8 clk and 4 hclk cycles
@@ -302,6 +260,7 @@ module bank_tb;
 
   initial begin
     void'($value$plusargs("test=%s", test_name));
+    cases = 1;
     case (test_name)
       "hready_reset": test_hready_reset();
       "saturated_irq": test_saturated_irq();

@@ -2,13 +2,6 @@
 
 module snapshot_tb;
 
-  localparam logic [11:0] A_IRQ_STATUS = 12'h040;
-  localparam logic [11:0] A_IRQ_ENABLE = 12'h044;
-  localparam logic [11:0] A_SHORT      = 12'h050;
-  localparam logic [11:0] A_LONG       = 12'h054;
-  localparam logic [11:0] A_EARLY      = 12'h058;
-  localparam logic [11:0] A_ABANDONED  = 12'h05C;
-
   // clocks; clk_shift moves clk against hclk once
   logic clk = 1'b0;
   logic hclk = 1'b0;
@@ -80,30 +73,7 @@ module snapshot_tb;
   dnr_regs u_regs (.*);
   dnr_status u_status (.*);
 
-  // checking
-  string test_name = "core_reset_take";
-  int errors = 0;
-  int cases = 0;
-
-  function automatic void fail(input string message);
-    errors++;
-    if (errors <= 20)
-      $display("[%0t] FAIL %s: %s", $time, test_name, message);
-  endfunction
-
-  task automatic finish_run();
-    if (errors == 0)
-      $display("PASS %s (%0d cases)", test_name, cases);
-    else
-      $display("FAIL %s: %0d errors in %0d cases", test_name, errors, cases);
-    $finish;
-  endtask
-
-  initial begin
-    #5ms;
-    fail("watchdog");
-    finish_run();
-  end
+  `include "bank_common.svh"
 
   // bus master: inputs change at falling edges of hclk
   task automatic wait_ready();
@@ -127,18 +97,6 @@ module snapshot_tb;
     hwdata = write ? data[19:0] : 20'h0;
     wait_ready();
     read_data = hrdata;
-  endtask
-
-  task automatic write_register(input logic [11:0] address, input logic [31:0] data);
-    logic [31:0] unused;
-    transfer(1'b1, address, data, unused);
-  endtask
-
-  task automatic expect_read(input logic [11:0] address, input logic [31:0] value, input string what);
-    logic [31:0] data;
-    transfer(1'b0, address, 32'h0, data);
-    if (data !== value)
-      fail($sformatf("%s reads 0x%08h, expected 0x%08h", what, data, value));
   endtask
 
   task automatic pulse(ref logic event_line, input int cycles);
@@ -247,21 +205,18 @@ module snapshot_tb;
     write_register(A_IRQ_STATUS, 32'h1F);
     expect_read(A_IRQ_STATUS, 32'h00, "IRQ_STATUS cleared");
 
-    pulse(ev_short_line, 1);
-    repeat (40) @(posedge hclk);
-    expect_read(A_IRQ_STATUS, 32'h01, "short line at saturation");
-    write_register(A_IRQ_STATUS, 32'h1F);
-    pulse(ev_long_line, 1);
-    repeat (40) @(posedge hclk);
-    expect_read(A_IRQ_STATUS, 32'h02, "long line at saturation");
-    write_register(A_IRQ_STATUS, 32'h1F);
-    pulse(ev_early_sof, 1);
-    repeat (40) @(posedge hclk);
-    expect_read(A_IRQ_STATUS, 32'h04, "early start of frame at saturation");
-    write_register(A_IRQ_STATUS, 32'h1F);
-    pulse(ev_abandon, 1);
-    repeat (40) @(posedge hclk);
-    expect_read(A_IRQ_STATUS, 32'h08, "abandoned frame at saturation");
+    for (int bit_index = 0; bit_index < 4; bit_index++) begin
+      case (bit_index)
+        0: pulse(ev_short_line, 1);
+        1: pulse(ev_long_line, 1);
+        2: pulse(ev_early_sof, 1);
+        3: pulse(ev_abandon, 1);
+      endcase
+      repeat (40) @(posedge hclk);
+      expect_read(A_IRQ_STATUS, 32'h1 << bit_index, $sformatf("event %0d at saturation", bit_index));
+      if (bit_index < 3)
+        write_register(A_IRQ_STATUS, 32'h1F);
+    end
     write_register(A_IRQ_ENABLE, 32'h08);
     #0.1;
     if (irq !== 1'b1)
