@@ -70,8 +70,30 @@ proc report_modes {label} {
         }
     }
     puts "eco_timing $label tns setup [ps [sta::total_negative_slack_cmd max]] hold [ps [sta::total_negative_slack_cmd min]]"
+    report_limits $label
+}
+
+proc report_limits {label} {
     puts "eco_limits $label [join [dict keys $::timed_modes] +] slew [sta::max_slew_violation_count]\
  capacitance [sta::max_capacitance_violation_count]"
+}
+
+# Every mode holds test_mode, so the timer gives its fanout no slew while sign-off checks that cone all the same.
+# The limits are counted and repaired with that hold lifted, and timing with it in place.
+proc hold_test_mode {hold} {
+    set pins [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ *DF*" *test_mode*] \
+        -filter "direction == output"]
+    foreach {mode constraints} $::timed_modes {
+        set_mode $mode
+        set value [expr {[lindex [split $mode _] end] in {shift capture}}]
+        foreach pin $pins {
+            if {$hold} {
+                set_case_analysis [expr {[get_property $pin lib_pin_name] eq "QN" ? 1 - $value : $value}] $pin
+            } else {
+                unset_case_analysis $pin
+            }
+        }
+    }
 }
 
 if {$step eq "report"} {
@@ -81,6 +103,8 @@ if {$step eq "report"} {
     report_checks -path_delay min -group_path_count 1 -format end
     report_checks -path_delay max -group_path_count 1 -fields {slew capacitance}
     report_checks -path_delay min -group_path_count 1 -fields {slew capacitance}
+    hold_test_mode 0
+    report_limits final
     report_check_types -max_slew -max_capacitance -violators
     exit
 }
@@ -150,7 +174,10 @@ source flow/chain_ends.tcl
 # repairs on extracted wires
 source flow/clock_slew.tcl
 clock_slew_upsize $env(CLOCK_SLEW_AIM_ROUTED) {}
+hold_test_mode 0
+report_limits free
 repair_design -slew_margin $env(ECO_SLEW_MARGIN) -cap_margin $env(ECO_CAP_MARGIN)
+hold_test_mode 1
 repair_timing -setup -setup_margin $env(ECO_SETUP_MARGIN) -skip_pin_swap -skip_buffer_removal
 # hold repair keeps the setup margin of every mode, func and mbist included
 unset_dont_use $env(HOLD_CELLS)
