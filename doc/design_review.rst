@@ -67,7 +67,8 @@ First review
        their reset; with a plain synchronous reset a registered s_axis_tready accepted one pixel after reset.
      - serious
      - Scanned state is reset synchronously from the synchronized reset; only the reset synchronizers and the TAP
-       reset asynchronously; s_axis_tready, m_axis_tvalid and hreadyout are gated by the synchronized reset.
+       reset asynchronously; s_axis_tready and m_axis_tvalid are gated by the synchronized reset, and hreadyout is
+       low only in the extended data phase of a transfer captured while the bank is still held.
      - bench run resets (reset in each cycle of a transfer, assertion of no transfer in reset); scan shift
        simulation; equivalence
    * - 8
@@ -357,3 +358,50 @@ out. Rows 1 to 5 were left open by release 1.2.
      - minor
      - ECOs run one or two at a time, and a sign-off never beside two.
      - run record Layout of release 1.3
+
+Release 1.3.1 review
+--------------------
+
+These faults were found in release 1.3's RTL and constraints, and one more in its flow while the design was laid out
+again.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - hreadyout was the inverse of the synchronized hresetn, so it was low at every hclk edge of a bus reset and at
+       the first edge after it, where AHB-Lite requires HREADYOUT high.
+     - serious
+     - hreadyout is low only while a transfer captured after the release waits for the bank. The raw hresetn keeps it
+       high before the first edge of the reset.
+     - make bank, run hready_reset
+   * - 2
+     - IRQ_STATUS bits 3:0 were set when a count changed, so a counter saturated at 65535 never set its bit again
+       until rst_n.
+     - serious
+     - Each status snapshot carries the events since the one before, and a take sets the bits of those events.
+     - make bank, runs saturated_irq and saturated_events
+   * - 3
+     - At the second clk edge of a core reset the status snapshot was reloaded with the cleared counts while the hclk
+       side could still be taking it, so the copies could load a mix of old counts and zeros.
+     - serious
+     - The snapshot is not loaded while the core is in reset, which outlasts any take under way.
+     - make bank, run core_reset_take
+   * - 4
+     - scan_en was held by case analysis in every mode, so no path from it was timed and the shift and capture
+       timing models had no arc for it.
+     - serious
+     - scan_en is a timed input with its 4 ns budget in shift and capture.
+     - sign-off timing in shift and capture (slack check); make views-check (arcs of every timed input)
+   * - 5
+     - Every mode holds test_mode, so the layout tool's timer gave its fanout no slew, and the ECO left an INVx1
+       driving 22.9 fF there at 0.398 ns against 0.32 ns, which sign-off's electrical check found.
+     - serious
+     - The ECO lifts test_mode's case analysis for the design repair and for the limit count of its report.
+     - sign-off, electrical check; ECO report (eco_limits)

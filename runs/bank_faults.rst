@@ -72,3 +72,32 @@ scan_en
 no path from scan_en was timed and the shift and capture timing models had no arc for it. In shift and capture
 scan_en is now a timed input with its 4 ns budget. The two test modes then time the same paths, since both run clk
 and hclk from one 10 ns tester clock.
+
+Layout runs
+-----------
+
+Both runs started from a clean clone with an empty build and ran ``make signoff THREADS=8 SIGNOFF_FLAGS=--record``.
+They gave the same synthesized netlist (94,969 cells, md5 96556ca6...) and the same routed database before the ECO
+stage, since placement and routing run on four threads.
+
+The first run, at commit 932a5ad, closed the flow at the grade (func setup +10.0 ps at SS and hold +15.2 ps at FF in
+the flow's timer). Its sign-off passed slack in every mode and corner (func setup +60.0 ps at SS, hold +15.1 ps at
+FF) but failed the electrical check on four pins at SS in every mode::
+
+    FAIL  electrical   21 of 25 items passed, 1424 s
+            fail slew/func/SS: 4 pins over; worst _4643_/B1 0.3983 ns (at most 0.32), _4620_/A1 0.3863 ns (at most 0.32)
+
+The four pins are one net: an INVx1 behind the test_mode register (``u_tap.test_mode``, through one buffer) drives
+22.9 fF to an AO222 and an OA222 and to a gate in the TAP. Every mode holds test_mode by case analysis, so the layout
+tool's timer computed no slew on that cone (0 ps at the inverter's output, against 385.9 ps with the hold lifted),
+and neither the ECO's design repair nor its final limit count saw it. The SPEF of the flow and of sign-off give the
+net the same 22.9 fF. The ECO stage now lifts test_mode's case analysis in every mode for repair_design and for the
+limit count of its report (commit eaad37d), and restores it for timing. On the first run's final database, read
+with sign-off's parasitics in func and shift, the count went from 0 with the hold to 4 without it and back to 0.
+
+That run's sign-off process was then killed by the kernel for memory, after the ir check, while the grade's
+sign-off and the second run's ECO shared the machine, so its routing, DRC, clock, constraint, gate-simulation and
+mutant checks did not run. The grade's sign-off of the first run had been stopped by hand before.
+
+The second run, at commit eaad37d, repaired the net in its first ECO round (``eco_limits free ... slew 4``, then one
+buffer inserted and one cell resized) and ended with no slew or capacitance miss in any mode with test_mode free.
