@@ -1,6 +1,78 @@
 Releases
 ========
 
+Release 1.3.1
+-------------
+
+Release 1.3.1 is commit 1ae10d1. It mends four faults of release 1.3 (hreadyout in reset, interrupts of saturated
+counters, the status snapshot through a core reset, and the untimed scan_en) and the post-route ECO's blind spot on
+test_mode's fanout, and lays the design out again with release 1.3's outline, flow settings and margins
+(runs/bank_faults.rst). The synthesized netlist is new (94,969 cells in synthesis, 94,957 counted by sign-off).
+
+``make signoff`` and the grade's sign-off ran from a clean clone of commit eaad37d beside the locked files, with
+``build`` linked to an empty folder. The commits after it up to 1ae10d1 change only documents, testbench notes and
+the run record, so every input of the layout and of both sign-off runs is the same at 1ae10d1. The clone was then
+brought to 1ae10d1 and the release run and the views ran on the same build. The grade's sign-off was started once
+the first step had written the final files, beside that step's sign-off, and the release run once the first step
+had passed, beside the grade's:
+
+.. list-table:: Steps of release 1.3.1
+   :header-rows: 1
+
+   * - step
+     - time
+     - verdict
+   * - ``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` at eaad37d: synthesis, layout to GDS with the ECO stage,
+       the whole sign-off, then the project's own checks
+     - 104 min 12 s (48 min 36 s to the final files)
+     - ``SIGNOFF PASS dnr: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record``, then
+       ``signoff passed``
+   * - ``make signoff-grade THREADS=4 SIGNOFF_FLAGS=--record`` at eaad37d: ``signoff run signoff/dnr_grade.toml -j 4
+       --record --out build/signoff/grade``, every group
+     - 72 min 36 s
+     - ``SIGNOFF PASS dnr-grade: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record``
+   * - ``signoff run signoff/dnr.toml -j 6 --release --out build/signoff/release`` at 1ae10d1
+     - 48 min 2 s
+     - ``SIGNOFF PASS dnr: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`` (lock and record
+       passed)
+   * - ``make views THREADS=4`` at 1ae10d1, ending with ``make views-check``
+     - 4 min 18 s
+     - every view written; ``views check failed: 23 of 24 read-backs passed`` (below)
+
+``.ci/run`` from a clean clone of 1ae10d1 with an empty HOME passed in 829 s, beside the release run.
+
+Synthesized netlist md5 96556ca6..., final DEF 10105746..., final netlist df3faac0.... The layout picture is
+runs/layout_1_3_1.png.
+
+Sign-off figures of the first step at 0.943 ns (runs/signoff.csv, dnr): func setup +60.0 ps at SS, hold +15.1 ps
+at FF in every mode, power 88.3 mW at the workload, drop 1.46% on VDD, 96.4 Mpixel/s, 94,957 synthesized cells, cell
+area 18,400 um2, 1,323,800 um of wire, router and deck clean, mutants 29 of 30 and 18 of 20, coverage 99.52% of
+lines and 99.53% of branches. scan_en is timed in shift and capture at 21,516 ends (the scan-enable pins of 21,441
+scan flops and the test enables of 75 clock gates): setup +4,124.4 ps at SS and hold +27.4 ps at FF, the same in
+both modes. Project checks of the first step: equiv-final (no difference), scan-shift (32 chains, 927 shift
+cycles), check-keepout, check-clocks (160 spare clocks set aside; worst clock-path slew 58.7 ps at SS and 44.4 ps
+at FF against 60), check-vt (SLVT 11.91%, hold buffers 2.94%, 7,979 cells), ir-loads (MBIST 1.92%, shift 0.33% at
+0.943 ns), ir-loads-grade (MBIST 2.03% with 5.28 mW a macro, shift 0.33% at 0.893 ns), bist-netlist, xcheck,
+check-floorplan and engines.
+
+Sign-off figures of the grade's run at 0.893 ns (runs/signoff.csv, dnr-grade): func setup +10.0 ps at SS, from
+u_core.u_pool.engine[7].u_engine.u[15] to u_core.u_pool.stage[2].entry[51].value[8], hold +15.1 ps at FF in every
+mode, 101.8 Mpixel/s from the workload run at 0.893 ns, power 91.7 mW at that workload (macros counted at the locked
+2.0 mW each), drop 1.51% on VDD, router and deck clean, mutants 29 of 30 and 18 of 20 (the same draw as the first
+step's).
+
+The views read-back passed 23 of 24 items: the GDS, the abstract, the twelve timing models (eight of the product,
+four of the grade), the netlist (124,705 cells linked, 12 memories), the parasitics, the chains, both comparisons
+with the ECO stage (within 0.1 ps) and the grade's comparison with sign-off (clk 893 ps, worst setup +10.0 ps and
+hold +15.2 ps against sign-off's +10.0 and +15.1). The shift and capture models now give every input a budget (259
+ports in each, none left untimed), scan_en among them with setup and hold arcs to clk and hclk. The product's
+comparison with sign-off failed as in release 1.3: its worst setup is +19.8 ps, on hresetn to hreadyout, where
+sign-off's worst is +60.0 ps and sign-off reads that path at +69.3 ps. The cause is the one given for release 1.3
+below, and neither the check nor the flow's margins changed.
+
+``make check-spares`` on the final DEF: 1,360 spares and 320 tie cells in 80 clusters, 1.17% of the cell area,
+worst distance 18.60 um (ao22), the 12 revision pairs 0.16 to 1.46 um apart.
+
 Release 1.3
 -----------
 

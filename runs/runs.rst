@@ -311,3 +311,23 @@ area with macros and taps, as the flow reports it.
      - 0 (router), deck passed
      - 35,673
      - release.rst, layout_1_3.rst, metal_eco.rst
+   * - register bank mends, first layout (make signoff --record at 932a5ad)
+     - 932a5ad (mended RTL)
+     - final, sign-off partial (process killed for memory after the ir check)
+     - +60.0 sign-off (func, SS); +10.0 flow at the grade
+     - 0.0
+     - +15.1 sign-off (every mode, FF)
+     - 6 tracks on 6 edges (global route)
+     - 0 (router); deck not run
+     - 35,345
+     - bank_faults.rst (electrical failed: 4 pins of test_mode's fanout over the slew limit)
+   * - release 1.3.1 (make signoff --record, make signoff-grade --record, --release, make views)
+     - eaad37d and 1ae10d1 (mended RTL)
+     - final, sign-off at 0.943 and 0.893 ns
+     - +60.0 (dnr) and +10.0 (dnr-grade) sign-off (func, SS)
+     - 0.0
+     - +15.1 sign-off (every mode, FF)
+     - 6 tracks on 6 edges; 16 edges of 1 track after the ECO's last incremental route
+     - 0 (router), deck passed
+     - 35,345
+     - release.rst, bank_faults.rst
